@@ -1,0 +1,303 @@
+=======================================
+Ketchum-FRX receive-and-compare core
+=======================================
+
+Ketchum-FRX is the FRL receive-and-compare core of an HDMI analyzer. It takes four lanes of 18-bit characters from the PHY at one character per lane per cycle of clk_char (900 ps, 1.111 GHz), decodes and corrects each lane, aligns the four lanes, rebuilds the video and packet streams, compares the video against a generated reference and reports errors through error maps, a capture stream and a trigger bus. Software reaches the configuration, status, pattern tables and maps over a 32-bit APB slave in the pclk domain (100 MHz).
+
+The design is built on ASAP7 with the reduced SRAM kit, which has no fakeram_256x128. It is implemented at two levels. The partition ``frx_lane`` holds one lane's receive path and is hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top ``frx_top`` holds the aligner, the rebuild stage, the reference generator, the comparator, the frame map, capture, trigger, the register bus and the APB bridge. The ports and registers are specified in the interface document (``doc/interface.rst``), and the results of the design review of this plan are kept in the design review document (``doc/design_review.rst``).
+
+Link format
+===========
+
+Characters
+----------
+
+Each lane carries a stream of 18-bit characters. Bits 17:16 of a character are its type.
+
+============  =========  ================================================
+Bits 17:16    Type       Bits 15:0
+============  =========  ================================================
+01            data       16 payload bits, scrambled
+10            control    control code: SSB is 16'hF00F, SR is 16'h0FF0
+00, 11        invalid    none
+============  =========  ================================================
+
+A control character with any other code is invalid. Within a lane the PHY delivers characters in order, one per cycle of phy_valid. A cycle with phy_valid low carries no character (a hole).
+
+Super-blocks
+------------
+
+A lane carries super-blocks of 2041 characters. Position 0 of a super-block holds a marker and positions 1 to 2040 hold four character blocks of 510 data characters. Super-blocks come in groups of four. The first super-block of a group starts with SR and the other three start with SSB, so an SR recurs every 8164 characters.
+
+Position p (1 to 2040) holds character c = (p - 1) mod 510 of block k = (p - 1) / 510.
+
+Scrambler
+---------
+
+The scrambler is additive and runs on a 16-bit state s. One step computes f = s[15] ^ s[4] ^ s[3] ^ s[2] and sets s to {s[14:0], f}, which is the maximal-length sequence of period 65535. The state is set to 16'hFFFF at every SR position. Each data position, in order, is scrambled with the current state (payload XOR s), after which the state advances by 16 steps. Markers neither use nor advance the state. Because the scrambler is additive, a corrupted character stays one corrupted character after descrambling.
+
+Reed-Solomon code
+-----------------
+
+A character block holds 1020 bytes, which are four interleaved RS(255,251) codewords over GF(2^8) with p(x) = x^8 + x^4 + x^3 + x^2 + 1 (alpha = 8'h02) and generator g(x) = x^4 + 15x^3 + 54x^2 + 120x + 64, whose roots are alpha^0 to alpha^3. The code corrects up to two byte errors in each codeword. Parity covers the descrambled data.
+
+Byte b (0 to 1019) of a block is bits 15:8 of character b / 2 when b is even and bits 7:0 when b is odd. It belongs to codeword b mod 4 as symbol j = b / 4. Even characters therefore carry codewords 0 (high byte) and 1 (low byte), and odd characters carry codewords 2 and 3, both at symbol j = c / 2. Symbols 0 to 250 are data and symbols 251 to 254 are parity, so characters 0 to 501 of a block carry payload and characters 502 to 509 carry parity. Symbol j is the coefficient of x^(254 - j), and the parity is the remainder of m(x) x^4 divided by g(x).
+
+A super-block carries 4 x 502 = 2008 payload characters, which is 502 words of 64 bits after striping.
+
+Striped stream
+--------------
+
+After alignment the four lanes carry one stream of 64-bit words. Word bits 16n+15:16n come from lane n, so character k of the stream travels on lane k mod 4. Each super-block carries 502 words.
+
+Packets
+-------
+
+The striped stream carries packets of whole words. A packet is a header word followed by L payload words, where L is the header's length field. The first word of every super-block is a packet header, so a packet never crosses a super-block boundary and a transmitter pads the end of each super-block with FILL packets.
+
+=========  ======  ============================================================
+Type       Code    Function and fields
+=========  ======  ============================================================
+FILL       0       padding, payload discarded
+VIDEO      1       L pixel words; bits 47:32 are the column x of the first pixel
+LINE       2       start of line y (bits 31:16); L is 0
+FRAME      3       start of frame, line 0; L is 0
+BLANK      4       L blanking words, discarded
+DATA       5       data packet: header and payload go to the packet stream
+=========  ======  ============================================================
+
+Bits 63:60 of a header hold the type and bits 59:48 the length L. A header with any other type code is a format error. A pixel word holds two 32-bit pixels, the pixel at column x in bits 31:0 and the pixel at x + 1 in bits 63:32, where x is even. A pixel holds three 10-bit components in bits 29:0, and bits 31:30 are not compared by default.
+
+Lane partition
+==============
+
+Every lane input is captured by a register and every lane output is driven by a register, scan and clock aside.
+
+Input and lock
+--------------
+
+The input unit registers phy_char and phy_valid, classifies each character and tracks the super-block position. The lock state machine has three states.
+
+* Search. The lane waits for a valid SR character. On SR it seeds the descrambler and enters Verify at position 0.
+* Verify. The lane counts characters. If the character at the next position 0 (2041 characters after the SR) is SSB, the lane enters Locked. Otherwise it returns to Search, or starts Verify again if that character is an SR.
+* Locked. lane_locked is high. Positions follow from the count alone. The character at each position 0 is taken as the marker that the group cadence expects, even if it is damaged, so the descrambler is reseeded at the expected SR position. A position 0 that does not hold the expected marker is a marker miss. Three consecutive misses drop lock. A marker code at a data position is counted as an extra marker and is processed as the data character that it corrupts.
+
+While Locked, each character that is not a valid data character at a data position is an invalid character and is processed as data from its bits 15:0, so the corrector can repair it. The lane drops lock when more than 32 holes fall between two position-0 characters, or when its buffer would overflow. A lane that drops lock returns to Search, and the aligner realigns. phy_valid is ignored while the lane's reset is active.
+
+Decode
+------
+
+The descrambler removes the scrambler from data positions. The syndrome unit accumulates S_i = c(alpha^i) for i = 0 to 3 for all four codewords, two bytes per cycle. At the end of a block the sixteen syndromes are handed to the solver one codeword at a time.
+
+The solver finds an unnormalised error locator sigma(x) = sigma0 + sigma1 x + sigma2 x^2 and the error evaluator with one GF(2^8) inversion. With det = S1^2 + S0 S2:
+
+* If every syndrome is zero, the codeword has no error.
+* If det is not zero, sigma0 = det, sigma1 = S1 S2 + S0 S3 and sigma2 = S1 S3 + S2^2, and two errors are expected.
+* If det is zero, S1 S3 + S2^2 is zero and S0 and S1 are not zero, then sigma0 = S0, sigma1 = S1, sigma2 = 0, and one error is expected.
+* Otherwise the codeword is uncorrectable.
+
+The evaluator is Omega0 = S0 sigma0 and Omega1 = S1 sigma0 + S0 sigma1. The solver forms A = Omega0 / sigma1 and B = Omega1 / sigma1, which needs the one inversion (sigma1 to the power 254, three levels of multiplies). The Chien search tests sigma(alpha^(j+1)) = 0 for each symbol j, CHIEN_WIDTH symbols per cycle, and the error value at a root is Y = A alpha^(254 - j) + B. A codeword is uncorrectable when the number of roots differs from the number of expected errors, and its eight or fewer characters' lane_fault flags are set. A codeword with a root at a parity symbol is corrected as usual, although parity is never read.
+
+CHIEN_WIDTH is a parameter of the Chien unit with a module default and no override. One codeword takes C = ceil(255 / CHIEN_WIDTH) cycles and a block takes 4C, which keeps pace with the link for every allowed width (4 to 16).
+
+Decode latency
+--------------
+
+Let the last character of a block (c = 509) be at phy_char with phy_valid high in cycle t. The decode pipeline has these stages.
+
+============================  ===============================
+Stage                         Cycle that holds the character
+============================  ===============================
+input register                t + 1
+position and class register   t + 2
+descrambler register          t + 3
+syndromes complete            t + 4
+============================  ===============================
+
+Codeword k (0 to 3) enters the solver in cycle t + 5 + kC. The solver has a latency of 8 cycles, the Chien search for codeword k runs in the C cycles that follow, and its corrections are in the correction table one cycle after its search ends. lane_block_done is then driven high for one cycle at the lane output in cycle t + L_dec, with L_dec = 15 + 4C. With CHIEN_WIDTH = 8, C = 32 and L_dec = 143.
+
+Block buffer
+------------
+
+The buffer holds 1024 payload characters in two fakeram7_128x64 macros, four characters to a 64-bit word (character 4w + i in bits 16i+15:16i of word w, word w in macro w mod 2 at row w / 2). Markers and parity are not stored. A super-block writes 2008 characters, so every super-block starts at a word boundary. Writes never wait. Reads are fetched ahead into a holding queue, so align_read can take one character in every cycle.
+
+Corrections are applied on read. A correction table holds, for four blocks in flight, up to two corrections (symbol and value) and an uncorrectable flag for each codeword. A character read at block position c has its high byte corrected by codeword (c mod 2) x 2 and its low byte by codeword (c mod 2) x 2 + 1, both at symbol c / 2.
+
+After align_clear, after lock is lost and after reset, the buffer is emptied, decodes in progress are discarded and their lane_block_done pulses are never sent. Writing restarts at the next position 0 while locked, and lane_sb_seen pulses when that marker is accepted. lane_sb_seen then pulses at every further marker that starts a super-block written into the buffer.
+
+If align_read is high at the lane input in cycle u, the character is at lane_data with lane_valid high in cycle u + 3. lane_sb_start is high with the first payload character of each super-block, and lane_fault is high with a character that an uncorrectable codeword touches.
+
+Lane events and map
+-------------------
+
+The lane drives eight per-cycle event pulses on lane_event and counts them.
+
+=====  ==================  =====================================================
+Bit    Event               Pulse
+=====  ==================  =====================================================
+0      invalid             an invalid character at a data position while Locked
+1      marker miss         a position 0 without the expected marker while Locked
+2      extra marker        a marker code at a data position while Locked
+3      corrected           a codeword with one or two corrected symbols
+4      uncorrectable       an uncorrectable codeword
+5      hole                a cycle with phy_valid low while Locked
+6      lock lost           the lane leaves Locked
+7      overflow            a character that would overflow the buffer
+=====  ==================  =====================================================
+
+The lane map keeps eight 16-bit saturating counters for each of 256 time bins in two fakeram_256x64 macros (counters 0 to 3 in one, 4 to 7 in the other, counter i in bits 16(i mod 4)+15:16(i mod 4)). While map_enable is set, the open bin counts events for 256 << bin_shift cycles, and its counters are then written to the bin's entry in one write, the bin index advances (255 wraps to 0) and the counters restart from zero. While map_enable is clear, the bin timer and the open counters hold. A map clear, by reset or by command, writes zero to all 256 entries in 256 cycles and restarts at bin 0, and the map counts no event while it clears.
+
+Top level
+=========
+
+Lane pipes
+----------
+
+Every lane output passes two registers before the aligner, and every lane input (align_read, align_clear, reg_valid, reg_write, reg_addr, reg_wdata and rst_n) is driven through two registers from its source. All four lanes have the same depth, so the position of a lane on the die never changes a latency.
+
+Aligner
+-------
+
+The aligner aligns the lanes on super-block markers and drives one align_read to all four lanes. It acts as follows.
+
+1. While align_enable is clear or any lane is not locked, the aligner is idle and not aligned.
+2. It pulses align_clear to all lanes and clears its decode credits. For 16 cycles after the pulse it ignores lane_sb_seen and lane_block_done, which is longer than the round trip through the pipes, so no pulse from before the clear is counted.
+3. It waits for lane_sb_seen from every lane. If some lane has not reported within 256 cycles of the first report, the aligner pulses align_clear again at once and repeats from this step. Because the second attempt starts after every lane's marker of the same super-block, it succeeds whenever the skew between lanes is within the window of 256 characters.
+4. Aligned. The aligner keeps one credit count per lane, incremented by lane_block_done. At the start of each block it waits until every lane has a credit, takes one credit from each and drives align_read for 502 consecutive cycles. The lanes therefore stay in lockstep, and a late block delays the stream instead of leaving uncorrected.
+
+The aligner checks lockstep on every returned character: lane_valid, and lane_sb_start on the first character of each super-block, must agree on all four lanes. A lockstep error, a lane that drops lock or align_enable clearing ends alignment, and the aligner starts again from step 1.
+
+The skew window is 256 characters. Holes in one lane add to its skew, and the bound on holes (at most 32 between two markers) is part of that window. A block is read once every lane has decoded it, about L_dec + skew cycles after its last character reached the earliest lane, and by then the earliest lane has stored at most 502 + 256 + L_dec + 32 characters (933 with CHIEN_WIDTH = 8), which fits the 1024-character buffer.
+
+The aligner registers the four returned characters as one word with its valid, super-block start and fault flags (the OR of the lanes' lane_fault).
+
+Rebuild
+-------
+
+The rebuild stage parses packets from the aligned words. The first word of each super-block is taken as a header, whatever the parser expected, so the parser finds the packet boundary again within one super-block after alignment or a damaged header. A header with an unknown type, a header with its fault flag set, or a packet that is still open when a super-block starts is a format error, and the parser discards words up to the next super-block.
+
+Its output register carries either a pixel word, a re-aim event (FRAME sets the position to column 0 of line 0, LINE to column 0 of line y, VIDEO to column x of the current line), a blanking word, or a packet-stream word (the header and payload of a DATA packet).
+
+Reference generator
+-------------------
+
+The reference generator keeps the position (x, y) of the next pixel word. A re-aim event sets it, and each pixel word advances x by 2. Blanking words do not advance it. A slipped or repeated pixel therefore costs mismatches only up to the next VIDEO header. The expected pixel at (x, y) is built from the column table entry x / 4 (mod 256) and the row table entry y / 4 (mod 256), pixel x mod 4 and pixel y mod 4 of those entries, as column XOR row, column alone or row alone (pixel_op 0, 1 and 2).
+
+The pipeline from the rebuild output to the comparator has five registers.
+
+======================  =========================================================
+Stage                   Content
+======================  =========================================================
+position                pixel word with its (x, y)
+table address           column and row table addresses at the macros' pins
+table data              both table entries, registered in the macros
+expected pixels         two expected pixels
+comparator input        received word, expected word and position
+======================  =========================================================
+
+A re-aim event at the rebuild output in cycle t sets the position used by any pixel word at the rebuild output in cycle t + 1 or later. The realign loop from a line or frame marker at the rebuild output to the first re-aimed reference at the comparator input is therefore six cycles (the marker cycle and five stages), within the limit of seven. A pattern-table read is one cycle from registered address to registered data, because the rebank adds no bank select.
+
+Comparator
+----------
+
+The comparator takes one pixel word a cycle. A pixel mismatches when (received XOR expected) AND compare_mask is not zero. It counts compared words and mismatched pixels, and sends each word's mismatch flags and position to the frame map, capture and trigger.
+
+Frame map
+---------
+
+The frame map keeps 8-bit saturating mismatch counts for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
+
+The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of a line, and register-bus reads wait at most a few cycles. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
+
+Capture and trigger
+-------------------
+
+Capture builds 64-bit records from one source that capture_source selects: every aligned word (1), one record per mismatched pixel word (2), or every word of the packet stream (3). A mismatch record holds y in bits 63:48, x in bits 47:32, the mismatch flags of pixels 1 and 0 in bits 31:30, and in bits 29:0 the masked difference of pixel 0 if it mismatched, else of pixel 1. Records pass a 16-word FIFO to an output register with one skid entry, so cap_ready is only registered on the way in. A record that finds the FIFO full is dropped and counted. A word is transferred in every cycle in which cap_valid and cap_ready are both high, and cap_valid never falls without a transfer.
+
+trig_out[i] is the event that field i of trig_select names, registered. The events are listed with the trig_select register in the interface document.
+
+Register bus and APB bridge
+---------------------------
+
+The APB slave runs in pclk and has registered responses. Each access that needs clk_char crosses through a four-phase request and acknowledge handshake, with two-stage synchronizers on both sides, to the register bus master in clk_char. The master decodes the address and reaches the top registers, the pattern tables, the frame map and, through their pipes, each lane's registers and map over reg_valid, reg_write, reg_addr, reg_wdata, reg_ready and reg_rdata. The bridge status register is answered in pclk without the handshake.
+
+Pattern table entries are 128 bits and the macros have no write mask, so an entry is staged from four APB writes and written whole by the write of its last word. Tables are written and read only while ref_enable is clear. Otherwise the access ends with PSLVERR.
+
+Memories and the rebank
+=======================
+
+Every SRAM sits behind a wrapper. The wrapper holds chip enable low while scan_en is high and gates the macro's clock with its chip enable through the clock-gate wrapper, so an idle macro draws no clock power. The reduced kit has no fakeram_256x128, so each 256 x 128 memory of the architecture is rebanked onto two fakeram_256x64 macros side by side in width (bits 63:0 and 127:64) on the same address, chip enable and write enable. No bank select is added, so capacity and read latency are unchanged.
+
+=======================  ========  =============  ===================  ==============
+Function                 Level     Logical size   Macros               Per instance
+=======================  ========  =============  ===================  ==============
+block buffer             frx_lane  256 x 64       fakeram7_128x64      2
+lane error map           frx_lane  256 x 128      fakeram_256x64       2 (rebanked)
+column pattern table     frx_top   256 x 128      fakeram_256x64       2 (rebanked)
+row pattern table        frx_top   256 x 128      fakeram_256x64       2 (rebanked)
+frame error map          frx_top   4 x 256 x 64   fakeram_256x64       4
+=======================  ========  =============  ===================  ==============
+
+The design has 24 macros, 16 in the lanes and 8 in the top. The kit's fakeram_256x64 model ORs each write into the array and fakeram7_128x64 ships no model, so the project uses its own plain-write models of both shapes in every simulation, and the testbench checks that a written zero reads back as zero in every memory.
+
+Clocks, modes and resets
+========================
+
+=========  =====================  =========  ========  ==========================================
+Clock      Port                   func       shift     Domain
+=========  =====================  =========  ========  ==========================================
+clk_char   clk_char (south)       0.900 ns   10 ns     the lanes and the top except the APB slave
+pclk       pclk (west)            10 ns      10 ns     the APB slave and its side of the handshake
+=========  =====================  =========  ========  ==========================================
+
+The clocks are asynchronous. In mode shift, scan_en is high and every chain shifts at 100 MHz. Clock gates are ICG cells behind one wrapper, whose test enable is scan_en. Every functional flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset, and the clock-gate wrapper is open while its local reset is asserted, so registers behind a closed gate still reset.
+
+==========  ========  =======================================================================
+Reset       Domain    Path
+==========  ========  =======================================================================
+rst_char_n  clk_char  three-stage synchronizer, then two distribution registers to every lane
+                      (lane port rst_n) and to the top's units
+preset_n    pclk      two-stage synchronizer
+==========  ========  =======================================================================
+
+rst_char_n resets every clk_char register that has a reset, including all configuration and status, and starts the clear sweeps of the four lane maps and the frame map (256 cycles). preset_n resets only the APB slave. Each side of the handshake receives the other domain's reset state through a two-stage synchronizer. A transfer in flight when either side resets is dropped on both sides, and the APB access ends with PSLVERR if the slave is not itself in reset. An APB access that needs clk_char while that domain is in reset or in its reset clear sweep ends with PSLVERR, and the bridge status register shows that state.
+
+The minimum reset lengths cover the synchronizers of both domains, the reset pipeline and the handshake.
+
+==========  ===================  ==========================================================
+Reset       Minimum low time     Reason
+==========  ===================  ==========================================================
+rst_char_n  64 clk_char cycles   three synchronizer stages, two distribution stages, the
+                                 lane register, and two pclk cycles for the slave to see it
+preset_n    4 pclk cycles        two synchronizer stages, and two clk_char synchronizer stages
+==========  ===================  ==========================================================
+
+If rst_char_n is sampled high first at clock edge E, the lanes accept phy characters from the cycle that ends at edge E + 6.
+
+Latencies
+=========
+
+Every latency below is fixed, in cycles of clk_char, and the testbench checks each one cycle for cycle. C = ceil(255 / CHIEN_WIDTH) and L_dec = 15 + 4C.
+
+=====================================================  ==========================  ==================
+From                                                   To                          Cycles
+=====================================================  ==========================  ==================
+rst_char_n sampled high (edge E)                       first accepted character    6 (edge E + 6)
+last character of a block on the latest lane's phy     lane_block_done at the lane L_dec
+lane_block_done at the lane (the last credit)          align_read at the lanes     5
+align_read at the lane                                 lane_data at the lane       3
+lane_data at the lane                                  aligned word                3
+aligned word                                           cap_data, source 1          3
+last character of a block on the latest lane's phy     its first word on cap_data  L_dec + 14
+rebuild output (pixel word)                            comparator input            5
+re-aim at the rebuild output                           first re-aimed comparison   6
+aligned word (pixel word)                              trig_out (mismatch)         8
+aligned word (pixel word)                              cap_data, source 2          10
+=====================================================  ==========================  ==================
+
+The mismatch trigger of a pixel word therefore leaves 5 cycles after the same word would leave on cap_data with capture_source 1, and its mismatch record 7 cycles after it. A lane's characters cross the top in the same number of cycles whichever lane it is.
+
+Verification
+============
+
+The Python reference model (``model/``) covers the whole path at the transaction level, from encoded lane characters to capture records, map contents and trigger events, and generates the testbench's input cases (``tests/cases/``). The self-checking top-level testbench is written from this specification. Its sustained workload prints ``FIGURE lane_gbps``, which is 18 bits times the characters accepted per lane in a steady-state window of whole super-blocks, over the window's time at the bench's clock period. The run fails if any payload character of those super-blocks does not reach the rebuild stage in order, which the bench sees through capture source 1.
