@@ -1,4 +1,4 @@
-CHIEN_WIDTH = 8
+CHIEN_WIDTH = 16
 
 
 def chien_cycles(width=CHIEN_WIDTH):
