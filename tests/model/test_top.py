@@ -1,6 +1,6 @@
 import pytest
 
-from helpers import cycles_of, lane_streams, video_superblocks, words_of
+from streams import cycles_of, lane_streams, video_superblocks, words_of
 from model import latency, link, top
 
 

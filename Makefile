@@ -1,0 +1,121 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+TIMEOUT ?= 4h
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+KIT := $(BUILD)/kit/asap7
+
+export FLOW_HOME THREADS
+export KIT
+
+YOSYS := timeout $(TIMEOUT) yosys -q
+OPENROAD := timeout $(TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: all ci kit check-kit synth-lane place-lane views-lane synth-top place-top validate early-lane early-top clean FORCE
+all: place-lane place-top
+
+# kit
+kit: $(KIT)/withdrawn.txt $(BUILD)/kit/withdrawn.pass
+
+$(KIT)/withdrawn.txt: $(BUILD)/kit/setup.hash
+	flow/kit/setup.sh $(KIT)
+
+$(BUILD)/kit/setup.hash: FORCE
+	@flow/hash.sh $@ flow/kit/setup.sh
+
+check-kit $(BUILD)/kit/withdrawn.pass: $(KIT)/withdrawn.txt flow/kit/check_withdrawn.sh flow/kit/withdrawn.v flow/synth.tcl flow/common.tcl
+	flow/kit/check_withdrawn.sh $(KIT) $(BUILD)/kit/withdrawn | tee $(BUILD)/kit/withdrawn.log
+	grep -q '^PASS' $(BUILD)/kit/withdrawn.log && touch $(BUILD)/kit/withdrawn.pass
+
+# one chain of stages per level; a stage restarts when the contents of its
+# scripts, settings, constraints or its input database change
+define level
+$(1)_OUT := $(BUILD)/$(1)
+$(1)_SETTINGS ?= flow/settings/$(1).tcl
+$(1)_JSON ?= designs/$(1).json
+$(1)_RTL = $$(shell jq -r '.files[]' $$($(1)_JSON))
+$(1)_ENV = DESIGN=$(1) OUT=$$($(1)_OUT) SETTINGS=$$($(1)_SETTINGS)
+$(1)_COMMON := flow/common.tcl $$($(1)_SETTINGS)
+$(1)_SDC := constraints/$(1)_func.sdc
+
+$(1)_VIEWS := $(2)
+
+$$($(1)_OUT)/synth.hash: FORCE $(KIT)/withdrawn.txt $(BUILD)/kit/withdrawn.pass
+	@flow/hash.sh $$@ flow/synth.tcl flow/common.tcl $$($(1)_SETTINGS)@kit,synthesis $$($(1)_JSON) $$($(1)_RTL) $(KIT)/withdrawn.txt
+$$($(1)_OUT)/synth.v: $$($(1)_OUT)/synth.hash
+	mkdir -p $$($(1)_OUT)/logs
+	$$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" $(YOSYS) -l $$($(1)_OUT)/logs/synth.log -c flow/synth.tcl
+	cat $$($(1)_OUT)/synth_cells.txt
+
+$$(eval $$(call stage,$(1),scan,flow/scan.tcl,synth.v))
+$$(eval $$(call stage,$(1),floorplan,flow/floorplan.tcl,scan.odb))
+$$(eval $$(call stage,$(1),macros,flow/$(1)/macros.tcl flow/checks.tcl,floorplan.odb))
+$$(eval $$(call stage,$(1),pins,flow/$(1)/pins.tcl,macros.odb))
+$$(eval $$(call stage,$(1),pdn,flow/$(1)/pdn.tcl flow/checks.tcl,pins.odb))
+$$(eval $$(call stage,$(1),global,flow/global.tcl flow/checks.tcl $$($(1)_SDC),pdn.odb))
+$$(eval $$(call stage,$(1),stitch,flow/stitch.tcl,global.odb synchronizers.txt))
+$$(eval $$(call stage,$(1),repair,flow/repair.tcl flow/checks.tcl $$($(1)_SDC),stitch.odb))
+$$(eval $$(call stage,$(1),placed,flow/detail.tcl $$($(1)_SDC),repair.odb))
+
+$$($(1)_OUT)/reports/placed_summary.txt: $$($(1)_OUT)/placed.odb flow/report.tcl $$($(1)_SDC)
+	STAGE=placed $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/logs/report.log flow/report.tcl
+endef
+
+# stage LEVEL NAME SCRIPTS INPUTS: the first script runs, every file is
+# hashed, and the views of hardened blocks count as inputs of every stage
+define stage
+$$($(1)_OUT)/$(2).hash: FORCE $$(addprefix $$($(1)_OUT)/,$(4)) $$($(1)_VIEWS)
+	@flow/hash.sh $$@ $(3) $$($(1)_COMMON) $$(addprefix $$($(1)_OUT)/,$(4)) $$($(1)_VIEWS)
+$$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash
+	mkdir -p $$($(1)_OUT)/logs
+	$$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/logs/$(2).log $(firstword $(3))
+endef
+
+$(eval $(call level,frx_lane,))
+$(eval $(call level,frx_top,$(addprefix $(BUILD)/frx_lane/views/frx_lane,.lef _SS.lib _TT.lib _FF.lib)))
+
+$(BUILD)/frx_lane/synchronizers.txt $(BUILD)/frx_top/synchronizers.txt: %/synchronizers.txt: %/synth.v
+
+synth-lane: $(BUILD)/frx_lane/synth.v
+place-lane: $(BUILD)/frx_lane/reports/placed_summary.txt
+synth-top: $(BUILD)/frx_top/synth.v
+place-top: $(BUILD)/frx_top/reports/placed_summary.txt
+
+# lane abstract and timing view for the top, from the latest lane database
+LANE_VIEW_STAGE ?= placed
+views-lane: $(BUILD)/frx_lane/views/frx_lane.lef
+$(addprefix $(BUILD)/frx_lane/views/frx_lane,_SS.lib _TT.lib _FF.lib): $(BUILD)/frx_lane/views/frx_lane.lef
+$(BUILD)/frx_lane/views/frx_lane.lef: $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb flow/views.tcl constraints/frx_lane_view.sdc constraints/frx_lane_func.sdc
+	mkdir -p $(BUILD)/frx_lane/views
+	for corner in FF TT SS; do \
+	    CORNER=$$corner STAGE=$(LANE_VIEW_STAGE) $(frx_lane_ENV) $(OPENROAD) -log $(BUILD)/frx_lane/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# sign-off configuration and early checks
+validate:
+	signoff validate signoff/frx_lane.toml
+	signoff validate signoff/frx_top.toml
+
+early-lane: $(BUILD)/frx_lane/placed.odb
+	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/placed.odb
+
+early-top: $(BUILD)/frx_top/synth.v
+	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v
+
+# every landing: sign-off's source checks, the lane through global
+# placement and the early constraint checks of both levels
+ci: kit
+	signoff run signoff/frx_lane.toml --only lock,design,bench
+	signoff run signoff/frx_top.toml --only lock,design,bench
+	$(MAKE) $(BUILD)/frx_lane/global.odb
+	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/global.odb
+	$(MAKE) synth-top
+	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v
+
+clean:
+	rm -rf $(BUILD)/frx_lane $(BUILD)/frx_top $(BUILD)/kit
+
+FORCE:

@@ -1,0 +1,153 @@
+====
+Flow
+====
+
+Both levels are built by the project's own Yosys and OpenROAD Tcl, one script per stage, driven by make from the repository root. The partition ``frx_lane`` is built first. Its abstract and timing views then stand in for the four lane instances when the top ``frx_top`` is built. Every result lies under ``build/`` and is rebuilt from committed files by ``make``.
+
+Kit
+===
+
+The flow reads only a run-time copy of the ASAP7 platform in ``build/kit/asap7``, which ``flow/kit/setup.sh`` copies from ``$FLOW_HOME/platforms/asap7`` (``make kit``). Every view of the withdrawn fakeram_256x128 (LEF, Liberty and Verilog, plus any GDS or configuration line that names it) is left out, and the files removed are listed in ``build/kit/asap7/withdrawn.txt``. Synthesis and every OpenROAD session read all the SRAM views that the copy holds, so an instance of the withdrawn macro has nothing to link against.
+
+``flow/kit/check_withdrawn.sh`` synthesizes a one-line module that instantiates fakeram_256x128 with the flow's own synthesis script. It passes only when synthesis stops because the module is not part of the design, and every synthesis run depends on it.
+
+=========================================  ===========================================================
+Kit given to the check                     Result
+=========================================  ===========================================================
+``build/kit/asap7`` (run-time copy)        PASS, synthesis stops at the unknown fakeram_256x128
+``$FLOW_HOME/platforms/asap7`` (stock)     FAIL, fakeram_256x128 is synthesized
+=========================================  ===========================================================
+
+Stages
+======
+
+Each stage reads the database of the stage before it and saves ``build/NAME/STAGE.odb``. A stage is rerun when the contents of its script, the level's settings, its constraints or its input change, which ``flow/hash.sh`` records in ``build/NAME/STAGE.hash``. Dates alone never restart a stage.
+
+=========  ================================  =================================================================
+Stage      Script                            Work
+=========  ================================  =================================================================
+synth      ``flow/synth.tcl``                RTL from ``designs/NAME.json`` to ``synth.v``, hierarchy kept
+scan       ``flow/scan.tcl``                 every DFFHQN replaced by the SDFH of the same drive and name
+floorplan  ``flow/floorplan.tcl``            die and core, rows, tracks
+macros     ``flow/NAME/macros.tcl``          macros placed by query of their master, rows cut, taps
+pins       ``flow/NAME/pins.tcl``            ports on their edges
+pdn        ``flow/NAME/pdn.tcl``             power grid
+global     ``flow/global.tcl``               timing-driven global placement
+stitch     ``flow/stitch.tcl``               scan chains stitched by location
+repair     ``flow/repair.tcl``               port buffers, slew, capacitance, fanout and setup repair
+placed     ``flow/detail.tcl``               detailed placement and its check
+report     ``flow/report.tcl``               setup and hold at SS in mode func, area, cells
+=========  ================================  =================================================================
+
+The flow stops on these faults, each of which was seen to stop it once on a broken input.
+
+======================  ==========  ===================================================================
+Fault                   Stage       Seen on
+======================  ==========  ===================================================================
+SDC names nothing       global      a port name that the lane lacks (STA-0366)
+unconstrained endpoint  global      a lane with only its clock constrained
+illegal macro           macros      two block buffer macros moved onto each other
+unconnected supply      pdn         one cell's VDD pin disconnected
+strip under 48 um       floorplan   a strip of 60 um asked of a top that leaves 50 um
+======================  ==========  ===================================================================
+
+Scan inputs that are not stitched yet are let through at global placement, and the constraint check is repeated in the repair stage once the chains exist.
+
+The make targets are ``kit``, ``synth-lane``, ``place-lane``, ``views-lane``, ``synth-top`` and ``place-top``. ``THREADS`` (default 4) sets the thread count of every tool, and each tool run is stopped after ``TIMEOUT``. Clock tree, routing and finishing stages will follow ``placed`` in the same chain. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: sign-off's lock, design and bench checks on both levels, the lane through global placement with its early checks, and the top's synthesis with its early checks.
+
+Settings
+========
+
+The settings of each level are in ``flow/settings/NAME.tcl``, grouped by stage.
+
+Synthesis
+---------
+
+Synthesis keeps every module of the level, so registers keep their names and equal registers in different units are never merged. The top is synthesized with ``frx_lane`` as a black box. Cells are mapped from the SS Liberty of the LVT cells, while RVT and SLVT are read for later repair. The generic ``synth`` runs without its own ABC pass and without the platform's adder map, and ABC maps for a delay target of 900 ps. Registers are renamed after their output nets before flip-flop mapping. The cells never used in mapping are the platform's ``*x1p*`` and ``*xp*`` cells, the scan flops and clock gates (instantiated or swapped in later) and DFFHQx4, which has no scan twin. ``synth_cells.txt`` gives instances, flops, clock gates, macros and standard cell area, and ``synchronizers.txt`` lists the frx_sync instances.
+
+Floorplan
+---------
+
+The lane core is sized from the area of the scan netlist, standard cells and macros together, at 52% utilization and a height of 0.36 times its width, on a 1.08 um margin. The top takes its width from the row of four lanes and its height from the 5:1 outline.
+
+=====================  ====================================================================
+Quantity               Rule
+=====================  ====================================================================
+lane core              (cell area + 2,127 um2 of macros) / 0.52, height 0.36 x width
+top width              4 lane widths + 3 channels of 4.32 um + 2 x 2.16 um + 2 x 1.08 um
+top height             top width / 5
+north strip            top core height - 4.32 um south row - lane height - 2.16 um halo
+=====================  ====================================================================
+
+The strip must be at least 48 um tall, and the floorplan stage stops otherwise. With lane dies of w by h um that needs 0.8 w - h of at least 52.7 um, which sets the lane's height ratio of 0.36. The first synthesis of the lane gives 1,949 um2 of cells after the scan swap, so the sizes are as follows.
+
+==========  ======================  =====================  ============
+Level       Core (um)               Die (um)               Utilization
+==========  ======================  =====================  ============
+frx_lane    147.582 x 53.190        149.742 x 55.350       51.9%
+frx_top     616.302 x 121.770       618.462 x 123.930      56.3%
+==========  ======================  =====================  ============
+
+The top's utilization counts the lanes and SRAMs as macros. Its north strip is 59.9 um tall. The outline is fixed at RTL freeze from the lane's synthesized area.
+
+Macros and pins
+---------------
+
+In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back at 60% of the core width, halfway up, on the path from the phy pins to the north pins, with their pins facing west and east. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 120 um centre region with their pins east, and the four frame map banks east of it with their pins west, all flush with the north edge in R0 or MY.
+
+=========  ===============================================================================
+Level      Pins
+=========  ===============================================================================
+frx_lane   clk_char at the centre of the north edge, the other register bus, aligner and lane
+           outputs between 50% and 95% of the north edge, phy_char and phy_valid in bit order
+           between 30% and 80% of the south edge, scan ports between 15% and 28% of it
+frx_top    clk_char and rst_char_n at the centre of the south edge, each lane's phy and scan
+           ports under that lane's own pins, cap_* and trig_out in the middle fifth of the
+           north edge, pclk, preset_n, apb_*, scan_en and chains 16 to 20 on the west edge
+=========  ===============================================================================
+
+Power grid
+----------
+
+The lane has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps 0.288 um wide at a 5.4 um pitch, and its block pins on M6. The SRAM supply pins on M4 join the M5 straps. The top adds M7 straps of 0.544 um at a 10.8 um pitch over the whole die, joined to the lanes' M6 pins, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch with its pins on M9. The vias from M6 to M7 and from M8 to M9 are placed on a wider cut pitch, because the default arrays break the cut spacing rules.
+
+Scan
+----
+
+Scan is inserted by the project's own database scripts, because scan_replace fails on ASAP7. Every DFFHQNx1 to x3 is replaced before the floorplan by the SDFH of the same drive under the same name, with its scan enable on scan_en. After global placement the flops of each clock domain are split by x into bands of equal count, one a chain, and each chain runs north along the west half of its band and back south along the east half, between its scan_in and scan_out ports. The tie cell that drove the port in the RTL is removed. No chain ends on a flop of a synchronizer. SDFH has only QN, so every chain inverts at each stage.
+
+=========  =========  ===================================
+Level      Chains     Clock
+=========  =========  ===================================
+frx_lane   0 to 3     clk_char
+frx_top    16 to 19   clk_char
+frx_top    20         pclk
+=========  =========  ===================================
+
+Chains 4n to 4n+3 of the top run through lane n and are wired in the top's RTL.
+
+Placement
+---------
+
+Global placement is timing driven at a target density of 0.62 in the lane and 0.55 in the top. Repair and detailed placement use LVT cells only, RVT and SLVT being held back for timing closure. The lane routes on M1 to M6 and the top on M1 to M7.
+
+Lane port budgets
+=================
+
+The lane's budgets are derived from the top's, because every lane input is captured by a register and every lane output is driven by one. They count from the mean clock arrival at the lane's registers, like the top's.
+
+==========================================  ===========  ==========  ==================================
+Lane ports                                  Direction    Budget      Source or sink at the top
+==========================================  ===========  ==========  ==================================
+phy_char, phy_valid                         input        405 ps      phy port through the input row
+rst_n, align_read, align_clear, reg_*       input        270 ps      top pipe or distribution register
+lane_*, reg_ready, reg_rdata                output       270 ps      top pipe register
+scan_en, scan_in, scan_out                  both         30%         top scan port
+==========================================  ===========  ==========  ==================================
+
+The phy characters are not registered at the top. They arrive with the top's input delay of 315 ps and pass the input buffer row and the wire to the lane pin, for which 90 ps are allowed, so the lane sees 405 ps (45% of the period) and keeps 468 ps after setup uncertainty for its own input register. The other inputs leave a top register and cross the strip through a few buffers within 270 ps (30%), which leaves the lane 603 ps. An output of 270 ps covers the wire and buffers to the top's pipe register and its setup, while the lane needs only its clock-to-output and an output buffer. In mode shift the same fractions apply to the 10 ns period. Sign-off does not compare the two levels' budgets, so flat timing across both levels is the proof.
+
+Constraints
+===========
+
+``constraints/`` holds one SDC per level and mode (``frx_lane_func.sdc``, ``frx_lane_shift.sdc``, ``frx_top_func.sdc`` and ``frx_top_shift.sdc``) and ``frx_lane_view.sdc``, which reads the lane's func constraints without the driving cell on clk_char for the lane's timing views. Mode func holds scan_en at 0. Mode shift holds it at 1 and runs both clocks at 10 ns. Every cell and net is derated by 5%, and the SRAMs by 10% in its place, because their views are typical only. The board resets and the APB handshake between pclk and clk_char are bounded to 900 ps without clock latency, with no hold check.

@@ -1,0 +1,84 @@
+source flow/common.tcl
+source $::env(SETTINGS)
+
+load_stage floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set centre [expr {($core_left + $core_right) / 2}]
+
+proc put_macro {inst x y orient} {
+    global dbu
+    # macro pins sit on the M4 track grid, and the origin on the placement grid
+    set x [snap $x 0.216]
+    set y [expr {floor($y / 0.048) * 0.048}]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
+}
+
+proc macro_size {inst} {
+    global dbu
+    set master [$inst getMaster]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# lanes along the south edge in phy order, the eastern two mirrored so
+# that every lane's north pins sit toward the die centre
+set lanes [macro_instances frx_lane]
+if {[llength $lanes] != 4} {
+    error "macros: expected 4 instances of frx_lane, found [llength $lanes]"
+}
+lassign [macro_size [lindex $lanes 0]] lane_width lane_height
+set x [expr {$core_left + $lane_side_um}]
+set index 0
+foreach inst $lanes {
+    put_macro $inst $x [expr {$core_bottom + $south_row_um}] [expr {$index < 2 ? "R0" : "MY"}]
+    set x [expr {$x + $lane_width + $lane_channel_um}]
+    incr index
+}
+
+# SRAMs in the north strip, flush with the north edge, on either side of
+# the aligner: pattern tables west with pins east, frame map east with pins west
+set tables {}
+set maps {}
+foreach inst [macro_instances fakeram_256x64] {
+    if {[string match $table_pattern [$inst getName]]} {
+        lappend tables $inst
+    } elseif {[string match $map_pattern [$inst getName]]} {
+        lappend maps $inst
+    } else {
+        error "macros: [$inst getName] is neither a pattern table nor a frame map bank"
+    }
+}
+if {[llength $tables] != 4 || [llength $maps] != 4} {
+    error "macros: expected 4 table and 4 frame map macros, found [llength $tables] and [llength $maps]"
+}
+lassign [macro_size [lindex $tables 0]] sram_width sram_height
+set y [expr {$core_top - $sram_height}]
+set x [expr {$centre - $centre_width_um / 2 - $sram_width}]
+foreach inst [lreverse $tables] {
+    put_macro $inst $x $y MY
+    set x [expr {$x - $sram_width - $sram_channel_um}]
+}
+set x [expr {$centre + $centre_width_um / 2}]
+foreach inst $maps {
+    put_macro $inst $x $y R0
+    set x [expr {$x + $sram_width + $sram_channel_um}]
+}
+
+# rows and taps
+# The halo is a little wider than half a lane channel, so that no row of a
+# site or two is left in the channel to take overlapping endcaps.
+cut_rows -halo_width_x [expr {max($macro_halo_um, $lane_channel_um / 2 + 0.216)}] -halo_width_y $macro_halo_um
+tapcell -distance $tap_distance_um -tapcell_master [primary_cell TAPCELL] -endcap_master [primary_cell TAPCELL]
+
+source flow/checks.tcl
+check_macros
+
+save_stage macros

@@ -1,0 +1,1 @@
+module frx_withdrawn; fakeram_256x128 u_macro (); endmodule

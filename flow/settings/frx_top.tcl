@@ -1,0 +1,43 @@
+# kit
+set vt_flavours {LVT RVT SLVT}
+
+# synthesis
+set map_flavours {LVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set abc_delay_ps 900
+set synth_blackboxes {frx_lane}
+
+# floorplan
+set outline_aspect 5.0
+set lane_channel_um 4.32
+set lane_side_um 2.16
+set south_row_um 4.32
+set strip_min_um 48.0
+set core_margin_um 1.08
+set tap_distance_um 25
+
+# macros
+set macro_halo_um 2.16
+set sram_channel_um 8.64
+set centre_width_um 120.0
+set table_pattern *table*
+set map_pattern *map*
+
+# pins
+set pin_layers {M4 M5}
+set pin_spacing_um 0.192
+set capture_pin_span {0.40 0.60}
+set west_pin_span {0.05 0.95}
+
+# power grid
+set strap_pitch_um 5.4
+set m7_pitch_um 10.8
+set mesh_pitch_um 21.6
+
+# scan
+set scan_chains {{16 clk_char} {17 clk_char} {18 clk_char} {19 clk_char} {20 pclk}}
+
+# placement
+set resize_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+set place_density 0.55
+set max_layer M7

@@ -1,0 +1,159 @@
+source flow/common.tcl
+source $::env(SETTINGS)
+
+load_stage global
+set block [ord::get_db_block]
+
+# clock port behind a flop, through clock gates and buffers
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc by_x {a b} {
+    return [expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}]
+}
+
+proc by_y {a b} {
+    return [expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}]
+}
+
+# synchronizer instances from synthesis
+set synchronizers {}
+set handle [open $::env(OUT)/synchronizers.txt]
+foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+        lappend synchronizers [string trim $line]/
+    }
+}
+close $handle
+
+proc in_synchronizer {inst} {
+    global synchronizers
+    set name [string map {\\ ""} [$inst getName]]
+    foreach prefix $synchronizers {
+        if {[string first $prefix $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
+    if {$clock eq ""} {
+        error "stitch: no clock port found behind [$inst getName]"
+    }
+    dict lappend domains $clock $inst
+}
+
+set chain_count {}
+foreach chain $scan_chains {
+    lassign $chain index clock
+    dict incr chain_count $clock
+}
+dict for {clock flops} $domains {
+    if {![dict exists $chain_count $clock]} {
+        error "stitch: [llength $flops] scan flops on $clock, which has no chain"
+    }
+}
+
+# each chain runs north up the west half of its band and back down the east half
+set chains {}
+dict for {clock count} $chain_count {
+    set flops [lsort -command by_x [dict get $domains $clock]]
+    set per_chain [expr {int(ceil(double([llength $flops]) / $count))}]
+    set band 0
+    foreach chain $scan_chains {
+        lassign $chain index chain_clock
+        if {$chain_clock ne $clock} continue
+        set members [lrange $flops [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
+        set half [expr {[llength $members] / 2}]
+        set order [concat \
+            [lsort -command by_y [lrange $members 0 [expr {$half - 1}]]] \
+            [lreverse [lsort -command by_y [lrange $members $half end]]]]
+        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+            if {![in_synchronizer [lindex $order $last]]} break
+        }
+        if {$last < 0} {
+            error "stitch: chain $index holds only synchronizer flops"
+        }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        dict set chains $index $order
+        incr band
+    }
+}
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "stitch: no port $name"
+    }
+    return $bterm
+}
+
+# stitching, output to scan input
+set report [open $::env(OUT)/scan_chains.txt w]
+dict for {index order} $chains {
+    set scan_input [[port_net scan_in\[$index\]] getNet]
+    set previous $scan_input
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block [$inst getName]_scan]
+            $output connect $previous
+        }
+        puts $report "$index [$inst getName]"
+    }
+
+    # scan output leaves its tie cell for the chain's last flop
+    set scan_output [port_net scan_out\[$index\]]
+    set old [$scan_output getNet]
+    $scan_output disconnect
+    foreach iterm [$old getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        odb::dbNet_destroy $old
+    }
+    $scan_output connect $previous
+    puts "stitch: chain $index has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
+}
+close $report
+
+save_stage stitch
