@@ -2,7 +2,7 @@
 Interface
 =========
 
-This document gives what is seen at the ports and registers of ``frx_top`` and ``frx_lane``. Timing and latencies are in the specification (``doc/spec.rst``).
+This document gives what is seen at the ports and registers of ``frx_top`` and ``frx_lane``. Timing and latencies are in the specification, Latencies section.
 
 Top ports
 =========
@@ -35,7 +35,7 @@ scan_out                  out   21     per chain scan chain outputs
 
 Scan chains 4n to 4n+3 run through lane n, chains 16 to 19 through the top's clk_char registers and chain 20 through its pclk registers.
 
-The capture port follows valid and ready. cap_data and cap_valid come from registers, and cap_ready is only registered inside. The PHY inputs have no flow control. The APB slave follows AMBA APB with wait states (PREADY) and error responses (PSLVERR), for 32-bit accesses only. While preset_n is low, apb_pready is low.
+The capture port follows valid and ready. cap_data and cap_valid come from registers, and cap_ready is only registered inside. The PHY inputs have no flow control. The APB slave follows AMBA APB with wait states (PREADY) and error responses (PSLVERR), for 32-bit accesses only. apb_pready is low from at most two pclk cycles after preset_n falls until it rises again.
 
 Address map
 ===========
@@ -54,7 +54,7 @@ Byte address        Region                    Access
 16'hF000            bridge status             read only, answered in pclk
 ==================  ========================  =========================================
 
-Other addresses read as zero and ignore writes, without an error.
+Other addresses read as zero and ignore writes, without an error, and so do writes to read-only registers and maps. Unused addresses inside the lane windows and the top register block need clk_char, so like every access there they end with PSLVERR while that domain is in reset or clearing.
 
 A lane window holds the lane map at byte offsets 0 to 16'h0FFF and the lane registers from 16'h1000. The lane bus takes the word address (byte offset divided by 4), so the map is words 0 to 1023 and the registers start at word 16'h400. Map word 4b + p holds counters 2p (bits 15:0) and 2p + 1 (bits 31:16) of bin b. The map is read only over the bus.
 
@@ -112,7 +112,7 @@ Select  Event
 15      frame map overrun
 ======  ==========================================================
 
-A mismatch event leaves trig_out 8 cycles after its pixel word is aligned. Each other event leaves trig_out one cycle after the register in which its unit raises it.
+A mismatch event leaves trig_out 8 cycles after its pixel word is aligned, and FRAME and LINE events leave with the same timing. Lane events (selects 9 to 12 and 14) leave trig_out three cycles after the lane's output register. Each other event leaves trig_out one cycle after the register in which its unit raises it.
 
 Bridge status
 -------------

@@ -4,7 +4,7 @@ Ketchum-FRX receive-and-compare core
 
 Ketchum-FRX is the FRL receive-and-compare core of an HDMI analyzer. It takes four lanes of 18-bit characters from the PHY at one character per lane per cycle of clk_char (900 ps, 1.111 GHz), decodes and corrects each lane, aligns the four lanes, rebuilds the video and packet streams, compares the video against a generated reference and reports errors through error maps, a capture stream and a trigger bus. Software reaches the configuration, status, pattern tables and maps over a 32-bit APB slave in the pclk domain (100 MHz).
 
-The design is built on ASAP7 with the reduced SRAM kit, which has no fakeram_256x128. It is implemented at two levels. The partition ``frx_lane`` holds one lane's receive path and is hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top ``frx_top`` holds the aligner, the rebuild stage, the reference generator, the comparator, the frame map, capture, trigger, the register bus and the APB bridge. The ports and registers are specified in the interface document (``doc/interface.rst``), and the results of the design review of this plan are kept in the design review document (``doc/design_review.rst``).
+The design is built on ASAP7 with the reduced SRAM kit, which has no fakeram_256x128. It is implemented at two levels. The partition ``frx_lane`` holds one lane's receive path and is hardened once and placed four times (``u_lane0`` to ``u_lane3``). The top ``frx_top`` holds the aligner, the rebuild stage, the reference generator, the comparator, the frame map, capture, trigger, the register bus and the APB bridge. The ports and registers are specified in the Interface document, and the results of the review of this plan are kept in the Design review document.
 
 Link format
 ===========
@@ -43,12 +43,12 @@ A character block holds 1020 bytes, which are four interleaved RS(255,251) codew
 
 Byte b (0 to 1019) of a block is bits 15:8 of character b / 2 when b is even and bits 7:0 when b is odd. It belongs to codeword b mod 4 as symbol j = b / 4. Even characters therefore carry codewords 0 (high byte) and 1 (low byte), and odd characters carry codewords 2 and 3, both at symbol j = c / 2. Symbols 0 to 250 are data and symbols 251 to 254 are parity, so characters 0 to 501 of a block carry payload and characters 502 to 509 carry parity. Symbol j is the coefficient of x^(254 - j), and the parity is the remainder of m(x) x^4 divided by g(x).
 
-A super-block carries 4 x 502 = 2008 payload characters, which is 502 words of 64 bits after striping.
+A super-block carries 4 x 502 = 2008 payload characters on each lane.
 
 Striped stream
 --------------
 
-After alignment the four lanes carry one stream of 64-bit words. Word bits 16n+15:16n come from lane n, so character k of the stream travels on lane k mod 4. Each super-block carries 502 words.
+After alignment the four lanes carry one stream of 64-bit words. Word bits 16n+15:16n come from lane n, so character k of the stream travels on lane k mod 4. Each super-block carries 2008 words, 502 from each block.
 
 Packets
 -------
@@ -66,7 +66,7 @@ BLANK      4       L blanking words, discarded
 DATA       5       data packet: header and payload go to the packet stream
 =========  ======  ============================================================
 
-Bits 63:60 of a header hold the type and bits 59:48 the length L. A header with any other type code is a format error. A pixel word holds two 32-bit pixels, the pixel at column x in bits 31:0 and the pixel at x + 1 in bits 63:32, where x is even. A pixel holds three 10-bit components in bits 29:0, and bits 31:30 are not compared by default.
+Bits 63:60 of a header hold the type and bits 59:48 the length L. A header with any other type code is a format error. A pixel word holds two 32-bit pixels, the pixel at column x in bits 31:0 and the pixel at x + 1 in bits 63:32, where x is even. Bit 0 of the x field of a VIDEO header is ignored. A pixel holds three 10-bit components in bits 29:0, and bits 31:30 are not compared by default.
 
 Lane partition
 ==============
@@ -82,7 +82,7 @@ The input unit registers phy_char and phy_valid, classifies each character and t
 * Verify. The lane counts characters. If the character at the next position 0 (2041 characters after the SR) is SSB, the lane enters Locked. Otherwise it returns to Search, or starts Verify again if that character is an SR.
 * Locked. lane_locked is high. Positions follow from the count alone. The character at each position 0 is taken as the marker that the group cadence expects, even if it is damaged, so the descrambler is reseeded at the expected SR position. A position 0 that does not hold the expected marker is a marker miss. Three consecutive misses drop lock. A marker code at a data position is counted as an extra marker and is processed as the data character that it corrupts.
 
-While Locked, each character that is not a valid data character at a data position is an invalid character and is processed as data from its bits 15:0, so the corrector can repair it. The lane drops lock when more than 32 holes fall between two position-0 characters, or when its buffer would overflow. A lane that drops lock returns to Search, and the aligner realigns. phy_valid is ignored while the lane's reset is active.
+While Locked, each character at a data position that is neither a data character nor a marker code is an invalid character and is processed as data from its bits 15:0, so the corrector can repair it. Holes are counted only while Locked, from each position 0. The lane drops lock when more than 32 holes fall between two position-0 characters (the hole that exceeds the bound is still counted as a hole), or when its buffer would overflow. A lane that drops lock returns to Search, and the aligner realigns. phy_valid is ignored while the lane's reset is active.
 
 Decode
 ------
@@ -96,7 +96,7 @@ The solver finds an unnormalised error locator sigma(x) = sigma0 + sigma1 x + si
 * If det is zero, S1 S3 + S2^2 is zero and S0 and S1 are not zero, then sigma0 = S0, sigma1 = S1, sigma2 = 0, and one error is expected.
 * Otherwise the codeword is uncorrectable.
 
-The evaluator is Omega0 = S0 sigma0 and Omega1 = S1 sigma0 + S0 sigma1. The solver forms A = Omega0 / sigma1 and B = Omega1 / sigma1, which needs the one inversion (sigma1 to the power 254, three levels of multiplies). The Chien search tests sigma(alpha^(j+1)) = 0 for each symbol j, CHIEN_WIDTH symbols per cycle, and the error value at a root is Y = A alpha^(254 - j) + B. A codeword is uncorrectable when the number of roots differs from the number of expected errors, and its eight or fewer characters' lane_fault flags are set. A codeword with a root at a parity symbol is corrected as usual, although parity is never read.
+The evaluator is Omega0 = S0 sigma0 and Omega1 = S1 sigma0 + S0 sigma1. The solver forms A = Omega0 / sigma1 and B = Omega1 / sigma1, which needs the one inversion (sigma1 to the power 254, three levels of multiplies). The Chien search tests sigma(alpha^(j+1)) = 0 for each symbol j, CHIEN_WIDTH symbols per cycle, and the error value at a root is Y = A alpha^(254 - j) + B. A codeword is uncorrectable when the number of roots differs from the number of expected errors, and lane_fault is set on every character that carries one of its bytes (every even or every odd payload character of the block). For a codeword without error or an uncorrectable one, the search uses sigma(x) = 1, so it counts no root. A codeword with a root at a parity symbol is corrected as usual, although parity is never read.
 
 CHIEN_WIDTH is a parameter of the Chien unit with a module default and no override. One codeword takes C = ceil(255 / CHIEN_WIDTH) cycles and a block takes 4C, which keeps pace with the link for every allowed width (4 to 16).
 
@@ -114,7 +114,7 @@ descrambler register          t + 3
 syndromes complete            t + 4
 ============================  ===============================
 
-Codeword k (0 to 3) enters the solver in cycle t + 5 + kC. The solver has a latency of 8 cycles, the Chien search for codeword k runs in the C cycles that follow, and its corrections are in the correction table one cycle after its search ends. lane_block_done is then driven high for one cycle at the lane output in cycle t + L_dec, with L_dec = 15 + 4C. With CHIEN_WIDTH = 8, C = 32 and L_dec = 143.
+Codeword k (0 to 3) enters the solver in cycle t + 5 + kC. The solver has a latency of 8 cycles, the Chien search for codeword k runs in the C cycles that follow, and its corrections are in the correction table one cycle after its search ends. lane_block_done is then driven high for one cycle at the lane output in cycle t + L_dec, with L_dec = 15 + 4C. The design uses CHIEN_WIDTH = 16, so C = 16 and L_dec = 79.
 
 Block buffer
 ------------
@@ -123,9 +123,9 @@ The buffer holds 1024 payload characters in two fakeram7_128x64 macros, four cha
 
 Corrections are applied on read. A correction table holds, for four blocks in flight, up to two corrections (symbol and value) and an uncorrectable flag for each codeword. A character read at block position c has its high byte corrected by codeword (c mod 2) x 2 and its low byte by codeword (c mod 2) x 2 + 1, both at symbol c / 2.
 
-After align_clear, after lock is lost and after reset, the buffer is emptied, decodes in progress are discarded and their lane_block_done pulses are never sent. Writing restarts at the next position 0 while locked, and lane_sb_seen pulses when that marker is accepted. lane_sb_seen then pulses at every further marker that starts a super-block written into the buffer.
+After align_clear, after lock is lost and after reset, the buffer is emptied, and decodes in progress are discarded with their events and lane_block_done pulses. A block whose character 0 was not written is never decoded. Writing restarts at the next position 0 while locked, and lane_sb_seen pulses when that marker is accepted. The SSB that takes the lane from Verify to Locked is such a marker, so the first super-block written after lock starts with SSB. The buffer overflows when a character would be written while 1024 characters are stored, counting every character written and not yet read, including those in the packing register and the read queue. A read in the same cycle prevents the overflow. lane_sb_seen then pulses at every further marker that starts a super-block written into the buffer.
 
-If align_read is high at the lane input in cycle u, the character is at lane_data with lane_valid high in cycle u + 3. lane_sb_start is high with the first payload character of each super-block, and lane_fault is high with a character that an uncorrectable codeword touches.
+If align_read is high at the lane input in cycle u, the character is at lane_data with lane_valid high in cycle u + 3. A read of an empty buffer, and a read in flight when the buffer is emptied, leave lane_valid low. lane_sb_start is high with the first payload character of each super-block, and lane_fault is high with a character that an uncorrectable codeword touches.
 
 Lane events and map
 -------------------
@@ -162,26 +162,26 @@ The aligner aligns the lanes on super-block markers and drives one align_read to
 
 1. While align_enable is clear or any lane is not locked, the aligner is idle and not aligned.
 2. It pulses align_clear to all lanes and clears its decode credits. For 16 cycles after the pulse it ignores lane_sb_seen and lane_block_done, which is longer than the round trip through the pipes, so no pulse from before the clear is counted.
-3. It waits for lane_sb_seen from every lane. If some lane has not reported within 256 cycles of the first report, the aligner pulses align_clear again at once and repeats from this step. Because the second attempt starts after every lane's marker of the same super-block, it succeeds whenever the skew between lanes is within the window of 256 characters.
+3. It waits for lane_sb_seen from every lane. If some lane has not reported within 256 cycles of the first report (a report exactly 256 cycles later is in time), the aligner goes back to step 2 at once, with its 16-cycle drain. Because the second attempt starts after every lane's marker of the same super-block, it succeeds whenever the skew between lanes is within the window of 256 characters.
 4. Aligned. The aligner keeps one credit count per lane, incremented by lane_block_done. At the start of each block it waits until every lane has a credit, takes one credit from each and drives align_read for 502 consecutive cycles. The lanes therefore stay in lockstep, and a late block delays the stream instead of leaving uncorrected.
 
-The aligner checks lockstep on every returned character: lane_valid, and lane_sb_start on the first character of each super-block, must agree on all four lanes. A lockstep error, a lane that drops lock or align_enable clearing ends alignment, and the aligner starts again from step 1.
+The aligner checks lockstep on every returned character: lane_valid, and lane_sb_start on the first character of each super-block, must agree on all four lanes. A lockstep error, a lane that drops lock or align_enable clearing ends alignment (each raises the alignment-lost event), the word in error and the words still in flight are dropped, and the aligner starts again from step 1.
 
-The skew window is 256 characters. Holes in one lane add to its skew, and the bound on holes (at most 32 between two markers) is part of that window. A block is read once every lane has decoded it, about L_dec + skew cycles after its last character reached the earliest lane, and by then the earliest lane has stored at most 502 + 256 + L_dec + 32 characters (933 with CHIEN_WIDTH = 8), which fits the 1024-character buffer.
+The skew window is 256 characters. Holes in one lane add to its skew, and the bound on holes (at most 32 between two markers) is part of that window. A block is read once every lane has decoded it, about L_dec + skew cycles after its last character reached the earliest lane, and by then the earliest lane has stored at most 502 + 256 + L_dec + 32 characters (869 with CHIEN_WIDTH = 16), which fits the 1024-character buffer.
 
 The aligner registers the four returned characters as one word with its valid, super-block start and fault flags (the OR of the lanes' lane_fault).
 
 Rebuild
 -------
 
-The rebuild stage parses packets from the aligned words. The first word of each super-block is taken as a header, whatever the parser expected, so the parser finds the packet boundary again within one super-block after alignment or a damaged header. A header with an unknown type, a header with its fault flag set, or a packet that is still open when a super-block starts is a format error, and the parser discards words up to the next super-block.
+The rebuild stage parses packets from the aligned words. The first word of each super-block is taken as a header, whatever the parser expected (a packet still open there is a format error, and the new header is parsed), so the parser finds the packet boundary again within one super-block after alignment or a damaged header. After reset the parser discards words up to the first super-block start, and a packet cut off by realignment counts one format error. A header with an unknown type, a header with its fault flag set, or a packet that is still open when a super-block starts is a format error, and the parser discards words up to the next super-block.
 
-Its output register carries either a pixel word, a re-aim event (FRAME sets the position to column 0 of line 0, LINE to column 0 of line y, VIDEO to column x of the current line), a blanking word, or a packet-stream word (the header and payload of a DATA packet).
+The payload words of a LINE or FRAME header with a non-zero length are discarded. Its output register carries either a pixel word, a re-aim event (FRAME sets the position to column 0 of line 0, LINE to column 0 of line y, VIDEO to column x of the current line), a blanking word, or a packet-stream word (the header and payload of a DATA packet).
 
 Reference generator
 -------------------
 
-The reference generator keeps the position (x, y) of the next pixel word. A re-aim event sets it, and each pixel word advances x by 2. Blanking words do not advance it. A slipped or repeated pixel therefore costs mismatches only up to the next VIDEO header. The expected pixel at (x, y) is built from the column table entry x / 4 (mod 256) and the row table entry y / 4 (mod 256), pixel x mod 4 and pixel y mod 4 of those entries, as column XOR row, column alone or row alone (pixel_op 0, 1 and 2).
+The reference generator keeps the position (x, y) of the next pixel word. A re-aim event sets it, and each pixel word advances x by 2. Blanking words do not advance it. A slipped or repeated pixel therefore costs mismatches only up to the next VIDEO header. The expected pixel at (x, y) is built from the column table entry x / 4 (mod 256) and the row table entry y / 4 (mod 256), pixel x mod 4 and pixel y mod 4 of those entries, as column XOR row, column alone or row alone (pixel_op 0, 1 and 2, with 3 taken as 0). The position is (0, 0) after reset. The pattern tables are not cleared by reset, so an entry is undefined until it is written.
 
 The pipeline from the rebuild output to the comparator has five registers.
 
@@ -205,16 +205,16 @@ The comparator takes one pixel word a cycle. A pixel mismatches when (received X
 Frame map
 ---------
 
-The frame map keeps 8-bit saturating mismatch counts for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
+The frame map keeps 8-bit saturating counts of mismatched pixels for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
 
-The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of a line, and register-bus reads wait at most a few cycles. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
+The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of ordinary line traffic, and register-bus reads wait at most a few cycles. A write-back that finds its bank's engine still busy (re-aims in consecutive cycles between two words of one bank) is dropped with its counts, pulses the overrun event and sets the sticky overrun status. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
 
 Capture and trigger
 -------------------
 
-Capture builds 64-bit records from one source that capture_source selects: every aligned word (1), one record per mismatched pixel word (2), or every word of the packet stream (3). A mismatch record holds y in bits 63:48, x in bits 47:32, the mismatch flags of pixels 1 and 0 in bits 31:30, and in bits 29:0 the masked difference of pixel 0 if it mismatched, else of pixel 1. Records pass a 16-word FIFO to an output register with one skid entry, so cap_ready is only registered on the way in. A record that finds the FIFO full is dropped and counted. A word is transferred in every cycle in which cap_valid and cap_ready are both high, and cap_valid never falls without a transfer.
+Capture builds 64-bit records from one source that capture_source selects: every aligned word (1), one record per mismatched pixel word (2), or every word of the packet stream (3). A mismatch record holds y in bits 63:48, x in bits 47:32, the mismatch flags of pixels 1 and 0 in bits 31:30, and in bits 29:0 the masked difference of pixel 0 if it mismatched, else of pixel 1. Records pass a 16-word FIFO to an output register with one skid entry, and cap_ready reaches only the output and skid registers. A record that finds the FIFO full is dropped and counted. A word is transferred in every cycle in which cap_valid and cap_ready are both high, and cap_valid never falls without a transfer.
 
-trig_out[i] is the event that field i of trig_select names, registered. The events are listed with the trig_select register in the interface document.
+trig_out[i] is the event that field i of trig_select names, registered. The events are listed with the trig_select register in the Interface document. FRAME and LINE events are taken at the comparator result stage, with the mismatch event, and lane events leave trig_out three cycles after the lane's output.
 
 Register bus and APB bridge
 ---------------------------
@@ -288,12 +288,14 @@ lane_block_done at the lane (the last credit)          align_read at the lanes  
 align_read at the lane                                 lane_data at the lane       3
 lane_data at the lane                                  aligned word                3
 aligned word                                           cap_data, source 1          3
-last character of a block on the latest lane's phy     its first word on cap_data  L_dec + 14
+last character of a block on the latest lane's phy     its first word on cap_data  L_dec + 14 (1)
 rebuild output (pixel word)                            comparator input            5
 re-aim at the rebuild output                           first re-aimed comparison   6
 aligned word (pixel word)                              trig_out (mismatch)         8
 aligned word (pixel word)                              cap_data, source 2          10
 =====================================================  ==========================  ==================
+
+(1) when the aligner is waiting for that block, that is, when the previous block's 502 reads have ended.
 
 The mismatch trigger of a pixel word therefore leaves 5 cycles after the same word would leave on cap_data with capture_source 1, and its mismatch record 7 cycles after it. A lane's characters cross the top in the same number of cycles whichever lane it is.
 
