@@ -159,10 +159,10 @@ class Lane:
                 arrivals = []
                 continue
 
-            if link.char_type(char) != link.TYPE_DATA:
+            if link.char_type(char) == link.TYPE_CONTROL and (char & 0xFFFF) in (link.SR, link.SSB):
+                self.event(cycle, EVENT_EXTRA_MARKER)
+            elif link.char_type(char) != link.TYPE_DATA:
                 self.event(cycle, EVENT_INVALID)
-                if link.char_type(char) == link.TYPE_CONTROL and (char & 0xFFFF) in (link.SR, link.SSB):
-                    self.event(cycle, EVENT_EXTRA_MARKER)
             key = link.KEYSTREAM[group_index * link.BLOCKS * link.BLOCK_DATA + position - 1]
             data.append((char & 0xFFFF) ^ key)
             arrivals.append(cycle)

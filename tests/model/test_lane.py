@@ -86,7 +86,7 @@ def test_extra_marker_and_invalid_are_corrected():
     lane_stream.set(index, lane_stream.get(index) & 0xFFFF)
     model = lane.Lane(lane_stream.cycles())
     totals = model.totals()
-    assert totals[lane.EVENT_INVALID] == 2
+    assert totals[lane.EVENT_INVALID] == 1
     assert totals[lane.EVENT_EXTRA_MARKER] == 1
     assert totals[lane.EVENT_CORRECTED] == 2
     assert model.corrected_bytes() == 2
