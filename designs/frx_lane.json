@@ -63,7 +63,17 @@
     "instance": "dut.u_lane0",
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=correction",
+      "+test=skew",
+      "+test=holes",
+      "+test=realign",
+      "+test=tables_maps",
+      "+test=capture",
+      "+test=video",
+      "+test=latency",
+      "+test=resets",
+      "+test=model_case"
     ]
   },
   "spec": "doc/spec.rst",

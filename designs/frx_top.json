@@ -83,7 +83,8 @@
       "+test=capture",
       "+test=video",
       "+test=latency",
-      "+test=resets"
+      "+test=resets",
+      "+test=model_case"
     ]
   },
   "spec": "doc/spec.rst",
