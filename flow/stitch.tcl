@@ -138,18 +138,31 @@ dict for {index order} $chains {
         puts $report "$index [$inst getName]"
     }
 
-    # scan output leaves its tie cell for the chain's last flop
+    # scan output leaves its tie cell, and any buffer that synthesis put
+    # after it, for the chain's last flop
     set scan_output [port_net scan_out\[$index\]]
     set old [$scan_output getNet]
     $scan_output disconnect
-    foreach iterm [$old getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [$old getITerms]] == 1} {
-            odb::dbInst_destroy $tie
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set driver NULL
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
         }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+        if {$loads > 0 || $driver eq "NULL"} break
+        set master [[$driver getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} break
+        set next NULL
+        if {[string match BUF* $master]} {
+            set next [[$driver findITerm A] getNet]
+        }
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $old
+        set old $next
     }
     $scan_output connect $previous
     puts "stitch: chain $index has [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
