@@ -1,0 +1,123 @@
+======
+Checks
+======
+
+The project's own checks cover what sign-off does not measure: the floorplan against the architecture, scan shift through both levels, four-state behaviour after reset, and timing across the boundary between ``frx_top`` and its four ``frx_lane`` instances. They live in ``checks/`` and are run from the repository root. Scratch files go to ``build/checks/``.
+
+Every check stops with a non-zero exit when it fails, and also when a file is missing, a line of its input or of a tool report cannot be parsed, the tool crashes or the run exceeds its time-out. Each one was seen to fail on a bad input kept under ``tests/cases/checks/``.
+
+Floorplan
+=========
+
+``checks/check_floorplan.tcl`` reads one database in OpenROAD, the settings of its level and the synchronizer list from synthesis. It runs on ``build/frx_lane/placed.odb`` and ``build/frx_top/placed.odb`` now, and on the final databases once they exist.
+
+.. code-block:: sh
+
+   LEVEL=frx_lane ODB=build/frx_lane/placed.odb openroad -exit -no_init -no_splash checks/check_floorplan.tcl
+
+``SETTINGS`` and ``SYNCHRONIZERS`` replace ``flow/settings/LEVEL.tcl`` and ``build/LEVEL/synchronizers.txt``, and ``EDIT`` names Tcl files that change the database in memory before the check.
+
+=====================  ===========================================================================
+Rule                   Limit
+=====================  ===========================================================================
+utilization            lane 47% to 57%, top 51% to 61%, cells and macros over the core
+macro keep-out         no cell and no row within ``macro_halo_um`` (2.16 um) of a macro
+lane pins              ``phy_*`` and ``scan_*`` on the south edge, every other port on the north edge
+top pins               a lane's phy and scan ports (chains 4n to 4n+3) south under u_lane\ *n*,
+                       ``clk_char`` and ``rst_char_n`` south in the middle fifth, ``cap_*`` and
+                       ``trig_out`` north within ``capture_pin_span``, ``pclk``, ``preset_n``,
+                       ``apb_*``, ``scan_en`` and chains 16 to 20 west
+top macros             R0 or MY
+lanes                  u_lane0 to u_lane3 in x order on one line, channels of 0 to 10 um
+scan chains            the chains of ``scan_chains`` and no others, each traced through buffers
+                       from ``scan_in`` to ``scan_out``, every scan flop on a chain, one clock per
+                       chain, no chain ending on ``stage[0]`` of a frx_sync instance
+top scan chains        chains 0 to 15 reach the lane's own scan pins and come back out
+routing layers         lane signals up to M6, top signals up to M7, supply up to M6 in the lane
+                       and M9 at the top, with an M8 and M9 mesh at the top
+=====================  ===========================================================================
+
+The utilization band is five points either side of the plan. The lane starts at 52%, and the top at 56.3% with the lanes and SRAMs counted as macros. Repair, the clock tree and timing closure add cells, and the upper bound keeps the lane below its placement density of 0.62 with routing room to spare. A lane below the lower bound would leave the top's outline, which is fixed from the lane's area, larger than it needs to be.
+
+Scan shift
+==========
+
+``checks/check_scan_shift.sh`` writes the stitched netlists of both levels from their databases with ``checks/scan_netlist.tcl``, builds cell models from the kit's Liberty with Yosys ``read_liberty``, takes every ICG from the bench's clock-gate model and simulates in Icarus with ``scan_en`` high and both clocks at 10 ns. Each chain is fed 100 random bits after its length and must show them at ``scan_out`` after exactly as many edges as ``build/LEVEL/scan_chains.txt`` gives flops, inverted once per flop because SDFH has only QN. The output must still be unknown one edge earlier. The lane has chains 0 to 3. At the top, chains 0 to 15 run through the lane netlist in each instance and chains 16 to 20 through the top's own flops.
+
+.. code-block:: sh
+
+   checks/check_scan_shift.sh [LANE_EDITS [TOP_EDITS]]
+
+``LANE_ODB`` and ``TOP_ODB`` choose the databases (``placed.odb`` by default).
+
+Four-state reset
+================
+
+``checks/check_four_state.sh`` simulates the RTL in Icarus with the models of ``tb/models``. The benches ``checks/four_state_top.sv`` and ``checks/four_state_lane.sv`` hold every input at a known value, keep ``rst_char_n`` low for 64 clk_char cycles and ``preset_n`` for 4 pclk cycles (``rst_n`` of the lane for 64 cycles), release them, read a status register and run 400 cycles more. Any X or Z after release fails the run.
+
+=========  ==========================================================================================
+Level      Outputs sampled on every falling edge after release
+=========  ==========================================================================================
+frx_top    cap_valid, trig_out (clk_char), apb_pready, apb_pslverr (pclk)
+frx_lane   lane_valid, lane_sb_start, lane_fault, lane_sb_seen, lane_locked, lane_block_done,
+           lane_event, reg_ready
+=========  ==========================================================================================
+
+An optional argument is a patch, which is applied to a private copy of the RTL before the run.
+
+Post-layout timing
+==================
+
+``checks/check_flat_timing.tcl`` runs in ``sta`` for one corner (SS or FF) and one mode (func or shift). It reads the final netlist of each level, links ``frx_top`` with the lane netlist under every instance, and reads the top's SPEF and the lane's SPEF once for each of u_lane0 to u_lane3 with ``-path``. The files are those of a sign-off run, ``build/signoff/NAME/layout/final.v`` and ``build/signoff/NAME/parasitics/CORNER.spef``, and ``ROOT`` can point elsewhere. The top's SDC of the mode is read with clocks propagated.
+
+.. code-block:: sh
+
+   CORNER=SS MODE=func sta -exit -no_init -no_splash checks/check_flat_timing.tcl
+
+================  ======================================================================================
+Item              Limit
+================  ======================================================================================
+parasitics        every driver with loads is annotated, and no driver has loads outside its SPEF net
+slack             setup and hold not negative over the flat design
+SLVT share        at most 35% of the standard cells of the lane, of the top and of the whole design
+lane boundary     mean clock arrival at a lane's registers within 45 ps (5% of 900 ps) of the mean at
+                  the top registers that drive or capture its ports
+clock slew        each pin of the clock network within the SDC's ``set_max_transition -clock_path``
+================  ======================================================================================
+
+The top registers that face a lane are found by tracing each lane port through buffers to a register, and the arrival at the lane's ``clk_char`` pin is printed with them. The constraints set no ``set_max_transition -clock_path`` today. The check records every such command as the SDC is read and says so when there is none, so the slew limit cannot be lost by a renamed file. Partition utilization and the channels between lanes on the final layout are checked by ``check_floorplan.tcl`` on ``build/signoff/NAME/layout/final.odb``.
+
+Until the clock tree is built, ``IDEAL_CLOCKS=1`` keeps the clocks ideal and leaves out the boundary skew and the clock slew, which the report states. ``checks/export_placed.tcl`` writes ``final.v`` and estimated SPEF of both corners from a placed database in the same layout as a sign-off run (``OUT=build/checks/placed/NAME``, with the lane's SS Liberty view as ``BLOCK_LIB`` for the top).
+
+Pictures
+========
+
+``checks/picture.py`` renders a DEF or GDS to a PNG about 1000 px wide with KLayout's ``LayoutView``, reading the kit copy's LEFs for a DEF and the lane's abstract when it exists. It runs either way:
+
+.. code-block:: sh
+
+   $PYTHON_EXE checks/picture.py build/signoff/frx_lane/layout/final.def runs/frx_lane.png
+   klayout -zz -r checks/picture.py -rd layout=final.def -rd output=frx_lane.png
+
+Bad inputs
+==========
+
+=====================================  ===================  ==============================================================
+Input                                  Check                Seen to fail with
+=====================================  ===================  ==============================================================
+``floorplan_top.tcl``                  floorplan, top       u_lane3 moved 8 um east (channel 12.266 um, halo intruders),
+                                                            a pattern table in R180, cap_valid on the west edge, chains
+                                                            16 and 20 with swapped first scan inputs (each holds flops of
+                                                            the other clock)
+``floorplan_lane.tcl``                 floorplan, lane      a cell in the halo of both block buffers, lane_valid routed
+                                                            on M8
+``floorplan_synchronizers.txt``        floorplan, top       chains 16 and 17 end on ``stage[0]`` of a listed instance
+``four_state_lock.patch``              four-state           lane lock state without reset, lane_locked and lane_event[5]
+                                                            X on all 441 samples
+``scan_bypass.tcl``                    scan shift           one flop of lane chain 2 bypassed, chain 2 wrong from edge 639
+``slvt_swap.tcl``                      flat timing          40.0% SLVT in the lane, through ``export_placed.tcl``
+``flat_clock_slew.sdc``                flat timing          a 5 ps clock-path limit, every clock pin over it
+``picture_truncated.def``              picture              a DEF that ends after its header
+=====================================  ===================  ==============================================================
+
+The floorplan and scan edits are read through ``EDIT``, the SDC through ``EXTRA_SDC`` and the patch as the argument of the four-state check.
