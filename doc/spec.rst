@@ -274,6 +274,35 @@ preset_n    4 pclk cycles        two synchronizer stages, and two clk_char synch
 
 If rst_char_n is sampled high first at clock edge E, the lanes accept phy characters from the cycle that ends at edge E + 6.
 
+Floorplan
+=========
+
+The outline is 5:1, with the PHY to the south and the capture-memory controller to the north. The four lanes stand in one row along the south edge in PHY lane order, lane 0 westmost, u_lane2 and u_lane3 mirrored so that their north pins face the die centre, above a thin row that holds the input buffers between the PHY ports and the lanes. A strip of the top runs along the north edge over the full width. The lanes route on M1 to M6, so a top-level net crosses a lane only on M7, and every east-west top-level route runs in the strip.
+
+The lane's size follows from its synthesized area. With the scan netlist's 1,949 um2 of cells and 2,127 um2 of macros at the 52% start, the lane core is 147.6 x 53.2 um (0.36 of its width in height). Four lanes with three channels of 4.32 um and the margins make the die 618.5 um wide, and the 5:1 outline then makes it 123.9 um tall. The strip left above the lanes is 59.9 um tall, which holds the top's 42 um macros with their halos (at least 48 um). A lane taller than 0.8 of its width less 52.7 um would leave the strip too thin, which is why the lane is wide and low.
+
+===============  =====================  ====================================================
+Region           Size                   Content
+===============  =====================  ====================================================
+die              618.5 x 123.9 um       5:1 outline
+lane             149.7 x 55.4 um die    one lane, four in a row, channels of 4.3 um
+south row        4.3 um                 input buffers between the phy ports and the lanes
+north strip      59.9 um                pipes, aligner, rebuild, reference generator,
+                                        comparator, frame map, capture, trigger, APB
+===============  =====================  ====================================================
+
+Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The outline is fixed at RTL freeze from the lane's synthesized area.
+
+Clocking
+========
+
+The top's clock tree starts at the strip's centre, drives each lane's clk_char pin and balances the top registers that face a lane against that lane's insertion delay, which the lane's timing model gives. The SRAM clock pins are taken off the macro tree while the tree is built and hang on the register tree through their wrappers' clock gates, so a macro is never clocked well ahead of its registers. Clock wires are planned on M5. Flat timing across both levels, with each level's extracted parasitics, is the proof that the boundary holds.
+
+Power
+=====
+
+The lane's grid ends on M6 with its power pins there. The top adds M7 straps over the lanes and an M8 and M9 mesh fed at bumps whose positions the integration notes state. The static IR-drop budget of 2.5% is split as 0.6% for the lane and 1.9% for the top, because the drop from the bumps through M9, M8 and M7 to the lane pins dominates. Sign-off adds 1.5 mW per SRAM macro to the macro's own Liberty energy, which is why every SRAM clock is gated by its chip enable. The top's drop is analysed with each lane loaded by the power of the lane's own sign-off run.
+
 Latencies
 =========
 

@@ -1,0 +1,17 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Setup figures are at SS in mode func with 5% derates and 27 ps of uncertainty, hold at FF with 8 ps. A dash means the stage did not produce the figure. The commit is the one whose scripts and RTL the run used, or the commit that landed the scripts the run tried.
+
+=====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
+Run    Level     Stage reached   Setup WNS    Setup TNS   Hold WNS   Overflow    DRC         Area (um2)          Commit    Record
+=====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
+P1     frx_lane  placed          +72.8 ps     0           +12.0 (SS) -           -           1,930 + 2,127       201e423   trial-placement
+P2     frx_lane  placed          +59.5 ps     0           +11.8 (SS) -           -           1,931 + 2,127       201e423   trial-placement
+P3     frx_top   placed          +8.6 ps      0           +26.6 (SS) -           -           3,509 + 38,771      201e423   trial-placement
+C1     frx_lane  global route    +3.8 ps      0           +7.7       0           -           4,408 (all)         see rec.  lane-clock-tree
+C2     frx_lane  global route    +2.7 ps      0           +8.6       0           -           4,421 (all)         see rec.  lane-clock-tree
+=====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
+
+Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.
