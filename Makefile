@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 4
+PYTHON ?= /usr/bin/python3
 TIMEOUT ?= 4h
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
@@ -13,9 +14,10 @@ export KIT
 
 YOSYS := timeout $(TIMEOUT) yosys -q
 OPENROAD := timeout $(TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS)
+KLAYOUT := timeout $(TIMEOUT) klayout -b
 
-.PHONY: all ci kit check-kit synth-lane place-lane views-lane synth-top place-top validate early-lane early-top clean FORCE
-all: place-lane place-top
+.PHONY: all ci ci-model ci-function ci-flow kit check-kit synth-lane place-lane route-lane lane views-lane signoff-lane synth-top place-top route-top top validate early-lane early-top clean FORCE
+all: lane place-top
 
 # kit
 kit: $(KIT)/withdrawn.txt $(BUILD)/kit/withdrawn.pass
@@ -41,7 +43,9 @@ $(1)_ENV = DESIGN=$(1) OUT=$$($(1)_OUT) SETTINGS=$$($(1)_SETTINGS)
 $(1)_COMMON := flow/common.tcl $$($(1)_SETTINGS)
 $(1)_SDC := constraints/$(1)_func.sdc
 
-$(1)_VIEWS := $(2)
+$(1)_BLOCKS := $(2)
+$(1)_VIEWS := $$(foreach block,$(2),$$(addprefix $(BUILD)/$$(block)/views/$$(block),.lef _SS.lib _TT.lib _FF.lib))
+$(1)_BLOCK_GDS := $$(foreach block,$(2),$(BUILD)/$$(block)/final.gds)
 
 $$($(1)_OUT)/synth.hash: FORCE $(KIT)/withdrawn.txt $(BUILD)/kit/withdrawn.pass
 	@flow/hash.sh $$@ flow/synth.tcl flow/common.tcl $$($(1)_SETTINGS)@kit,synthesis $$($(1)_JSON) $$($(1)_RTL) $(KIT)/withdrawn.txt
@@ -59,9 +63,23 @@ $$(eval $$(call stage,$(1),global,flow/global.tcl flow/checks.tcl $$($(1)_SDC),p
 $$(eval $$(call stage,$(1),stitch,flow/stitch.tcl,global.odb synchronizers.txt))
 $$(eval $$(call stage,$(1),repair,flow/repair.tcl flow/checks.tcl $$($(1)_SDC),stitch.odb))
 $$(eval $$(call stage,$(1),placed,flow/detail.tcl $$($(1)_SDC),repair.odb))
+$$(eval $$(call stage,$(1),cts,flow/cts.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/cts.tcl),placed.odb))
+$$(eval $$(call stage,$(1),grouted,flow/groute.tcl $$($(1)_SDC),cts.odb))
+$$(eval $$(call stage,$(1),routed,flow/route.tcl,grouted.odb))
+$$(eval $$(call stage,$(1),final,flow/finish.tcl flow/checks.tcl,routed.odb))
 
-$$($(1)_OUT)/reports/placed_summary.txt: $$($(1)_OUT)/placed.odb flow/report.tcl $$($(1)_SDC)
-	STAGE=placed $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/logs/report.log flow/report.tcl
+$$($(1)_OUT)/final.v $$($(1)_OUT)/final.def: $$($(1)_OUT)/final.odb
+
+# stream from the final DEF with the kit's cells and any hardened block's GDS
+$$($(1)_OUT)/gds.hash: FORCE $$($(1)_OUT)/final.def $$($(1)_BLOCK_GDS)
+	@flow/hash.sh $$@ flow/gds.py $$($(1)_OUT)/final.def $$($(1)_BLOCK_GDS) $(KIT)/withdrawn.txt
+$$($(1)_OUT)/final.gds: $$($(1)_OUT)/gds.hash
+	$(KLAYOUT) -rd design=$(1) -rd def_file=$$($(1)_OUT)/final.def -rd kit=$(KIT) \
+	    -rd lefs="$$(addsuffix .lef,$$(foreach block,$(2),$(BUILD)/$$(block)/views/$$(block)))" \
+	    -rd blocks="$$($(1)_BLOCK_GDS)" -rd out=$$@ -r flow/gds.py 2>&1 | tee $$($(1)_OUT)/logs/gds.log
+
+$$($(1)_OUT)/reports/%_summary.txt: $$($(1)_OUT)/%.odb flow/report.tcl $$($(1)_SDC)
+	STAGE=$$* $$($(1)_ENV) $(OPENROAD) -log $$($(1)_OUT)/logs/report_$$*.log flow/report.tcl
 endef
 
 # stage LEVEL NAME SCRIPTS INPUTS: the first script runs, every file is
@@ -75,24 +93,35 @@ $$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/$(2).hash
 endef
 
 $(eval $(call level,frx_lane,))
-$(eval $(call level,frx_top,$(addprefix $(BUILD)/frx_lane/views/frx_lane,.lef _SS.lib _TT.lib _FF.lib)))
+$(eval $(call level,frx_top,frx_lane))
 
 $(BUILD)/frx_lane/synchronizers.txt $(BUILD)/frx_top/synchronizers.txt: %/synchronizers.txt: %/synth.v
 
 synth-lane: $(BUILD)/frx_lane/synth.v
 place-lane: $(BUILD)/frx_lane/reports/placed_summary.txt
+route-lane: $(BUILD)/frx_lane/reports/final_summary.txt
+lane: route-lane $(BUILD)/frx_lane/final.gds views-lane
 synth-top: $(BUILD)/frx_top/synth.v
 place-top: $(BUILD)/frx_top/reports/placed_summary.txt
+route-top: $(BUILD)/frx_top/reports/final_summary.txt
+top: route-top $(BUILD)/frx_top/final.gds
 
-# lane abstract and timing view for the top, from the latest lane database
-LANE_VIEW_STAGE ?= placed
-views-lane: $(BUILD)/frx_lane/views/frx_lane.lef
-$(addprefix $(BUILD)/frx_lane/views/frx_lane,_SS.lib _TT.lib _FF.lib): $(BUILD)/frx_lane/views/frx_lane.lef
-$(BUILD)/frx_lane/views/frx_lane.lef: $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb flow/views.tcl constraints/frx_lane_view.sdc constraints/frx_lane_func.sdc
+# lane abstract and timing views for the top, one corner a session
+LANE_VIEW_STAGE ?= final
+LANE_VIEWS := $(addprefix $(BUILD)/frx_lane/views/frx_lane,.lef _SS.lib _TT.lib _FF.lib)
+views-lane: $(LANE_VIEWS)
+$(BUILD)/frx_lane/views.hash: FORCE $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb
+	@flow/hash.sh $@ flow/views.tcl flow/common.tcl $(frx_lane_SETTINGS) constraints/frx_lane_view.sdc constraints/frx_lane_func.sdc $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb
+$(wordlist 2,4,$(LANE_VIEWS)): $(BUILD)/frx_lane/views/frx_lane.lef
+$(BUILD)/frx_lane/views/frx_lane.lef: $(BUILD)/frx_lane/views.hash
 	mkdir -p $(BUILD)/frx_lane/views
 	for corner in FF TT SS; do \
 	    CORNER=$$corner STAGE=$(LANE_VIEW_STAGE) $(frx_lane_ENV) $(OPENROAD) -log $(BUILD)/frx_lane/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+
+# full sign-off of the lane, which takes a while
+signoff-lane: lane
+	signoff run signoff/frx_lane.toml -j $(THREADS) --out $(BUILD)/signoff/frx_lane
 
 # sign-off configuration and early checks
 validate:
@@ -107,13 +136,28 @@ early-top: $(BUILD)/frx_top/synth.v
 
 # every landing: sign-off's source checks, the lane through global
 # placement and the early constraint checks of both levels
-ci: kit
-	signoff run signoff/frx_lane.toml --only lock,design,bench
-	signoff run signoff/frx_top.toml --only lock,design,bench
-	$(MAKE) $(BUILD)/frx_lane/global.odb
-	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/global.odb
+ci: kit ci-model ci-function ci-flow
+
+ci-model:
+	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) tests/cases/generate.py --check
+
+# both levels side by side, four cores each
+ci-function: kit
+	mkdir -p $(BUILD)/signoff
+	signoff run signoff/frx_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_lane > $(BUILD)/signoff/ci_lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/frx_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top > $(BUILD)/signoff/ci_top.log 2>&1 & top=$$!; \
+	wait $$lane; lane_status=$$?; wait $$top; top_status=$$?; \
+	cat $(BUILD)/signoff/ci_lane.log $(BUILD)/signoff/ci_top.log; \
+	test $$lane_status -eq 0 && test $$top_status -eq 0
+
+ci-flow: kit
+	$(MAKE) $(BUILD)/frx_lane/stitch.odb
+	LEVEL=frx_lane ODB=$(BUILD)/frx_lane/stitch.odb $(OPENROAD) -log $(BUILD)/frx_lane/logs/check_floorplan.log checks/check_floorplan.tcl
+	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/stitch.odb -j $(THREADS)
 	$(MAKE) synth-top
-	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v
+	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v -j $(THREADS)
+	checks/check_four_state.sh
 
 clean:
 	rm -rf $(BUILD)/frx_lane $(BUILD)/frx_top $(BUILD)/kit

@@ -36,7 +36,12 @@ global     ``flow/global.tcl``               timing-driven global placement
 stitch     ``flow/stitch.tcl``               scan chains stitched by location
 repair     ``flow/repair.tcl``               port buffers, slew, capacitance, fanout and setup repair
 placed     ``flow/detail.tcl``               detailed placement and its check
-report     ``flow/report.tcl``               setup and hold at SS in mode func, area, cells
+cts        ``flow/cts.tcl``                  clock tree, port budgets against the tree, setup and hold repair
+grouted    ``flow/groute.tcl``               global route, repair with its parasitics, antenna check
+routed     ``flow/route.tcl``                decap and filler cells, detailed route, router markers counted
+final      ``flow/finish.tcl``               supplies connected, ``final.odb``, ``final.def`` and ``final.v``
+gds        ``flow/gds.py``                   ``final.gds`` streamed by KLayout from ``final.def``
+report     ``flow/report.tcl``               setup at SS and hold at FF in mode func, area, cells
 =========  ================================  =================================================================
 
 The flow stops on these faults, each of which was seen to stop it once on a broken input.
@@ -49,11 +54,30 @@ unconstrained endpoint  global      a lane with only its clock constrained
 illegal macro           macros      two block buffer macros moved onto each other
 unconnected supply      pdn         one cell's VDD pin disconnected
 strip under 48 um       floorplan   a strip of 60 um asked of a top that leaves 50 um
+cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
 Scan inputs that are not stitched yet are let through at global placement, and the constraint check is repeated in the repair stage once the chains exist.
 
-The make targets are ``kit``, ``synth-lane``, ``place-lane``, ``views-lane``, ``synth-top`` and ``place-top``. ``THREADS`` (default 4) sets the thread count of every tool, and each tool run is stopped after ``TIMEOUT``. Clock tree, routing and finishing stages will follow ``placed`` in the same chain. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: sign-off's lock, design and bench checks on both levels, the lane through global placement with its early checks, and the top's synthesis with its early checks.
+The make targets are as follows. ``THREADS`` (default 4) sets the thread count of every tool, and each tool run is stopped after ``TIMEOUT``.
+
+=================  ===============================================================================
+Target             Result
+=================  ===============================================================================
+``kit``            the run-time copy of the platform and its withdrawn-macro check
+``synth-lane``     ``build/frx_lane/synth.v``
+``place-lane``     the lane through ``placed``, with its report
+``route-lane``     the lane through ``final``, with its report
+``views-lane``     the lane's abstract and timing views from ``final.odb``
+``lane``           ``route-lane``, ``final.gds`` and ``views-lane``, which is all the top needs
+``signoff-lane``   ``lane``, then the full sign-off run into ``build/signoff/frx_lane``
+``synth-top``      ``build/frx_top/synth.v``
+``place-top``      the top through ``placed``, which first builds the lane and its views
+``route-top``      the top through ``final``
+``top``            ``route-top`` and the top's ``final.gds`` with the lane's GDS merged
+=================  ===============================================================================
+
+``make lane`` rebuilds the lane from a clean checkout. Any stage's report is made by ``make build/NAME/reports/STAGE_summary.txt``. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: sign-off's lock, design and bench checks on both levels, the lane through global placement with its early checks, and the top's synthesis with its early checks.
 
 Settings
 ========
@@ -109,7 +133,7 @@ frx_top    clk_char and rst_char_n at the centre of the south edge, each lane's 
 Power grid
 ----------
 
-The lane has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps 0.288 um wide at a 5.4 um pitch, and its block pins on M6. The SRAM supply pins on M4 join the M5 straps. The top adds M7 straps of 0.544 um at a 10.8 um pitch over the whole die, joined to the lanes' M6 pins, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch with its pins on M9. The vias from M6 to M7 and from M8 to M9 are placed on a wider cut pitch, because the default arrays break the cut spacing rules.
+The lane has M1 and M2 rails, vertical M5 straps 0.12 um wide at a 2.7 um pitch, horizontal M6 straps 0.288 um wide at a 5.4 um pitch, and its block pins on M6. The SRAM supply pins on M4 join the M5 straps. The M5 pitch is set by the lane's static drop limit of 0.6%, which the rails between the straps use up. With M5 at the M6 pitch of 5.4 um, the lane's 11.8 mW on the workload dropped VDD by 4.34 mV (0.62%), with the worst point at a clock buffer in the middle of the core. The top adds M7 straps of 0.544 um at a 10.8 um pitch over the whole die, joined to the lanes' M6 pins, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch with its pins on M9. The vias from M6 to M7 and from M8 to M9 are placed on a wider cut pitch, because the default arrays break the cut spacing rules.
 
 Scan
 ----
@@ -129,7 +153,44 @@ Chains 4n to 4n+3 of the top run through lane n and are wired in the top's RTL.
 Placement
 ---------
 
-Global placement is timing driven at a target density of 0.62 in the lane and 0.55 in the top. Repair and detailed placement use LVT cells only, RVT and SLVT being held back for timing closure. The lane routes on M1 to M6 and the top on M1 to M7.
+Global placement is timing driven at a target density of 0.62 in the lane and 0.55 in the top. Repair and detailed placement use LVT cells only, RVT and SLVT being held back for timing closure. The repair stage lifts the case analysis on scan_en while it buffers ports and repairs slew, because the resizer leaves a constant net alone and scan_en reaches every scan flop and clock gate.
+
+Clock tree
+----------
+
+The tree is built with the SS and FF Liberty loaded, and SS drives the tree builder. Clock wires are estimated with the resistance and capacitance of M5 (``clock_wire_layer``), because the platform's default clock wire has almost three times its resistance. The buffers are LVT BUFx4, BUFx8 and BUFx12 with a BUFx12 at the root, and the tree is built to a slew of 60 ps at SS, which is sign-off's clock slew limit at TT. A level whose ``flow/NAME/cts.tcl`` exists builds its tree with that script instead.
+
+Every SRAM's clock pin is disconnected from its wrapper's clock gate while the tree is built and reconnected afterwards. The gate then hangs on the register tree like any other clock gate, and the tree builder never gives the macros a tree of their own, which would clock them well before their registers.
+
+Once the tree is built, ``clock_tree_built`` is set and the level's SDC is read again, so that the port budgets count from the mean arrival at the registers. Setup and then hold are repaired with both corners loaded.
+
+=====================  =========  ===========================================================
+Setting                Lane       Use
+=====================  =========  ===========================================================
+``clock_max_slew_ps``  60         slew limit of the tree at SS
+``repair_corners``     SS FF      corners loaded for repair after the tree
+``setup_margin_ps``    10         setup margin of every repair after the tree
+``hold_margin_ps``     10         hold margin of every repair after the tree
+=====================  =========  ===========================================================
+
+The hold margin covers the few ps by which hold inside a partition reads worse in flat timing than alone. The fakeram inputs need 50 ps of hold at every corner, so the channel in front of each macro's pins is kept free for the hold buffers.
+
+Routing
+-------
+
+Signals are routed globally on M2 to M6 (``signal_layers``) and clocks on M4 to M6 (``clock_layers``), with every layer's capacity reduced by 0.25. M1 carries only the cells' own pins. Global routing stops on any overflow. Setup and hold are repaired again with global-route parasitics before the design is committed to detailed routing, so a run is judged at ``grouted``. The kit's technology LEF has no antenna rules and no diode cell, so only ``check_antennas`` is run.
+
+Decap and filler cells fill every row ahead of detailed routing, because the decap cells carry M1 shapes that must never land on finished wires. The routed stage fails if a net is left unrouted or if the router's report holds a single marker.
+
+Final database and stream
+-------------------------
+
+The final stage connects the supplies of every added cell, checks them and the placement, and writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without taps, decap and filler cells. ``flow/gds.py`` streams ``final.def`` with the kit's ``.lyt`` and layer map, pins on datatype 251 and labels on datatype 2. The LEF files are handed to KLayout by absolute path, because the ``.lyt`` names them relative to the DEF's folder, and a DEF read from anywhere else loses its vias with only a warning. Standard cells keep their names and take their layout from the kit's GDS as instances. The SRAMs have no GDS and stay empty black boxes. A hardened block is copied in from its own ``final.gds``. The stream stops if any other cell has no layout or if a cell is placed nowhere.
+
+Views
+-----
+
+The lane's abstract LEF and its SS, TT and FF Liberty models are written from ``final.odb`` with extracted parasitics, one corner in each OpenROAD session, because with several corners loaded the fast model gets the slow clock-to-output. They read ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven so that no driver delay enters the arcs. The abstract keeps the power pins on M6.
 
 Lane port budgets
 =================

@@ -41,22 +41,36 @@ proc primary_cell {name} {
     return ${name}_ASAP7_75t_[vt_tag [lindex $vt_flavours 0]]
 }
 
-# openroad session with the kit and any hardened block at one corner
-proc read_kit {{corner SS}} {
+# openroad session with the kit and any hardened block, at one corner or several
+proc read_kit {{corners SS}} {
     global kit_dir
     source $kit_dir/liberty_suppressions.tcl
     foreach lef [kit_lefs] {
         read_lef $lef
     }
-    foreach lib [concat [kit_cell_liberty $corner] [kit_macro_liberty]] {
-        read_liberty $lib
-    }
     foreach block [hard_blocks] {
-        set views [file dirname $::env(OUT)]/$block/views
-        read_lef $views/$block.lef
-        read_liberty $views/${block}_$corner.lib
+        read_lef [block_views $block]/$block.lef
+    }
+    set corner_args {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set corner_args [list -corner $corner]
+        }
+        foreach lib [concat [kit_cell_liberty $corner] [kit_macro_liberty]] {
+            read_liberty {*}$corner_args $lib
+        }
+        foreach block [hard_blocks] {
+            read_liberty {*}$corner_args [block_views $block]/${block}_$corner.lib
+        }
     }
     set_thread_count $::env(THREADS)
+}
+
+proc block_views {block} {
+    return [file dirname $::env(OUT)]/$block/views
 }
 
 proc hard_blocks {} {
@@ -67,11 +81,14 @@ proc hard_blocks {} {
     return {}
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {corners SS}} {
     global kit_dir
-    read_kit
+    read_kit $corners
     read_db $::env(OUT)/$stage.odb
     source $kit_dir/setRC.tcl
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
 }
 
 proc save_stage {stage} {
@@ -79,8 +96,53 @@ proc save_stage {stage} {
     file rename -force $::env(OUT)/$stage.odb.tmp $::env(OUT)/$stage.odb
 }
 
-proc read_mode_sdc {mode} {
+# port budgets follow the tree once it is built, so the SDC is read after
+# clock_tree_built is set, and only once a session
+proc read_mode_sdc {mode {tree_built 0}} {
+    set ::clock_tree_built $tree_built
     read_sdc constraints/$::env(DESIGN)_${mode}.sdc
+}
+
+proc tree_built {stage} {
+    return [expr {$stage in {cts grouted routed final}}]
+}
+
+# routed stages are extracted and earlier ones estimated from placement
+# The SPEF is read back once a corner, because a single annotation leaves
+# the fast corner's hold a few ps off.
+proc stage_parasitics {stage corners} {
+    global kit_dir
+    if {$stage ni {routed final}} {
+        estimate_parasitics -placement
+        return
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef [file join $::env(OUT) reports ${stage}_[pid].spef]
+    file mkdir [file dirname $spef]
+    write_spef $spef
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $spef
+        } else {
+            read_spef $spef
+        }
+    }
+    file delete $spef
+}
+
+# worst and total slack of each corner, in ps
+proc report_corners {label corners} {
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        if {[llength $corners] == 1} {
+            set scene [lindex [sta::scenes] 0]
+        }
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        puts [format "%s: %s setup wns %.1f tns %.1f hold wns %.1f ps" $label $corner $setup $total $hold]
+    }
 }
 
 proc macro_instances {master_name} {

@@ -2,19 +2,27 @@ source flow/common.tcl
 source $::env(SETTINGS)
 
 set stage $::env(STAGE)
-load_stage $stage
-read_mode_sdc func
-estimate_parasitics -placement
+set corners {SS FF}
+load_stage $stage $corners
+read_mode_sdc func [tree_built $stage]
+stage_parasitics $stage $corners
 set reports $::env(OUT)/reports
 file mkdir $reports
 
-# timing at the slow corner
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/${stage}_setup.txt
-report_checks -path_delay min -group_path_count 5 > $reports/${stage}_hold.txt
+# setup at the slow corner and hold at the fast one
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/${stage}_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/${stage}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-set whs [sta::worst_slack_cmd min]
+if {[tree_built $stage]} {
+    report_clock_skew > $reports/${stage}_skew.txt
+}
+set slack {}
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    dict set slack $corner setup [sta::worst_slack_scene $scene max]
+    dict set slack $corner total [sta::total_negative_slack_scene_cmd $scene max]
+    dict set slack $corner hold [sta::worst_slack_scene $scene min]
+}
 
 # area and cells
 set block [ord::get_db_block]
@@ -35,6 +43,10 @@ foreach inst [$block getInsts] {
         dict incr counts taps
         continue
     }
+    if {[string match DECAP* $name] || [string match FILLER* $name]} {
+        dict incr counts fill
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     dict incr counts cells
     if {[string match SDF* $name] || [string match DFF* $name]} {
@@ -52,10 +64,12 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 set handle [open $reports/${stage}_summary.txt w]
 puts $handle [format "%-16s %s" stage $stage]
-puts $handle [format "%-16s %.1f" setup_wns_ps [sta::time_sta_ui $wns]]
-puts $handle [format "%-16s %.1f" setup_tns_ps [sta::time_sta_ui $tns]]
-puts $handle [format "%-16s %.1f" hold_wns_ps [sta::time_sta_ui $whs]]
-foreach key {cells flops clock_gates taps macros vt_L vt_R vt_SL} {
+foreach corner $corners {
+    puts $handle [format "%-16s %.1f" setup_wns_${corner}_ps [sta::time_sta_ui [dict get $slack $corner setup]]]
+    puts $handle [format "%-16s %.1f" setup_tns_${corner}_ps [sta::time_sta_ui [dict get $slack $corner total]]]
+    puts $handle [format "%-16s %.1f" hold_wns_${corner}_ps [sta::time_sta_ui [dict get $slack $corner hold]]]
+}
+foreach key {cells flops clock_gates taps fill macros vt_L vt_R vt_SL} {
     puts $handle [format "%-16s %s" $key [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]]
 }
 puts $handle [format "%-16s %.1f" cell_area_um2 $cell_area]

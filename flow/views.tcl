@@ -3,11 +3,10 @@ source $::env(SETTINGS)
 
 # one corner a session, so that each view keeps its own clock-to-output
 set corner $::env(CORNER)
-read_kit $corner
-read_db $::env(OUT)/$::env(STAGE).odb
-source $kit_dir/setRC.tcl
-read_sdc constraints/$::env(DESIGN)_view.sdc
-estimate_parasitics -placement
+set stage $::env(STAGE)
+load_stage $stage $corner
+read_mode_sdc view [tree_built $stage]
+stage_parasitics $stage $corner
 
 set views $::env(OUT)/views
 file mkdir $views

@@ -29,8 +29,9 @@ proc ports {patterns} {
     return [lsort -dictionary $names]
 }
 
-# clock at the middle of the north edge
-place_pin -pin_name clk_char -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] -pin_size {0.024 0.192}
+# clock at the middle of the north edge, held inside the die, because a
+# pin centred on the edge sticks out by half its length
+place_pin -pin_name clk_char -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] $die_height] -pin_size {0.024 0.192} -force_to_die_boundary
 
 # phy characters under the lane, in bit order, with scan beside them
 set_io_pin_constraint -pin_names [concat [ports {phy_char*}] [ports phy_valid]] -region [span bottom $south_pin_span] -group -order

@@ -11,10 +11,10 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set centre [expr {($core_left + $core_right) / 2}]
 
-proc put_macro {inst x y orient} {
+proc put_macro {inst x y orient {x_grid 0.216} {x_residue 0.0}} {
     global dbu
     # macro pins sit on the M4 track grid, and the origin on the placement grid
-    set x [snap $x 0.216]
+    set x [expr {[snap [expr {$x - $x_residue}] $x_grid] + $x_residue}]
     set y [expr {floor($y / 0.048) * 0.048}]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -35,10 +35,26 @@ if {[llength $lanes] != 4} {
     error "macros: expected 4 instances of frx_lane, found [llength $lanes]"
 }
 lassign [macro_size [lindex $lanes 0]] lane_width lane_height
+
+# The lanes' M5 pins must land on the top's M5 tracks (0.012 um offset,
+# 0.048 um pitch), which a lane placed on the site grid or mirrored about
+# its odd width misses unless its origin is moved to match. The position
+# on the track pitch that most pins share is taken for all.
+set residues {}
+foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    set pin_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    dict incr residues [format %.3f [expr {fmod($pin_centre, 0.048)}]]
+}
+set pin_x [lindex [lsort -stride 2 -index 1 -integer -decreasing $residues] 0]
 set x [expr {$core_left + $lane_side_um}]
 set index 0
 foreach inst $lanes {
-    put_macro $inst $x [expr {$core_bottom + $south_row_um}] [expr {$index < 2 ? "R0" : "MY"}]
+    set orient [expr {$index < 2 ? "R0" : "MY"}]
+    set offset [expr {$orient eq "R0" ? $pin_x : $lane_width - $pin_x}]
+    set residue [expr {fmod(fmod(0.012 - $offset, 0.048) + 0.048, 0.048)}]
+    put_macro $inst $x [expr {$core_bottom + $south_row_um}] $orient 0.048 $residue
     set x [expr {$x + $lane_width + $lane_channel_um}]
     incr index
 }

@@ -28,6 +28,7 @@ set scan_pin_span {0.15 0.28}
 # power grid
 set grid_top_layer M6
 set strap_pitch_um 5.4
+set rail_strap_pitch_um 2.7
 
 # scan
 set scan_chains {{0 clk_char} {1 clk_char} {2 clk_char} {3 clk_char}}
@@ -36,3 +37,17 @@ set scan_chains {{0 clk_char} {1 clk_char} {2 clk_char} {3 clk_char}}
 set resize_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set place_density 0.62
 set max_layer M6
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_slew_ps 60
+set repair_corners {SS FF}
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_adjustment 0.25

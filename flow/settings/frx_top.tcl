@@ -32,7 +32,13 @@ set west_pin_span {0.05 0.95}
 # power grid
 set strap_pitch_um 5.4
 set m7_pitch_um 10.8
-set mesh_pitch_um 21.6
+set lane_m7_pitch_um 2.16
+set mesh_pitch_um 5.4
+set mesh_width_um 1.6
+set mesh_spacing_um 0.8
+set bump_pitch_um 30.0
+set bump_pad_um 16.0
+set bump_point_um 4.0
 
 # scan
 set scan_chains {{16 clk_char} {17 clk_char} {18 clk_char} {19 clk_char} {20 pclk}}
@@ -41,3 +47,17 @@ set scan_chains {{16 clk_char} {17 clk_char} {18 clk_char} {19 clk_char} {20 pcl
 set resize_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 set place_density 0.55
 set max_layer M7
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_slew_ps 60
+set repair_corners {SS FF}
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25

@@ -1,0 +1,72 @@
+import glob
+import os
+import re
+import sys
+
+import pya
+
+
+# KLayout returns 0 for sys.exit with a message, so the code is given apart
+def stop(message):
+    sys.stderr.write(f"gds: {message}\n")
+    sys.exit(1)
+
+
+kit = os.path.abspath(kit)
+block_lefs = [os.path.abspath(path) for path in lefs.split()]
+block_gds = [os.path.abspath(path) for path in blocks.split()]
+
+# The .lyt names its LEF files relative to the DEF's folder, and a DEF read
+# from anywhere else loses its vias with only a warning. Every LEF is given
+# by absolute path in its place.
+technology = pya.Technology()
+technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += sorted(glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+lef_files += sorted(glob.glob(os.path.join(kit, "lef", "fakeram*.lef")))
+lef_files += block_lefs
+for path in lef_files:
+    if not os.path.isfile(path):
+        stop(f"{path} not found")
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    stop(f"{def_file} has no cell {design}")
+
+# cells keep their names and take their layout from the kit's GDS
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in sorted(glob.glob(os.path.join(kit, "gds", "asap7sc7p5t_28_*.gds"))):
+    layout.read(path)
+
+# A hardened block is copied in from its own stream under its own name.
+for path in block_gds:
+    block = pya.Layout()
+    block.read(path)
+    source = block.top_cell()
+    target = layout.cell(source.name)
+    if target is None:
+        stop(f"{design} places no {source.name}")
+    target.copy_tree(source)
+
+# only what the design places, with the SRAMs left as empty black boxes
+final = pya.Layout()
+final.dbu = layout.dbu
+final.create_cell(design).copy_tree(top)
+faults = []
+for cell in final.each_cell():
+    if cell.is_empty() and not re.match(r"fakeram", cell.name):
+        faults.append(f"{cell.name} has no layout")
+    if cell.name != design and cell.parent_cells() == 0:
+        faults.append(f"{cell.name} is placed nowhere")
+if faults:
+    stop("\n".join(faults))
+
+final.write(out)
+print(f"gds: {out} written with {final.cells()} cells")
