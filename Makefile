@@ -152,9 +152,9 @@ ci-function: kit
 	test $$lane_status -eq 0 && test $$top_status -eq 0
 
 ci-flow: kit
-	$(MAKE) $(BUILD)/frx_lane/stitch.odb
-	LEVEL=frx_lane ODB=$(BUILD)/frx_lane/stitch.odb $(OPENROAD) -log $(BUILD)/frx_lane/logs/check_floorplan.log checks/check_floorplan.tcl
-	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/stitch.odb -j $(THREADS)
+	$(MAKE) $(BUILD)/frx_lane/placed.odb
+	LEVEL=frx_lane ODB=$(BUILD)/frx_lane/placed.odb $(OPENROAD) -log $(BUILD)/frx_lane/logs/check_floorplan.log checks/check_floorplan.tcl
+	signoff run signoff/frx_lane.toml --early $(BUILD)/frx_lane/placed.odb -j $(THREADS)
 	$(MAKE) synth-top
 	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v -j $(THREADS)
 	checks/check_four_state.sh
