@@ -4,6 +4,11 @@ Integration
 
 The top ``frx_top`` places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with the top's own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
+Placement
+=========
+
+Every lane pin is on M5, at the north or south edge. A lane is placed so that the position on the M5 track pitch which most of its pins share falls on the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width is no multiple of the pitch, so the mirrored lanes u_lane2 and u_lane3 take a different offset from the others.
+
 Supply
 ======
 
@@ -20,7 +25,7 @@ M7       0.544 um  2.16 um    over each lane, a VDD and VSS pair centred on the 
 M8, M9   1.6 um    5.4 um     whole die, VDD and VSS 0.8 um apart
 =======  ========  =========  ========================================================
 
-The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from M8 to M9 a cut pitch of 0.114 um, in the lanes' grid as well as the die's, because the default arrays break the cut spacing rules. The kit's technology LEF gives M8 and M9 no resistance, which stops every drop analysis, so the power grid stage sets them to 8.4e-3 and 8.9e-3 kohm/um from the extraction rules. The setting is kept in the database for the later stages.
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, in the lanes' grid as well as the die's, and those from M8 to M9 a cut pitch of 0.114 um, because the default arrays break the cut spacing rules. The kit's technology LEF gives M8 and M9 no resistance, which stops every drop analysis, so the power grid stage sets them to 8.4e-3 and 8.9e-3 kohm/um from the extraction rules. The setting is kept in the database for the later stages.
 
 Supply pins
 -----------
@@ -55,7 +60,7 @@ sign-off sources    four points a bump on its strap, 4 um apart
 Bump pitch and mesh
 -------------------
 
-The pitch and strap sizes follow from the power density. Until sign-off gives the power of the workload, it is estimated with OpenROAD at TT from the placed databases, with an activity of 0.2 on every input, and 1.5 mW added for each SRAM as sign-off does.
+The pitch and strap sizes follow from the power density. The grid was sized before sign-off gave any power, from an estimate made with OpenROAD at TT on the placed databases, with an activity of 0.2 on every input and 1.5 mW added for each SRAM as sign-off does. The lane's own sign-off run has since given 11.8 mW a lane on its workload, so the estimate below is about four times too high for the lanes. The top's own figure still comes from the estimate.
 
 =========================  ==========  =================================
 Part                       Power       Note
@@ -83,9 +88,10 @@ Bumps     M8, M9 pitch  M7 on lane   Lane power  Drop on VDD
 30 um     5.4 um        2.16 um      50.5 mW     2.7%
 20 um     5.4 um        2.16 um      50.5 mW     2.1%
 30 um     5.4 um        2.16 um      25.0 mW     1.35%
+30 um     5.4 um        2.16 um      11.8 mW     1.05%
 ========  ============  ===========  ==========  ============
 
-Once the lanes dominate, a pitch of 20 um gains only 0.6 points over 30 um, which keeps room for 16 um pads. With a 30 um pitch the top meets 1.9% for lanes of up to about 35 mW each, and the estimate of 50.5 mW does not. The lanes' power at sign-off decides, and the limit inside a lane (0.6%) comes on top of the figure here.
+Once the lanes dominate, a pitch of 20 um gains only 0.6 points over 30 um, which keeps room for 16 um pads. With a 30 um pitch the top meets 1.9% for lanes of up to about 35 mW each. At the 11.8 mW of the lane's sign-off run the drop is 1.05%, with the top's cells and SRAMs still at their estimate of 59.7 mW. The limit inside a lane (0.6%) comes on top of the figure here.
 
 Lane power
 ----------

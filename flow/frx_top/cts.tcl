@@ -14,6 +14,55 @@ foreach inst $lanes {
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
 
+# SRAM gates
+# A gate whose SRAM is held off looks to the tree builder like a sink with
+# no latency below it, and it pads the gate's branch with delay buffers to
+# the other gates' subtrees, about 450 ps at SS. Every delay buffer that
+# feeds only such gates is bypassed again, so that the SRAM clock leaves
+# its gate at the register tree's depth.
+set idle_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        dict set idle_gates [$inst getName] 1
+    }
+}
+
+proc feeds_idle_gates {inst} {
+    global idle_gates
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $idle_gates [$load getName]]} continue
+        if {[string match BUF* [[$load getMaster] getName]] && [feeds_idle_gates $load]} continue
+        return 0
+    }
+    return 1
+}
+
+set padding {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [feeds_idle_gates $inst]} {
+        lappend padding $inst
+    }
+}
+foreach inst $padding {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set removed [llength $padding]
+puts "cts: $removed padding buffers taken off the SRAM gates"
+
 # root at the strip centre
 # The port sits at the south edge between two lanes, and the channel there
 # has no rows, so the root buffers are moved up into the strip and the trunk

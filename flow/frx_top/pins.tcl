@@ -45,7 +45,8 @@ proc lane_pin_span {inst patterns} {
 }
 
 # clock and reset at the middle of the south edge
-set middle [snap [expr {$die_width / 2}] 0.048]
+# The pins sit on M5 tracks, which lie 0.012 um off the 0.048 um grid.
+set middle [expr {[snap [expr {$die_width / 2 - 0.012}] 0.048] + 0.012}]
 place_pin -pin_name clk_char -layer M5 -location [list $middle 0] -pin_size {0.024 0.192}
 place_pin -pin_name rst_char_n -layer M5 -location [list [expr {$middle + 0.96}] 0] -pin_size {0.024 0.192}
 
