@@ -54,6 +54,7 @@ unconstrained endpoint  global      a lane with only its clock constrained
 illegal macro           macros      two block buffer macros moved onto each other
 unconnected supply      pdn         one cell's VDD pin disconnected
 strip under 48 um       floorplan   a strip of 60 um asked of a top that leaves 50 um
+router marker           routed      detailed routing stopped after its second pass (438 markers)
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
@@ -77,7 +78,7 @@ Target             Result
 ``top``            ``route-top`` and the top's ``final.gds`` with the lane's GDS merged
 =================  ===============================================================================
 
-``make lane`` rebuilds the lane from a clean checkout. Any stage's report is made by ``make build/NAME/reports/STAGE_summary.txt``. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: sign-off's lock, design and bench checks on both levels, the lane through global placement with its early checks, and the top's synthesis with its early checks.
+``make lane`` rebuilds the lane from a clean checkout. Any stage's report is made by ``make build/NAME/reports/STAGE_summary.txt``. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: the model tests, sign-off's function checks of both levels side by side, the lane through stitching with its floorplan and early checks, the top's synthesis with its early checks, and the four-state simulation.
 
 Settings
 ========
@@ -133,7 +134,7 @@ frx_top    clk_char and rst_char_n at the centre of the south edge, each lane's 
 Power grid
 ----------
 
-The lane has M1 and M2 rails, vertical M5 straps 0.12 um wide at a 2.7 um pitch, horizontal M6 straps 0.288 um wide at a 5.4 um pitch, and its block pins on M6. The SRAM supply pins on M4 join the M5 straps. The M5 pitch is set by the lane's static drop limit of 0.6%, which the rails between the straps use up. With M5 at the M6 pitch of 5.4 um, the lane's 11.8 mW on the workload dropped VDD by 4.34 mV (0.62%), with the worst point at a clock buffer in the middle of the core. The top adds M7 straps of 0.544 um at a 10.8 um pitch over the whole die, joined to the lanes' M6 pins, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch with its pins on M9. The vias from M6 to M7 and from M8 to M9 are placed on a wider cut pitch, because the default arrays break the cut spacing rules.
+The lane has M1 and M2 rails, vertical M5 straps 0.12 um wide at a 2.7 um pitch, horizontal M6 straps 0.288 um wide at a 5.4 um pitch, and its block pins on M6. The SRAM supply pins on M4 join the M5 straps. The M5 pitch is set by the lane's static drop limit of 0.6%, which the rails between the straps use up. With M5 at the M6 pitch of 5.4 um, the lane's 11.8 mW on the workload dropped VDD by 4.34 mV (0.62%), with the worst point at a clock buffer in the middle of the core. At 2.7 um the drop is 1.86 mV (0.27%) at 11.6 mW. The top adds M7 straps of 0.544 um at a 10.8 um pitch over the whole die, joined to the lanes' M6 pins, and an M8 and M9 mesh of 1.6 um straps at a 21.6 um pitch with its pins on M9. The vias from M6 to M7 and from M8 to M9 are placed on a wider cut pitch, because the default arrays break the cut spacing rules.
 
 Scan
 ----
