@@ -16,7 +16,7 @@ YOSYS := timeout $(TIMEOUT) yosys -q
 OPENROAD := timeout $(TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT := timeout $(TIMEOUT) klayout -b
 
-.PHONY: all ci ci-model ci-function ci-flow kit check-kit synth-lane place-lane route-lane lane views-lane signoff-lane synth-top place-top route-top top validate early-lane early-top clean FORCE
+.PHONY: all ci ci-model ci-function ci-flow signoff handoff own-checks check-layout check-scan check-four-state check-flat kit check-kit synth-lane place-lane route-lane lane views-lane signoff-lane synth-top place-top route-top top validate early-lane early-top clean FORCE
 all: lane place-top
 
 # kit
@@ -158,6 +158,55 @@ ci-flow: kit
 	$(MAKE) synth-top
 	signoff run signoff/frx_top.toml --early $(BUILD)/frx_top/synth.v -j $(THREADS)
 	checks/check_four_state.sh
+
+# the project's own checks, on the final layouts of a sign-off run
+check-layout:
+	LEVEL=frx_lane ODB=$(BUILD)/signoff/frx_lane/layout/final.odb $(OPENROAD) -log $(BUILD)/frx_lane/logs/check_layout.log checks/check_floorplan.tcl
+	LEVEL=frx_top ODB=$(BUILD)/signoff/frx_top/layout/final.odb $(OPENROAD) -log $(BUILD)/frx_top/logs/check_layout.log checks/check_floorplan.tcl
+
+check-scan:
+	LANE_ODB=$(BUILD)/frx_lane/final.odb TOP_ODB=$(BUILD)/frx_top/final.odb checks/check_scan_shift.sh
+
+check-four-state:
+	checks/check_four_state.sh
+
+check-flat:
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        CORNER=$$corner MODE=$$mode timeout $(TIMEOUT) sta -threads $(THREADS) -exit -no_init -no_splash checks/check_flat_timing.tcl || exit 1; \
+	    done; \
+	done
+
+own-checks: check-layout check-scan check-four-state check-flat
+
+# every level from a clean checkout to GDS, sign-off, then the own checks;
+# each step runs even when one before it failed, and the target fails if any did
+signoff:
+	status=0; \
+	$(MAKE) lane || status=1; \
+	signoff run signoff/frx_lane.toml -j $(THREADS) --out $(BUILD)/signoff/frx_lane || status=1; \
+	$(MAKE) top || status=1; \
+	signoff run signoff/frx_top.toml -j $(THREADS) --out $(BUILD)/signoff/frx_top || status=1; \
+	for check in check-layout check-scan check-four-state check-flat; do $(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: lane top
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/frx_top/final.gds $(HANDOFF)/frx_top.gds
+	cp $(BUILD)/frx_lane/final.gds $(HANDOFF)/frx_lane.gds
+	cp $(BUILD)/frx_lane/views/frx_lane.lef $(BUILD)/frx_lane/views/frx_lane_*.lib $(HANDOFF)/
+	cp $(BUILD)/frx_top/final.v $(HANDOFF)/frx_top.v
+	cp $(BUILD)/frx_lane/final.v $(HANDOFF)/frx_lane.v
+	for level in frx_lane frx_top; do \
+	    for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	        test -f $$spef || { echo "handoff: no SPEF of $$level; run make signoff first"; exit 1; }; \
+	        cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); \
+	    done; \
+	done
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/frx_lane $(BUILD)/frx_top $(BUILD)/kit
