@@ -12,6 +12,12 @@ P2     frx_lane  placed          +59.5 ps     0           +11.8 (SS) -          
 P3     frx_top   placed          +8.6 ps      0           +26.6 (SS) -           -           3,509 + 38,771      201e423   trial-placement
 C1     frx_lane  global route    +3.8 ps      0           +7.7       0           -           4,408 (all)         see rec.  lane-clock-tree
 C2     frx_lane  global route    +2.7 ps      0           +8.6       0           -           4,421 (all)         see rec.  lane-clock-tree
+R3     frx_lane  GDS, views      +22.2 ps     0           +5.4       0           0           2,248 + 2,127       36d4578   lane-signoff
+S1     frx_lane  sign-off FAIL   +22.2 ps     0           +5.4       0           0           2,248 + 2,127       36d4578   lane-signoff
+R5     frx_lane  GDS, views      +20.0 ps     0           +2.9       0           0           2,249 + 2,127       36d4578   lane-signoff
+S2     frx_lane  sign-off PASS   +20.0 ps     0           +2.9       0           0           2,249 + 2,127       36d4578   lane-signoff
 =====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
+
+``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S2, against which later runs are compared.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.
