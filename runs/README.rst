@@ -2,7 +2,7 @@
 Runs
 ====
 
-Each row is one run that decided something. Setup figures are at SS in mode func with 5% derates and 27 ps of uncertainty, hold at FF with 8 ps. A dash means the stage did not produce the figure. The commit is the one whose scripts and RTL the run used, or the commit that landed the scripts the run tried.
+Each row is one run that decided something. Setup figures are at SS in mode func with 5% derates and 27 ps of uncertainty, hold at FF with 8 ps. A dash means the stage did not produce the figure. The commit is the one whose scripts and RTL the run used, or, for runs made while the scripts were being written, the first commit that holds them.
 
 =====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
 Run    Level     Stage reached   Setup WNS    Setup TNS   Hold WNS   Overflow    DRC         Area (um2)          Commit    Record
@@ -12,8 +12,8 @@ P2     frx_lane  placed          +59.5 ps     0           +11.8 (SS) -          
 P3     frx_top   placed          +8.6 ps      0           +26.6 (SS) -           -           3,509 + 38,771      201e423   trial-placement
 C1     frx_lane  global route    +3.8 ps      0           +7.7       0           -           4,408 (all)         see rec.  lane-clock-tree
 C2     frx_lane  global route    +2.7 ps      0           +8.6       0           -           4,421 (all)         see rec.  lane-clock-tree
-R3     frx_lane  GDS, views      +22.2 ps     0           +5.4       0           0           2,248 + 2,127       36d4578   lane-signoff
-S1     frx_lane  sign-off FAIL   +22.2 ps     0           +5.4       0           0           2,248 + 2,127       36d4578   lane-signoff
+R3     frx_lane  GDS, views      +22.2 ps     0           +5.4       0           0           2,248 + 2,127       6dad2cf   lane-signoff
+S1     frx_lane  sign-off FAIL   +22.2 ps     0           +5.4       0           0           2,248 + 2,127       6dad2cf   lane-signoff
 R5     frx_lane  GDS, views      +20.0 ps     0           +2.9       0           0           2,249 + 2,127       36d4578   lane-signoff
 S2     frx_lane  sign-off PASS   +20.0 ps     0           +2.9       0           0           2,249 + 2,127       36d4578   lane-signoff
 =====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
