@@ -291,7 +291,7 @@ north strip      59.9 um                pipes, aligner, rebuild, reference gener
                                         comparator, frame map, capture, trigger, APB
 ===============  =====================  ====================================================
 
-Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The outline is fixed at RTL freeze from the lane's synthesized area.
+Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane: a die of 618.462 x 123.930 um for frx_top and 149.742 x 55.350 um for frx_lane. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 
 Clocking
 ========

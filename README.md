@@ -8,24 +8,24 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and placed on the designed floorplan. The lane has been taken through clock tree and routing. The testbench, coverage and mutants pass on the RTL at both levels. Every open item stands in `signoff/pending` with its figure. The RTL is not frozen yet.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S2, commit 36d4578, RTL frozen at d0d5263). The top `frx_top` is placed with its clock tree built, but is not routed yet, so it has no GDS and no full sign-off run. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup at SS, 5% OCV, 27 ps uncertainty | 900 ps, WNS >= 0 | lane +59.5 ps, top +8.6 ps (placed, ideal clocks); lane +2.7 ps (global route) | P2, P3, C2 |
-| hold at FF, 8 ps uncertainty | >= 0 | lane +8.6 ps (global route) | C2 |
-| bench_lane_gbps | >= 20.0 | 20.000 | bench workload |
-| lane instances | about 24,000 | 12,177 synthesized, CHIEN_WIDTH 16 | P2 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off); top +13.4 ps at the clock tree | S2, T1 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off); top -42.0 ps at the clock tree | S2, T1 |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S2, bench workload |
+| port-to-port latencies | as specified, cycle for cycle | all pass | bench latency run |
+| lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 |
 | top instances | about 16,000 | 22,628 synthesized | P3 |
-| partition utilization | 52% start | 51.7% placed | P2 |
+| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI, S2 |
 | channels between partitions | <= 10 um | 4.27 to 4.48 um | P3 |
-| SLVT share | <= 35% of cells | 0% | P2, P3 |
-| static IR drop | 0.6% lane, 1.9% top | not measured yet | |
-| port-to-port latencies | as specified | all checked cycle for cycle, pass | bench latency |
-| coverage, lines and branches | >= 90% | pass at both levels | signoff coverage |
-| mutants | 26 of 30, 14 of 20 control | top pass; lane see pending | signoff mutants |
+| SLVT share | <= 35% of cells | 0% | S2, P3 |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured | S2 |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2, CI |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2, CI |
 
-Run names refer to the run table in `runs/README.rst`.
+Run names refer to the run table in `runs/README.rst`. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
 ## Using the repository
 
