@@ -9,6 +9,8 @@ Placement
 
 Every lane pin is on M5, at the north or south edge. A lane is placed so that the position on the M5 track pitch which most of its pins share falls on the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width is no multiple of the pitch, so the mirrored lanes u_lane2 and u_lane3 take a different offset from the others.
 
+Every lane pin and obstruction must also lie inside the lane's die. A clk_char pin that stands out of the north edge (0.096 um in one build) raises the abstract's blanket obstruction on M1 to M6 with it and buries the other north pins, and the router then finds no access point for some of them (DRT-0073 on align_clear).
+
 Supply
 ======
 
@@ -103,10 +105,14 @@ Clock
 
 clk_char enters at the middle of the south edge, between u_lane1 and u_lane2, where the lane channel has no rows. The tree is built in ``flow/frx_top/cts.tcl``, with clock wires estimated on M5.
 
-#. The SRAM clock pins and the lanes' clk_char pins are taken off their nets, so that the tree builder sees only the top's registers and clock gates.
+#. The SRAM clock pins and the lanes' clk_char pins are taken off their nets, so that the tree builder sees only the top's registers and clock gates. The eight SRAM gates, which then drive nothing, are sized up to ICGx4.
 #. The tree is built, and its root buffers are moved to the middle of the strip. The trunk from the port crosses the channel as a wire.
 #. The four lanes' clk_char pins are joined to the port's net behind a buffer of their own, at the middle of the strip's south edge, so that they never load the register tree's roots. Long wires are then buffered.
 #. The SRAM clock pins return to their gates, which hang on the register tree.
+
+The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it. Every delay buffer that feeds only such gates is bypassed again once the tree is built, so the SRAM clock leaves its gate at the register tree's depth.
+
+The SRAM gates are sized up because an ICGx1 drives the SRAM's 25 fF clock pin with a slew of 235 ps at SS and clocks the SRAM about 190 ps after the registers that drive its address and data pins. With ICGx1, 15 SRAM inputs still missed hold at FF after the repair that follows the tree. With ICGx4 the slew at the SRAM clock pins is 64 ps at SS, the SRAM is clocked 90 ps earlier, and every SRAM input meets hold after that repair.
 
 Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay, which is the ``max_clock_tree_path`` rise value of the pin in the lane's SS view. The top registers that face a lane are those that capture a lane output or launch a lane input, scan ports aside. After the tree is built, the arrivals are balanced at SS in two steps, each by BUFx2 buffers added one a round.
 
@@ -134,4 +140,4 @@ View                                      Written by                            
 ``build/signoff/frx_lane/report.json``    the lane's sign-off run                       the top's checks levels and ir
 ========================================  ============================================  ===================================
 
-The views are written from the lane's final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. Each corner is written in a session of its own, since a session with several corners gives every view the slow clock-to-output. The top must be rebuilt from placement whenever the views change.
+The views are written from the lane's final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. Each corner is written in a session of its own, since a session with several corners gives every view the slow clock-to-output. The top must be rebuilt from its scan stage whenever the views change, because the lane's abstract is stored in the top's database when the netlist is first read, and read_db drops every LEF read before it. make does so, since the views are inputs of every stage.

@@ -18,6 +18,8 @@ R5     frx_lane  GDS, views      +20.0 ps     0           +2.9       0          
 S2     frx_lane  sign-off PASS   +20.0 ps     0           +2.9       0           0           2,249 + 2,127       36d4578   lane-signoff
 T0     frx_top   placed          +8.6 ps      0           -12.6      -           -           3,509 + 38,771      36d4578   top-clock-tree
 T1     frx_top   clock tree      +13.4 ps     0           -42.0      -           -           -                   65584bf   top-clock-tree
+T2     frx_top   global route    -16.0 ps     -117.5      -1.8       0           -           -                   see rec.  top-clock-tree
+T3     frx_top   detailed route  -            -           -          0           30 (stalled) -                  see rec.  top-clock-tree
 =====  ========  ==============  ===========  ==========  =========  ==========  ==========  ==================  ========  =======================
 
 ``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S2, against which later runs are compared.

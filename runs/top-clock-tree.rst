@@ -58,3 +58,27 @@ Global routing stopped at pin access on two lanes:
   [ERROR DRT-0073] No access point for u_lane0/align_clear
 
 Lanes 1 and 3 became routable once each lane was placed so that its pins sit on the top's M5 tracks. u_lane0 and u_lane2 kept the fault, and shifting the lanes by 0.048 to 1 um changed nothing. The cause was not found in these runs.
+
+Runs T2 and T3
+==============
+
+The pin-access fault was not in the lane's pins. The top's databases still held the lane abstract that was read at the scan stage at 06:08, because ``read_db`` keeps the abstract stored in the database, and the later runs restarted from the macros stage. In that old abstract clk_char stood 0.096 um out of the north edge and raised the blanket obstruction with it, burying the north pins. With the top rebuilt from scan on the current views, every lane pin was accessed and global routing finished with no overflow. The top must therefore be rebuilt from scan whenever the lane's views change.
+
+The hold endpoints left after the tree were SRAM inputs and one scan link. Each SRAM clock gate was an ICGx1 driving the macro's 25 fF clock pin at 235 ps of slew, which clocked the SRAM about 190 ps after its address registers. The hook now sizes the eight SRAM gates to ICGx4 before the tree, which brings the slew to 64 ps and leaves no SRAM input short. The scan link from ``engine_pending[234]`` to ``byte_word[1]/SI`` crosses about 150 ps of skew between an early gated branch and a late leaf. A second hold repair on the saved clock-tree database closed it (SS +13.6 ps, FF +10.0 ps) in a probe, but it belongs in the common clock-tree stage, whose change rebuilds the lane, so it was not made.
+
+=========  =====================  =========  ========  ========  ============
+Run        Stage                  SS setup   SS hold   FF hold   Hold buffers
+=========  =====================  =========  ========  ========  ============
+T2         clock tree             +10.9 ps   -28.5 ps  -43.3 ps  288
+T2         global route           -16.0 ps   +15.6 ps  -1.8 ps   334
+=========  =====================  =========  ========  ========  ============
+
+The setup miss at global route lies on ``g_bank[n].index`` to ``read_pending`` in the frame map, with hold buffers on the shared index net and about 35 ps of skew. Global route in a fresh session read -5.4 ps at SS and -0.6 ps at FF.
+
+Run T3 routed the T2 database in detail with eight threads. The router's markers by iteration did not converge:
+
+::
+
+  9425 1264 880 45 35 31 31 30 30 30 30 30 30 30 31 31 31 31
+
+The run was stopped after iteration 17, so the markers' types and places were never written, and the top has no final database, GDS or sign-off run. Not checked: the top's final timing, power, IR drop, DRC and LVS.

@@ -12,14 +12,10 @@ foreach inst $lanes {
     lappend lane_pins $pin
     $pin disconnect
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
 
 # SRAM gates
-# A gate whose SRAM is held off looks to the tree builder like a sink with
-# no latency below it, and it pads the gate's branch with delay buffers to
-# the other gates' subtrees, about 450 ps at SS. Every delay buffer that
-# feeds only such gates is bypassed again, so that the SRAM clock leaves
-# its gate at the register tree's depth.
+# A gate whose SRAM is held off drives nothing, which is how these gates
+# are found here and again once the tree is built.
 set idle_gates {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -29,9 +25,31 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The SRAM gates are sized up to ICGx4 before the tree is built. An ICGx1
+# drives the macro's 25 fF clock pin with 235 ps of slew at SS and clocks
+# the SRAM about 190 ps after its address registers, and hold repair then
+# puts its buffers on nets that are critical for setup.
+set sram_gate [[ord::get_db] findMaster [primary_cell ICGx4]]
+dict for {name unused} $idle_gates {
+    [$block findInst $name] swapMaster $sram_gate
+}
+puts "cts: [dict size $idle_gates] SRAM gates sized to [$sram_gate getName]"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+
+# SRAM gate padding
+# A gate whose SRAM is held off looks to the tree builder like a sink with
+# no latency below it, and it pads the gate's branch with delay buffers to
+# the other gates' subtrees, about 450 ps at SS. Every delay buffer that
+# feeds only such gates is bypassed again, so that the SRAM clock leaves
+# its gate at the register tree's depth.
 proc feeds_idle_gates {inst} {
     global idle_gates
     set net [[$inst findITerm Y] getNet]
+    # a dummy load of the tree builder has no output net
+    if {$net eq "NULL"} {
+        return 1
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]

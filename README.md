@@ -8,12 +8,12 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S2, commit 36d4578, RTL frozen at d0d5263). The top `frx_top` is placed with its clock tree built, but is not routed yet, so it has no GDS and no full sign-off run. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S2, commit 36d4578, RTL frozen at d0d5263). The top `frx_top` is placed and globally routed with no overflow (run T2), but detailed routing stalled at 30 router markers (run T3), so it has no GDS and no full sign-off run. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off); top +13.4 ps at the clock tree | S2, T1 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off); top -42.0 ps at the clock tree | S2, T1 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off); top -16.0 ps at global route | S2, T2 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off); top -1.8 ps at global route | S2, T2 |
 | bench_lane_gbps | >= 20.0 | 20.000 at both levels | S2, bench workload |
 | port-to-port latencies | as specified, cycle for cycle | all pass | bench latency run |
 | lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 |
@@ -21,7 +21,7 @@ The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S
 | partition utilization | 52% start | 52.0% placed, 56.2% routed | CI, S2 |
 | channels between partitions | <= 10 um | 4.27 to 4.48 um | P3 |
 | SLVT share | <= 35% of cells | 0% | S2, P3 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured | S2 |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S2 |
 | coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2, CI |
 | mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2, CI |
 
