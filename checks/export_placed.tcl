@@ -1,3 +1,4 @@
+source checks/netlist.tcl
 set kit $::env(KIT)
 set out $::env(OUT)
 set corners {SS FF}
@@ -15,28 +16,10 @@ if {[info exists ::env(BLOCK_LIB)]} {
 read_db $::env(ODB)
 source $kit/setRC.tcl
 set block [ord::get_db_block]
-if {[info exists ::env(EDIT)]} {
-    foreach edit $::env(EDIT) {
-        puts "export_placed: applying $edit"
-        source $edit
-    }
-}
+apply_edits export_placed
 
-set physical {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set signals 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-            incr signals
-        }
-    }
-    if {!$signals} {
-        lappend physical [$master getName]
-    }
-}
 file mkdir $out/layout $out/parasitics
-write_verilog -remove_cells [lsort -unique $physical] $out/layout/final.v
+write_logic_netlist $block $out/layout/final.v
 foreach corner $corners {
     estimate_parasitics -placement -spef_file $out/parasitics/$corner.spef
 }

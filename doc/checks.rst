@@ -120,4 +120,4 @@ Input                                  Check                Seen to fail with
 ``picture_truncated.def``              picture              a DEF that ends after its header
 =====================================  ===================  ==============================================================
 
-The floorplan and scan edits are read through ``EDIT``, the SDC through ``EXTRA_SDC`` and the patch as the argument of the four-state check.
+The scan edit expects the placed lane, whose chain has no hold buffers between flops yet. The floorplan and scan edits are read through ``EDIT``, the SDC through ``EXTRA_SDC`` and the patch as the argument of the four-state check.
