@@ -12,20 +12,20 @@ The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off); top -16.0 ps at global route | S2, T2 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off); top -1.8 ps at global route | S2, T2 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S2, bench workload |
-| port-to-port latencies | as specified, cycle for cycle | all pass | bench latency run |
-| lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 |
-| top instances | about 16,000 | 22,628 synthesized | P3 |
-| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI, S2 |
-| channels between partitions | <= 10 um | 4.27 to 4.48 um | P3 |
-| SLVT share | <= 35% of cells | 0% | S2, P3 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S2 |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2, CI |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2, CI |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off); top -16.0 ps at global route | S2 (36d4578), T2 (65584bf) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off); top -1.8 ps at global route | S2 (36d4578), T2 (65584bf) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S2 (36d4578) |
+| port-to-port latencies | as specified, cycle for cycle | all pass | S2 (36d4578), bench latency run |
+| lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 (36d4578) |
+| top instances | about 16,000 | 22,628 synthesized | P3 (201e423) |
+| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI (b73ce1f), S2 (36d4578) |
+| channels between partitions | <= 10 um | 4.27 to 4.48 um | P3 (201e423) |
+| SLVT share | <= 35% of cells | 0% | S2 (36d4578), P3 (201e423) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S2 (36d4578) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2 (36d4578), CI (b73ce1f) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2 (36d4578), CI (b73ce1f) |
 
-Run names refer to the run table in `runs/README.rst`. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. T2 ran on the scripts of 65584bf with the top's clock-tree hook changes that landed in b73ce1f. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
 ## Using the repository
 
