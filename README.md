@@ -18,12 +18,12 @@ The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S
 | port-to-port latencies | as specified, cycle for cycle | all pass | S2 (36d4578), bench latency run |
 | lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 (36d4578) |
 | top instances | about 16,000 | 22,628 synthesized | P3 (201e423) |
-| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI (b73ce1f), S2 (36d4578) |
+| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI (01cc1cd), S2 (36d4578) |
 | channels between partitions | <= 10 um | 4.27 to 4.48 um | P3 (201e423) |
 | SLVT share | <= 35% of cells | 0% | S2 (36d4578), P3 (201e423) |
 | static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S2 (36d4578) |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2 (36d4578), CI (b73ce1f) |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2 (36d4578), CI (b73ce1f) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2 (36d4578), CI (01cc1cd) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2 (36d4578), CI (01cc1cd) |
 
 Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. T2 ran on the scripts of 65584bf with the top's clock-tree hook changes that landed in b73ce1f. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
