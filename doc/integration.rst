@@ -20,8 +20,8 @@ The top has one supply pair, VDD and VSS, on bumps over the whole die. The grid 
 Layer    Width     Pitch      Where
 =======  ========  =========  ========================================================
 M1, M2   0.018 um  0.54 um    rails of every row of the top
-M5       0.12 um   5.4 um     strip and south row, over the SRAMs' M4 pins
-M6       0.288 um  5.4 um     strip and south row
+M5       0.12 um   5.184 um   strip and south row, over the SRAMs' M4 pins, between lane pin tracks
+M6       0.288 um  5.184 um   strip and south row
 M7       0.544 um  10.8 um    whole die
 M7       0.544 um  2.16 um    over each lane, a VDD and VSS pair centred on the lane
 M8, M9   1.6 um    5.4 um     whole die, VDD and VSS 0.8 um apart

@@ -285,11 +285,13 @@ The lane's size follows from its synthesized area. With the scan netlist's 1,949
 Region           Size                   Content
 ===============  =====================  ====================================================
 die              618.5 x 123.9 um       5:1 outline
-lane             149.7 x 55.4 um die    one lane, four in a row, channels of 4.3 um
+lane             149.7 x 55.4 um die    one lane, four in a row, channels of 3.8 to 4.1 um
 south row        4.3 um                 input buffers between the phy ports and the lanes
 north strip      59.9 um                pipes, aligner, rebuild, reference generator,
                                         comparator, frame map, capture, trigger, APB
 ===============  =====================  ====================================================
+
+Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane on its own M5 track, straight through the strip or the south row. Every lane is therefore moved west from its nominal place, by less than one pin pitch, until its pins share one position on that pitch with the other lanes' (mirrored lanes included), and the top's M5 straps stand at nine pin pitches (5.184 um) midway between pin tracks. The channels then come to 4.05, 3.80 and 4.05 um instead of 4.32 um.
 
 Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane: a die of 618.462 x 123.930 um for frx_top and 149.742 x 55.350 um for frx_lane. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 

@@ -3,7 +3,7 @@ source $::env(SETTINGS)
 
 source flow/checks.tcl
 
-load_stage routed
+load_stage eco
 
 # supplies of the fill and every other added cell
 global_connect

@@ -32,6 +32,10 @@ for path in lef_files:
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
+# Wires whose first or last segment is shorter than half their width lose
+# their end extension unless each net is read as one joined path.
+options.lefdef_config.joined_paths = True
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)

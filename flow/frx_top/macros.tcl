@@ -37,24 +37,38 @@ if {[llength $lanes] != 4} {
 lassign [macro_size [lindex $lanes 0]] lane_width lane_height
 
 # The lanes' M5 pins must land on the top's M5 tracks (0.012 um offset,
-# 0.048 um pitch), which a lane placed on the site grid or mirrored about
-# its odd width misses unless its origin is moved to match. The position
-# on the track pitch that most pins share is taken for all.
-set residues {}
+# 0.048 um pitch). The pins of all four lanes must also share one position
+# on their own pitch, mirrored lanes included, because the strip's M5
+# straps have to stand between the pins of every lane: a strap over a pin
+# closes the only track on which the pin leaves the lane. Each lane is
+# therefore moved west, by less than one pin pitch, to that position.
+set centres {}
 foreach mterm [[[lindex $lanes 0] getMaster] getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
     set box [$mterm getBBox]
-    set pin_centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    dict incr residues [format %.3f [expr {fmod($pin_centre, 0.048)}]]
+    lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set centres [lsort -integer $centres]
+set steps {}
+for {set index 1} {$index < [llength $centres]} {incr index} {
+    dict incr steps [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]
+}
+set pin_pitch [expr {double([lindex [lsort -stride 2 -index 1 -integer -decreasing $steps] 0]) / $dbu}]
+set residues {}
+foreach pin_centre $centres {
+    dict incr residues [format %.3f [expr {fmod(double($pin_centre) / $dbu, $pin_pitch)}]]
 }
 set pin_x [lindex [lsort -stride 2 -index 1 -integer -decreasing $residues] 0]
+puts [format "macros: lane pins at %.3f um on a %.3f um pitch" $pin_x $pin_pitch]
+set pin_phase 0.012
 set x [expr {$core_left + $lane_side_um}]
 set index 0
 foreach inst $lanes {
     set orient [expr {$index < 2 ? "R0" : "MY"}]
     set offset [expr {$orient eq "R0" ? $pin_x : $lane_width - $pin_x}]
-    set residue [expr {fmod(fmod(0.012 - $offset, 0.048) + 0.048, 0.048)}]
-    put_macro $inst $x [expr {$core_bottom + $south_row_um}] $orient 0.048 $residue
+    set residue [expr {fmod(fmod($pin_phase - $offset, $pin_pitch) + $pin_pitch, $pin_pitch)}]
+    set x [expr {$x - fmod(fmod($x - $residue, $pin_pitch) + $pin_pitch, $pin_pitch)}]
+    put_macro $inst $x [expr {$core_bottom + $south_row_um}] $orient $pin_pitch $residue
     set x [expr {$x + $lane_width + $lane_channel_um}]
     incr index
 }

@@ -17,12 +17,69 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
+# M5 strap position
+# Every lane pin on M5 leaves its lane on its own track through the strip,
+# so each VSS and VDD pair of M5 straps stands midway between two pins. The
+# lanes are placed with their pins in one position on the pin pitch, and the
+# strap pitch is a whole number of pin pitches. Of those positions, the one
+# is taken that also keeps every lane's clock pin, which sits off the pitch,
+# out from under a strap.
+set m5_width 0.12
+set m5_pair [expr {2 * $m5_width + 0.072}]
+set m5_clearance 0.048
+set lane_pins {}
+foreach inst [macro_instances frx_lane] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend lane_pins [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+}
+set steps {}
+set centres [lsort -real [lmap pin $lane_pins {expr {([lindex $pin 0] + [lindex $pin 1]) / 2}}]]
+for {set index 1} {$index < [llength $centres]} {incr index} {
+    dict incr steps [format %.3f [expr {[lindex $centres $index] - [lindex $centres [expr {$index - 1}]]}]]
+}
+set pin_pitch [lindex [lsort -stride 2 -index 1 -integer -decreasing $steps] 0]
+set per_strap [expr {$strap_pitch_um / $pin_pitch}]
+if {abs($per_strap - round($per_strap)) > 1e-6} {
+    error "pdn: strap pitch $strap_pitch_um um is not a whole number of lane pin pitches ($pin_pitch um)"
+}
+set phases {}
+foreach centre $centres {
+    dict incr phases [format %.3f [expr {fmod($centre, $pin_pitch)}]]
+}
+set pin_phase [lindex [lsort -stride 2 -index 1 -integer -decreasing $phases] 0]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m5_offset {}
+for {set step 0} {$step < round($per_strap)} {incr step} {
+    set left [expr {fmod($pin_phase + $pin_pitch / 2 - $m5_pair / 2 + $step * $pin_pitch - $core_left, $strap_pitch_um)}]
+    set left [expr {$left < 0 ? $left + $strap_pitch_um : $left}]
+    set clear 1
+    foreach pin $lane_pins {
+        lassign $pin low high
+        set start [expr {$core_left + $left + floor(($low - $core_left - $left) / $strap_pitch_um) * $strap_pitch_um}]
+        if {$low < $start + $m5_pair + $m5_clearance || $high > $start + $strap_pitch_um - $m5_clearance} {
+            set clear 0
+            break
+        }
+    }
+    if {$clear} {
+        set m5_offset [expr {$left + $m5_width / 2}]
+        break
+    }
+}
+if {$m5_offset eq ""} {
+    error "pdn: no M5 strap position clears every lane pin"
+}
+puts [format "pdn: lane pins at %.3f um on a %.3f um pitch, M5 straps at offset %.3f um" $pin_phase $pin_pitch $m5_offset]
+
 # rails, M5 and M6 straps in the strip and the south row, M7 straps over
 # the whole die, and the M8 and M9 mesh under the bumps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_um -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $strap_pitch_um -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_um -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch_um -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -spacing $mesh_spacing_um -pitch $mesh_pitch_um -offset 2.0
@@ -52,6 +109,23 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# no M5 strap over a lane pin's track
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name {VDD VSS} {
+    foreach wire [[$block findNet $name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m5} continue
+            set low [expr {double([$box xMin]) / $dbu - $m5_clearance}]
+            set high [expr {double([$box xMax]) / $dbu + $m5_clearance}]
+            foreach pin $lane_pins {
+                if {[lindex $pin 1] > $low && [lindex $pin 0] < $high} {
+                    error [format "pdn: %s M5 strap at %.3f um stands over a lane pin at %.3f um" $name [expr {double([$box xMin]) / $dbu}] [lindex $pin 0]]
+                }
+            }
+        }
+    }
+}
 
 # bumps
 # Bumps stand on a square grid centred on the die, VDD and VSS in a

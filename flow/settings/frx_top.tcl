@@ -30,7 +30,8 @@ set capture_pin_span {0.40 0.60}
 set west_pin_span {0.05 0.95}
 
 # power grid
-set strap_pitch_um 5.4
+# nine lane pin pitches, so that the M5 straps can stand between lane pins
+set strap_pitch_um 5.184
 set m7_pitch_um 10.8
 set lane_m7_pitch_um 2.16
 set mesh_pitch_um 5.4
