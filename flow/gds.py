@@ -32,12 +32,35 @@ for path in lef_files:
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
-# Wires whose first or last segment is shorter than half their width lose
-# their end extension unless each net is read as one joined path.
-options.lefdef_config.joined_paths = True
+# The router can end a wire with a few nanometres of segment that carries no
+# extension and lies inside the extension of the point before it. KLayout
+# joins such a segment into the wire and then ends the whole wire without
+# its extension, so the stream would lose a little metal at each of them.
+# Such a segment at the end of a wire adds no metal, and it is dropped from
+# a copy of the DEF. One that a via follows is kept, since it places the via.
+dropped = []
+
+
+def drop_end_stub(match):
+    if abs(int(match.group(1)) - int(match.group(3))) > 9:
+        return match.group(0)
+    dropped.append(match.group(0))
+    return match.group(0)[: match.start(2) - match.start(0)]
+
+
+with open(def_file) as handle:
+    text = handle.read()
+wire_end = r"(?=\s*(?:;|NEW\b|\+))"
+text = re.sub(r"\( (-?\d+) \* \)(\s+)\( (-?\d+) \* 0 \)" + wire_end, drop_end_stub, text)
+text = re.sub(r"\( \* (-?\d+) \)(\s+)\( \* (-?\d+) 0 \)" + wire_end, drop_end_stub, text)
+print(f"gds: {len(dropped)} wire end segments inside an extension dropped")
+def_copy = out + ".def"
+with open(def_copy, "w") as handle:
+    handle.write(text)
 
 layout = pya.Layout()
-layout.read(def_file, options)
+layout.read(def_copy, options)
+os.remove(def_copy)
 top = layout.cell(design)
 if top is None:
     stop(f"{def_file} has no cell {design}")

@@ -1,0 +1,34 @@
+========
+Lane ECO
+========
+
+The lane of run S2 signed off with 2.9 ps of hold slack at FF. Hold inside a block reads a few picoseconds worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run, so that margin was too thin for the top. The new eco stage (run R6) times the routed lane on its own extraction and repairs hold to 15 ps at FF on those parasitics.
+
+::
+
+  routed: SS setup wns 20.0 tns 0.0 hold wns 13.8 ps
+  routed: FF setup wns 372.3 tns 0.0 hold wns 2.9 ps
+  [INFO RSZ-0032] Inserted 294 hold buffers.
+  eco: 14960 cells held, 15800 nets to route again
+  eco: 0 DRC markers
+  eco: SS setup wns 22.7 tns 0.0 hold wns 30.3 ps
+  eco: FF setup wns 371.7 tns 0.0 hold wns 10.8 ps
+
+The first form of the stage removed only the wires of the nets whose pins had changed and routed the rest around them. The router of a new session rerouted every net from its guide and treated the wires left in the database as obstacles, and its marker count rose from 0 to 208,766 within its first two iterations, so that run was stopped. The stage now removes every signal wire and routes the whole lane again from the kept global routes, which took 33 minutes on four threads with no marker left.
+
+==================  ===========  ===========
+Figure              R5 (S2)      R6
+==================  ===========  ===========
+SS setup            +20.0 ps     +22.7 ps
+FF hold             +2.9 ps      +10.8 ps
+Hold buffers added  -            294
+Cells and macros    4,376 um2    4,466 um2
+==================  ===========  ===========
+
+The first sign-off run of R6 failed LVS on two M2 wire ends that the GDS lacked:
+
+::
+
+  fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 42.003 um, on M2 at 46.734 42.777 um
+
+Both wires ended in a 3 nm segment with no extension after a point with the default extension. KLayout's DEF reader joins such a segment into the wire ("Joining path ... because of short-edged begin or end segments") and ends the joined wire without extension, so the stream lost the 6 nm of metal where the check looked. Reading each net as one joined path (the reader's joined_paths option) gave the same two misses on a second run. The stream now drops such an end segment from a copy of the DEF, since it lies inside the extension of the point before it and adds no metal, and keeps one that a via follows, since that places the via. The R6 stream dropped six and kept one.
