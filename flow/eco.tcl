@@ -32,9 +32,11 @@ foreach corner $repair_corners {
     }
 }
 set hold_met [expr {[worst_slack [lindex $repair_corners end] min] >= $eco_hold_margin_ps}]
+# Extraction drops the router's patches from the database, so a layout
+# that needs no repair is taken over as the file that the route stage saved.
 if {$setup_met && $hold_met} {
     puts "eco: slack within margins, layout unchanged"
-    save_stage eco
+    file copy -force $::env(OUT)/routed.odb $::env(OUT)/eco.odb
     exit
 }
 
@@ -108,8 +110,9 @@ if {$markers} {
     error "eco: $markers DRC markers left, see $reports/eco_drc.rpt"
 }
 
+# saved ahead of the extraction, which would drop the router's patches
+save_stage eco
+
 stage_parasitics routed $repair_corners
 report_corners "eco" $repair_corners
 report_design_area
-
-save_stage eco

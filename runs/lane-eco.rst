@@ -32,3 +32,12 @@ The first sign-off run of R6 failed LVS on two M2 wire ends that the GDS lacked:
   fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 128.814 42.003 um, on M2 at 46.734 42.777 um
 
 Both wires ended in a 3 nm segment with no extension after a point with the default extension. KLayout's DEF reader joins such a segment into the wire ("Joining path ... because of short-edged begin or end segments") and ends the joined wire without extension, so the stream lost the 6 nm of metal where the check looked. Reading each net as one joined path (the reader's joined_paths option) gave the same two misses on a second run. The stream now drops such an end segment from a copy of the DEF, since it lies inside the extension of the point before it and adds no metal, and keeps one that a via follows, since that places the via. The R6 stream dropped six and kept one.
+
+The next sign-off run of R6 failed the routing check with 8,267 M2 minimum-area and 931 M3 corner-spacing findings and more on M4 to M6, and noted that no wire had a patch:
+
+::
+
+  fail rules/Min_Area/M2: 8267 in .../routing/violations.txt: _001_ at 100.917 47.439 um, ...
+  note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The eco stage had extracted the rerouted layout for its slack report before it saved the database, and extraction removes the router's patches. The stage now saves the database first and extracts afterwards, and when no repair is needed it takes over the route stage's file instead of saving an extracted one. The lane's eco stage was run again for this (run R7).
