@@ -4,27 +4,29 @@ Runs
 
 Each row is one run that decided something. Setup figures are at SS in mode func with 5% derates and 27 ps of uncertainty, hold at FF with 8 ps. A dash means the stage did not produce the figure. The commit is the one whose scripts and RTL the run used, or, for runs made while the scripts were being written, the first commit that holds them.
 
-===  ========  ==============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
-Run  Level     Stage reached   Setup WNS  Setup TNS  Hold WNS    Overflow  DRC         Area (um2)      Commit    Record
-===  ========  ==============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
-P1   frx_lane  placed          +72.8 ps   0          +12.0 (SS)  -         -           1,930 + 2,127   201e423   trial-placement
-P2   frx_lane  placed          +59.5 ps   0          +11.8 (SS)  -         -           1,931 + 2,127   201e423   trial-placement
-P3   frx_top   placed          +8.6 ps    0          +26.6 (SS)  -         -           3,509 + 38,771  201e423   trial-placement
-C1   frx_lane  global route    +3.8 ps    0          +7.7        0         -           4,408 (all)     see rec.  lane-clock-tree
-C2   frx_lane  global route    +2.7 ps    0          +8.6        0         -           4,421 (all)     see rec.  lane-clock-tree
-R3   frx_lane  GDS, views      +22.2 ps   0          +5.4        0         0           2,248 + 2,127   6dad2cf   lane-signoff
-S1   frx_lane  sign-off FAIL   +22.2 ps   0          +5.4        0         0           2,248 + 2,127   6dad2cf   lane-signoff
-R5   frx_lane  GDS, views      +20.0 ps   0          +2.9        0         0           2,249 + 2,127   36d4578   lane-signoff
-S2   frx_lane  sign-off PASS   +20.0 ps   0          +2.9        0         0           2,249 + 2,127   36d4578   lane-signoff
-T0   frx_top   placed          +8.6 ps    0          -12.6       -         -           3,509 + 38,771  36d4578   top-clock-tree
-T1   frx_top   clock tree      +13.4 ps   0          -42.0       -         -           -               65584bf   top-clock-tree
-T2   frx_top   global route    -16.0 ps   -117.5     -1.8        0         -           -               see rec.  top-clock-tree
-T3   frx_top   detailed route  -          -          -           0         30 stalled  -               see rec.  top-clock-tree
-T4   frx_top   detailed route  -          -          -           0         30 stalled  -               76e299e   top-route
-R6   frx_lane  eco, GDS        +22.7 ps   0          +10.8       0         0           4,466 (all)     f9f1010   lane-eco
-S3   frx_lane  sign-off FAIL   -          -          -           0         10,415      4,466 (all)     5f0eba9   lane-eco
-T5   frx_top   global route    +6.3 ps    0          -9.7        0         -           43,099 (all)    f9f1010   top-route
-===  ========  ==============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
+===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
+Run  Level     Stage reached    Setup WNS  Setup TNS  Hold WNS    Overflow  DRC         Area (um2)      Commit    Record
+===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
+P1   frx_lane  placed           +72.8 ps   0          +12.0 (SS)  -         -           1,930 + 2,127   201e423   trial-placement
+P2   frx_lane  placed           +59.5 ps   0          +11.8 (SS)  -         -           1,931 + 2,127   201e423   trial-placement
+P3   frx_top   placed           +8.6 ps    0          +26.6 (SS)  -         -           3,509 + 38,771  201e423   trial-placement
+C1   frx_lane  global route     +3.8 ps    0          +7.7        0         -           4,408 (all)     see rec.  lane-clock-tree
+C2   frx_lane  global route     +2.7 ps    0          +8.6        0         -           4,421 (all)     see rec.  lane-clock-tree
+R3   frx_lane  GDS, views       +22.2 ps   0          +5.4        0         0           2,248 + 2,127   6dad2cf   lane-signoff
+S1   frx_lane  sign-off FAIL    +22.2 ps   0          +5.4        0         0           2,248 + 2,127   6dad2cf   lane-signoff
+R5   frx_lane  GDS, views       +20.0 ps   0          +2.9        0         0           2,249 + 2,127   36d4578   lane-signoff
+S2   frx_lane  sign-off PASS    +20.0 ps   0          +2.9        0         0           2,249 + 2,127   36d4578   lane-signoff
+T0   frx_top   placed           +8.6 ps    0          -12.6       -         -           3,509 + 38,771  36d4578   top-clock-tree
+T1   frx_top   clock tree       +13.4 ps   0          -42.0       -         -           -               65584bf   top-clock-tree
+T2   frx_top   global route     -16.0 ps   -117.5     -1.8        0         -           -               see rec.  top-clock-tree
+T3   frx_top   detailed route   -          -          -           0         30 stalled  -               see rec.  top-clock-tree
+T4   frx_top   detailed route   -          -          -           0         30 stalled  -               76e299e   top-route
+R6   frx_lane  eco, GDS         +22.7 ps   0          +10.8       0         0           4,466 (all)     f9f1010   lane-eco
+S3   frx_lane  sign-off FAIL    -          -          -           0         10,415      4,466 (all)     5f0eba9   lane-eco
+T5   frx_top   global route     +6.3 ps    0          -9.7        0         -           43,099 (all)    f9f1010   top-route
+R7   frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
+T6   frx_top   detailed route   +9.0 ps    0          -17.1       0         0           4,163 + 38,771  f9f1010   top-route
+===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S2, against which later runs are compared.
 

@@ -41,3 +41,5 @@ The next sign-off run of R6 failed the routing check with 8,267 M2 minimum-area 
   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
 
 The eco stage had extracted the rerouted layout for its slack report before it saved the database, and extraction removes the router's patches. The stage now saves the database first and extracts afterwards, and when no repair is needed it takes over the route stage's file instead of saving an extracted one. The lane's eco stage was run again for this (run R7).
+
+Run R7 repeated the eco stage on four threads with the database saved before extraction. Its router passes and figures equal those of R6 (0 markers, SS setup +22.7 ps, FF hold +10.8 ps), and the lane's timing views came out byte for byte as those of R6, so the top's stages built on them stay valid.
