@@ -25,9 +25,10 @@ R6   frx_lane  eco, GDS         +22.7 ps   0          +10.8       0         0   
 S3   frx_lane  sign-off FAIL    -          -          -           0         10,415      4,466 (all)     5f0eba9   lane-eco
 T5   frx_top   global route     +6.3 ps    0          -9.7        0         -           43,099 (all)    f9f1010   top-route
 R7   frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
+S4   frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
 T6   frx_top   detailed route   +9.0 ps    0          -17.1       0         0           4,163 + 38,771  f9f1010   top-route
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S2, against which later runs are compared.
+``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S4, against which later runs are compared.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.

@@ -43,3 +43,5 @@ The next sign-off run of R6 failed the routing check with 8,267 M2 minimum-area 
 The eco stage had extracted the rerouted layout for its slack report before it saved the database, and extraction removes the router's patches. The stage now saves the database first and extracts afterwards, and when no repair is needed it takes over the route stage's file instead of saving an extracted one. The lane's eco stage was run again for this (run R7).
 
 Run R7 repeated the eco stage on four threads with the database saved before extraction. Its router passes and figures equal those of R6 (0 markers, SS setup +22.7 ps, FF hold +10.8 ps), and the lane's timing views came out byte for byte as those of R6, so the top's stages built on them stay valid.
+
+The full sign-off of R7 (run S4, recorded in runs/signoff.csv) gave SIGNOFF PASS: setup +22.7 ps at SS, hold +10.8 ps at FF in mode func and +13.7 ps in mode shift, IR drop 0.27%, power 11.6 mW, DRC, LVS and routing clean, coverage 99.1% of lines and 97.9% of branches, mutants 87% and 80%.

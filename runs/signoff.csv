@@ -1,15 +1,15 @@
 name,figure,value
 frx_lane,bench_cycles,35278
 frx_lane,bench_lane_gbps,20
-frx_lane,cell_area_um2,2248.91
+frx_lane,cell_area_um2,2302.93
 frx_lane,core_area_um2,7849.89
 frx_lane,die_area_um2,8288.22
 frx_lane,excepted_endpoints,0
 frx_lane,exceptions,2
-frx_lane,hold_slack_ns,0.002879
+frx_lane,hold_slack_ns,0.010752
 frx_lane,period_ns,0.9
-frx_lane,power_mw,11.6022
-frx_lane,setup_slack_ns,0.020005
+frx_lane,power_mw,11.6411
+frx_lane,setup_slack_ns,0.022692
 frx_lane,synth_cells,12015
 frx_lane,timed_endpoints,10620
-frx_lane,wire_length_um,76722.4
+frx_lane,wire_length_um,77226.5

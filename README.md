@@ -8,24 +8,24 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gave SIGNOFF PASS in run S2 (commit 36d4578, RTL frozen at d0d5263). Since then the flow has an eco stage that repairs hold on the extracted routed layout, which took the lane's hold slack at FF from +2.9 to +10.8 ps (run R6), so the lane is being signed off again on the new layout. The top's stuck router markers were lane pins under the strip's M5 straps, which the floorplan and power grid now avoid, and the top now routes in detail with no marker left (run T6). The top's eco stage, final database, GDS and sign-off have not run yet. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263). Its layout now passes through an eco stage that repairs hold on the extracted routed layout, which took the lane's hold slack at FF from +2.9 ps (run S2) to +10.8 ps. The top's stuck router markers were lane pins under the strip's M5 straps, which the floorplan and power grid now avoid, and the top now routes in detail with no marker left (run T6). The top's eco stage, final database, GDS and sign-off have not run yet. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +20.0 ps (signed off), +22.7 ps after the eco stage; top +9.0 ps after detailed route | S2 (36d4578), R6 (f9f1010), T6 (f9f1010) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +2.9 ps (signed off), +10.8 ps after the eco stage; top -17.1 ps after detailed route, before the eco stage | S2 (36d4578), R6 (f9f1010), T6 (f9f1010) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S2 (36d4578) |
-| port-to-port latencies | as specified, cycle for cycle | all pass | S2 (36d4578), bench latency run |
-| lane instances | about 24,000 | 12,015 synthesized, 14,960 placed, CHIEN_WIDTH 16 | S2 (36d4578) |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +9.0 ps after detailed route | S4 (e727ec7), T6 (f9f1010) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top -17.1 ps after detailed route, before the eco stage | S4 (e727ec7), T6 (f9f1010) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7) |
+| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), bench latency run |
+| lane instances | about 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S4 (e727ec7) |
 | top instances | about 16,000 | 22,628 synthesized | P3 (201e423) |
-| partition utilization | 52% start | 52.0% placed, 56.2% routed | CI (01cc1cd), S2 (36d4578) |
+| partition utilization | 52% start | 52.0% placed, 57% after the eco stage | CI (01cc1cd), R7 (e727ec7) |
 | channels between partitions | <= 10 um | 3.80 to 4.05 um | T6 (f9f1010) |
-| SLVT share | <= 35% of cells | 0% | S2 (36d4578), P3 (201e423) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S2 (36d4578) |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S2 (36d4578), CI (01cc1cd) |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S2 (36d4578), CI (01cc1cd) |
+| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), P3 (201e423) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S4 (e727ec7) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S4 (e727ec7), CI (01cc1cd) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S4 (e727ec7), CI (01cc1cd) |
 
-Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. R6 and T6 are estimates from the flow's own extraction and global-route parasitics, not sign-off figures. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. T6 figures are estimates from the flow's own extraction and global-route parasitics, not sign-off figures. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
 ## Using the repository
 
