@@ -1,5 +1,6 @@
 source flow/common.tcl
 source $::env(SETTINGS)
+source flow/routing.tcl
 
 load_stage routed $repair_corners
 read_mode_sdc func 1
@@ -85,30 +86,10 @@ foreach net [$block getNets] {
 puts "eco: [llength $locked] cells held, $rerouted nets to route again"
 
 # fill again ahead of the router, as in the route stage
-set fill {}
-foreach size {10 6 4 2 1} {
-    lappend fill [primary_cell DECAPx$size]
-}
-lappend fill [primary_cell FILLER] [primary_cell FILLERxp5]
-filler_placement $fill
-check_placement -verbose
+place_fill
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set handle [open $reports/eco_drc.rpt]
-    set markers [regexp -all -line {violation type:} [read $handle]]
-    close $handle
-}
-puts "eco: $markers DRC markers"
-if {$markers} {
-    write_db $::env(OUT)/eco_drc.odb
-    error "eco: $markers DRC markers left, see $reports/eco_drc.rpt"
-}
+route_clean eco
 
 # saved ahead of the extraction, which would drop the router's patches
 save_stage eco

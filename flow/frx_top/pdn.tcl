@@ -25,7 +25,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 # is taken that also keeps every lane's clock pin, which sits off the pitch,
 # out from under a strap.
 set m5_width 0.12
-set m5_pair [expr {2 * $m5_width + 0.072}]
+set m5_spacing 0.072
+set m5_pair [expr {2 * $m5_width + $m5_spacing}]
 set m5_clearance 0.048
 set lane_pins {}
 foreach inst [macro_instances frx_lane] {
@@ -79,7 +80,7 @@ puts [format "pdn: lane pins at %.3f um on a %.3f um pitch, M5 straps at offset 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $strap_pitch_um -offset $m5_offset
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $strap_pitch_um -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_um -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $m7_pitch_um -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width_um -spacing $mesh_spacing_um -pitch $mesh_pitch_um -offset 2.0
