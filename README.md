@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263). Its layout now passes through an eco stage that repairs hold on the extracted routed layout, which took the lane's hold slack at FF from +2.9 ps (run S2) to +10.8 ps. The top's stuck router markers were lane pins under the strip's M5 straps, which the floorplan and power grid now avoid, and the top now routes in detail with no marker left (run T6). The top's eco stage, final database, GDS and sign-off have not run yet. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263). Its layout now passes through an eco stage that repairs hold on the extracted routed layout, which took the lane's hold slack at FF from +2.9 ps (run S2) to +10.8 ps. The top's stuck router markers were lane pins under the strip's M5 straps, which the floorplan and power grid now avoid, and the top now routes in detail with no marker left (run T6). The top's eco stage, final database, GDS and sign-off have not run yet. Commit 581a6f9 moves the fill and the marker-checked detailed route into one file shared by the route and eco stages, with the same steps; no run has been made on it yet, and `make` rebuilds the lane from its route stage and the top from its power grid. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
