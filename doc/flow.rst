@@ -33,7 +33,7 @@ macros     ``flow/NAME/macros.tcl``          macros placed by query of their mas
 pins       ``flow/NAME/pins.tcl``            ports on their edges
 pdn        ``flow/NAME/pdn.tcl``             power grid
 global     ``flow/global.tcl``               timing-driven global placement
-stitch     ``flow/stitch.tcl``               scan chains stitched by location
+stitch     ``flow/stitch.tcl``               scan chains stitched by location, at the top one clock gate at a time
 repair     ``flow/repair.tcl``               port buffers, slew, capacitance, fanout and setup repair
 placed     ``flow/detail.tcl``               detailed placement and its check
 cts        ``flow/cts.tcl``                  clock tree, port budgets against the tree, setup and hold repair

@@ -32,6 +32,34 @@ proc clock_source {net} {
     return ""
 }
 
+# first clock gate above a flop, or "" for a flop on the free tree
+proc clock_gate {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return ""
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -88,7 +116,52 @@ dict for {clock flops} $domains {
     }
 }
 
-# each chain runs north up the west half of its band and back down the east half
+# A link between registers of two clock gates sees the skew between the
+# gates' branches, which at FF costs a hold buffer on nearly every such
+# link. Ordered by gate, a chain takes the registers of one gate at a
+# time, the gates from west to east by their registers' mean position and
+# each gate's registers nearest first.
+proc gate_order {members} {
+    set groups [dict create]
+    foreach inst $members {
+        dict lappend groups [clock_gate [[$inst findITerm CLK] getNet]] $inst
+    }
+    set placed {}
+    dict for {gate flops} $groups {
+        set sum 0
+        foreach inst $flops {
+            incr sum [lindex [centre $inst] 0]
+        }
+        lappend placed [list [expr {$sum / [llength $flops]}] $gate]
+    }
+    set order {}
+    set here [centre [lindex $members 0]]
+    foreach entry [lsort -integer -index 0 $placed] {
+        set left [dict get $groups [lindex $entry 1]]
+        while {[llength $left]} {
+            set best 0
+            set best_distance -1
+            set index 0
+            foreach inst $left {
+                lassign [centre $inst] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                incr index
+            }
+            set inst [lindex $left $best]
+            lappend order $inst
+            set here [centre $inst]
+            set left [lreplace $left $best $best]
+        }
+    }
+    return $order
+}
+
+# Without the gate order, each chain runs north up the west half of its
+# band and back down the east half.
 set chains {}
 dict for {clock count} $chain_count {
     set flops [lsort -command by_x [dict get $domains $clock]]
@@ -98,10 +171,14 @@ dict for {clock count} $chain_count {
         lassign $chain index chain_clock
         if {$chain_clock ne $clock} continue
         set members [lrange $flops [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]]
-        set half [expr {[llength $members] / 2}]
-        set order [concat \
-            [lsort -command by_y [lrange $members 0 [expr {$half - 1}]]] \
-            [lreverse [lsort -command by_y [lrange $members $half end]]]]
+        if {[info exists scan_order_by_gate] && $scan_order_by_gate} {
+            set order [gate_order $members]
+        } else {
+            set half [expr {[llength $members] / 2}]
+            set order [concat \
+                [lsort -command by_y [lrange $members 0 [expr {$half - 1}]]] \
+                [lreverse [lsort -command by_y [lrange $members $half end]]]]
+        }
         for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
             if {![in_synchronizer [lindex $order $last]]} break
         }

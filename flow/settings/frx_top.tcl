@@ -43,6 +43,7 @@ set bump_point_um 4.0
 
 # scan
 set scan_chains {{16 clk_char} {17 clk_char} {18 clk_char} {19 clk_char} {20 pclk}}
+set scan_order_by_gate 1
 
 # placement
 set resize_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
