@@ -33,10 +33,37 @@ foreach corner $repair_corners {
     }
 }
 set hold_met [expr {[worst_slack [lindex $repair_corners end] min] >= $eco_hold_margin_ps}]
+
+# slew of the extracted layout
+# The tree builder judges leaf wires by estimated parasitics on M5, and a
+# leaf that is routed lower and longer can leave its far clock pins over
+# the limit. The same goes for long nets from a block's output pins.
+proc pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc slow_clock_nets {limit_ps} {
+    set nets [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[pin_slew $pin] > $limit_ps} {
+            set net [get_nets -of_objects $pin]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+set clock_slew_margin_ps 5
+set clock_slew_target_ps [expr {$clock_max_slew_ps - $clock_slew_margin_ps}]
+set slow_clocks [slow_clock_nets $clock_slew_target_ps]
+set slow_pins [sta::max_slew_violation_count]
+puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_slew_target_ps ps, $slow_pins pins over their slew limit"
+set slew_met [expr {![llength $slow_clocks] && $slow_pins == 0}]
+
 # Extraction drops the router's patches from the database, so a layout
 # that needs no repair is taken over as the file that the route stage saved.
-if {$setup_met && $hold_met} {
-    puts "eco: slack within margins, layout unchanged"
+if {$setup_met && $hold_met && $slew_met} {
+    puts "eco: slack and slew within margins, layout unchanged"
     file copy -force $::env(OUT)/routed.odb $::env(OUT)/eco.odb
     exit
 }
@@ -51,6 +78,51 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
+
+# Each slow leaf net gets a buffer halfway from its driver to the far half
+# of its loads, which move onto the new buffer, so that neither wire is
+# longer than about half the old one.
+set dbu [$block getDbUnitsPerMicron]
+proc pin_location {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        error "eco: no location for [get_full_name $pin]"
+    }
+    return [list $x $y]
+}
+
+set split 0
+foreach net $slow_clocks {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "eco: clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_location $pin] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    set loads [lsort -integer -decreasing -index 0 $loads]
+    set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $clock_root_buffer \
+        -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
+        -buffer_name clock_split_$split -net_name clock_split_$split
+    incr split
+}
+puts "eco: $split clock leaf nets split"
+if {$slow_pins > 0} {
+    repair_design
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin_ps
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
