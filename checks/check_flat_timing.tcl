@@ -61,6 +61,16 @@ if {!$ideal} {
     set clock_tree_built 1
 }
 read_sdc $sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would leave every gated register of mode shift unclocked. scan_en is
+# left free instead, so that shift's paths are timed together with the
+# functional ones at the shift clock, and paths from scan_en itself, which
+# is static in shift, are not timed.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    puts "$label: scan_en left free in place of its case analysis, paths from it not timed"
+}
 if {[info exists ::env(EXTRA_SDC)]} {
     puts "$label: reading $::env(EXTRA_SDC)"
     read_sdc $::env(EXTRA_SDC)

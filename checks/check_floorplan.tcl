@@ -45,6 +45,7 @@ proc plain {name} {
 # utilization
 # Standard cells grow through repair, clock tree and timing closure, and a
 # lane that shrinks below the band leaves the top's fixed outline oversized.
+# Taps and the decap and filler cells of a routed layout are not counted.
 set bands {frx_lane {0.47 0.57} frx_top {0.51 0.61}}
 set cell_area 0.0
 set macro_area 0.0
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+    } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
         lappend cells $inst
     } else {
         set cell_area [expr {$cell_area + $area}]

@@ -68,7 +68,7 @@ An optional argument is a patch, which is applied to a private copy of the RTL b
 Post-layout timing
 ==================
 
-``checks/check_flat_timing.tcl`` runs in ``sta`` for one corner (SS or FF) and one mode (func or shift). It reads the final netlist of each level, links ``frx_top`` with the lane netlist under every instance, and reads the top's SPEF and the lane's SPEF once for each of u_lane0 to u_lane3 with ``-path``. The files are those of a sign-off run, ``build/signoff/NAME/layout/final.v`` and ``build/signoff/NAME/parasitics/CORNER.spef``, and ``ROOT`` can point elsewhere. The top's SDC of the mode is read with clocks propagated.
+``checks/check_flat_timing.tcl`` runs in ``sta`` for one corner (SS or FF) and one mode (func or shift). It reads the final netlist of each level, links ``frx_top`` with the lane netlist under every instance, and reads the top's SPEF and the lane's SPEF once for each of u_lane0 to u_lane3 with ``-path``. The files are those of a sign-off run, ``build/signoff/NAME/layout/final.v`` and ``build/signoff/NAME/parasitics/CORNER.spef``, and ``ROOT`` can point elsewhere. The top's SDC of the mode is read with clocks propagated. In mode shift, scan_en is left free in place of the SDC's case analysis and paths from scan_en are not timed, because OpenSTA passes no rising edge through an ICG whose SE input is held at 1 and would leave every gated register unclocked. Shift's scan paths are then timed together with the functional paths at the shift clock.
 
 .. code-block:: sh
 

@@ -394,7 +394,18 @@ modes = ["func"]
 reason = "board reset of the APB slave, two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_char_n", "preset_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are scan flops that take their scan inputs"
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge", "u_apb_bridge.request", "u_apb_bridge.response", "u_apb_bridge.transfer", "u_reset.char_ready"]
+modes = ["func"]
+reason = "four-phase APB handshake with two-stage synchronizers on both sides. transfer settles one pclk cycle before request rises and response one clk_char cycle before acknowledge rises, and neither changes until the handshake returns to idle. char_ready is a level"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.u_apb_sync.q"]
+modes = ["func"]
+reason = "pclk reset state passed to the clk_char side of the handshake through a two-stage synchronizer, so that a transfer in flight is dropped on both sides"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "APB accesses are whole 32-bit words, so the byte address bits are not decoded. pready is registered and rises no earlier than the cycle after the setup phase, which is the access phase, so penable carries nothing that psel and pready do not"
