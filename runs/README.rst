@@ -27,8 +27,12 @@ T5   frx_top   global route     +6.3 ps    0          -9.7        0         -   
 R7   frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
 S4   frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
 T6   frx_top   detailed route   +9.0 ps    0          -17.1       0         0           4,163 + 38,771  f9f1010   top-route
+CG3  frx_top   clock tree       +12.2 ps   0          +8.1        -         -           42,809 (all)    3f5d861   top-cts-gates
+T7   frx_top   eco, GDS         +30.9 ps   0          +10.7       0         0           3,995 + 38,771  3f5d861   top-signoff
+S5   frx_top   sign-off FAIL    +30.9 ps   0          +10.7       0         0           3,995 + 38,771  3f5d861   top-signoff
+T8   frx_top   eco, final       +31.1 ps   0          -5.7        0         0           4,005 + 38,771  061d634   top-signoff
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/frx_lane.toml --record`` and holds the figures of S4, against which later runs are compared.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S4 for the lane and S5 for the top, against which later runs are compared.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.

@@ -8,24 +8,26 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263). Its layout now passes through an eco stage that repairs hold on the extracted routed layout, which took the lane's hold slack at FF from +2.9 ps (run S2) to +10.8 ps. The top's stuck router markers were lane pins under the strip's M5 straps, which the floorplan and power grid now avoid, and the top now routes in detail with no marker left (run T6). The top's eco stage, final database, GDS and sign-off have not run yet. Commit 581a6f9 moves the fill and the marker-checked detailed route into one file shared by the route and eco stages, with the same steps; no run has been made on it yet, and `make` rebuilds the lane from its route stage and the top from its power grid. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263), and its layout is rebuilt byte for byte by later commits. The top `frx_top` now runs to GDS, and its first full sign-off run (S5, commit 3f5d861) passed DRC, LVS, IR drop, power, equivalence, gate-level simulation and timing in both modes at every corner. It failed on four items. Two were configuration (unread APB address bits and penable, and the APB handshake's crossings), which now stand in the configuration with their reasons and pass in a run of those two checks alone. The other two are slew: 23 register clock pins over the 60 ps limit at TT (worst 78.05 ps) and 2 data pins over 320 ps. The eco stage now repairs slew on the extracted layout, and its result has not been signed off yet. The project's own checks (flat timing in both modes at SS and FF, floorplan and utilization, scan shift through every chain) pass on the layout of S5, and the four-state simulation passes. Every open item stands in `signoff/pending` with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +9.0 ps after detailed route | S4 (e727ec7), T6 (f9f1010) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top -17.1 ps after detailed route, before the eco stage | S4 (e727ec7), T6 (f9f1010) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7) |
-| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), bench latency run |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +30.9 ps | S4 (e727ec7), S5 (3f5d861) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top +10.7 ps, flat +9.3 ps | S4 (e727ec7), S5 (3f5d861) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7), S5 (3f5d861) |
+| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), S5 (3f5d861), bench latency run |
 | lane instances | about 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S4 (e727ec7) |
-| top instances | about 16,000 | 22,628 synthesized | P3 (201e423) |
-| partition utilization | 52% start | 52.0% placed, 57% after the eco stage | CI (01cc1cd), R7 (e727ec7) |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | T6 (f9f1010) |
-| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), P3 (201e423) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top not measured by sign-off (own estimate 1.05%) | S4 (e727ec7) |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top pass | S4 (e727ec7), CI (01cc1cd) |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top pass | S4 (e727ec7), CI (01cc1cd) |
+| top instances | about 16,000 | 22,504 synthesized, 26,844 placed and routed | S5 (3f5d861) |
+| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (01cc1cd), S4 (e727ec7) |
+| channels between partitions | <= 10 um | 3.80 to 4.05 um | S5 (3f5d861) |
+| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), S5 (3f5d861) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top 0.67% on VDD, 0.65% on VSS | S4 (e727ec7), S5 (3f5d861) |
+| register clock pin slew at TT | <= 60 ps | lane pass; top 78.05 ps, 23 pins over | S4 (e727ec7), S5 (3f5d861) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top 99.3% and 98.5% | S4 (e727ec7), S5 (3f5d861) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top 90% and 90% | S4 (e727ec7), S5 (3f5d861) |
+| skew at the lane boundary | <= 45 ps (own check) | 43.4 ps (u_lane1, SS) | flat timing on S5 (3f5d861) |
 
-Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. T6 figures are estimates from the flow's own extraction and global-route parasitics, not sign-off figures. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
 ## Using the repository
 
