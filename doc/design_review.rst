@@ -8,8 +8,8 @@ The plan was reviewed against the requirements before design work, by reading co
 Case   Failing case                                               Severity  Fix                                                           Covered by
 =====  =========================================================  ========  ============================================================  =======================================
 1      A solid mismatch region 32 pixels wide hits one frame map  high      One coalescing word register with deltas, eight tiles a       tables_maps (solid regions at the
-       word for 16 cycles, and a read and a write per update on            word, banks by word index mod 4, tiles at least 16 pixels     minimum tile width, reads of the busy
-       a single-port bank lose half the increments                          wide                                                          bank during it)
+       word for 16 cycles, and a read and a write per update                word, banks by word index mod 4, tiles at least 16 pixels     minimum tile width, reads of the busy
+       on a single-port bank lose half the increments                       wide                                                          bank during it)
 2      A 10-bit lane register address cannot reach both the map   medium    11-bit word address, map at 0 to 16'h3FF, registers from      tables_maps (bin 255 counters 6 and 7,
        (1024 words) and the lane registers                                  16'h400                                                       then each lane's status)
 3      A throughput figure over elapsed time counts markers,      medium    18 bits times the characters accepted per lane in a window    workload (FIGURE lane_gbps)
@@ -42,8 +42,8 @@ Case   Failing case                                               Severity  Fix 
 15     A damaged SR leaves the descrambler unseeded for a         high      Once locked, markers are placed by count and the descrambler  realign (damaged SR, false SR at a data
        super-block group, and a false SR reseeds it mid-block               reseeds at the expected position, extra markers are counted   position)
                                                                             and processed as data
-16     The top's IR-drop run has no load for the four lanes       high      The top's power and ir checks take each lane's power from     not built yet: sign-off power and ir at
-                                                                            the lane's own sign-off run, with its SRAM allowance          the top, after the lane's run
+16     The top's IR-drop run has no load for the four lanes       high      The top's power and ir checks take each lane's power from     sign-off power and ir at the top, after
+                                                                            the lane's own sign-off run, with its SRAM allowance          the lane's run (run S5: 0.67% on VDD)
 17     The last frame map word of a frame stays in the            medium    Write-back on every re-aim and when comparison stops, and     tables_maps (mismatches in the last
        coalescing register when video stops                                 register-bus reads forwarded from the coalescing register     word, read after the stream stops)
 =====  =========================================================  ========  ============================================================  =======================================

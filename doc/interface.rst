@@ -7,31 +7,31 @@ This document gives what is seen at the ports and registers of ``frx_top`` and `
 Top ports
 =========
 
-========================  ====  =====  ========  ============================================
-Port                      Dir   Width  Clock     Function
-========================  ====  =====  ========  ============================================
-clk_char                  in    1                character clock, 900 ps
-rst_char_n                in    1      async     reset of the clk_char domain, active low
-phy_lane<n>_char          in    18     clk_char  character of lane n (n = 0 to 3)
-phy_lane<n>_valid         in    1      clk_char  character valid of lane n
-cap_data                  out   64     clk_char  capture record
-cap_valid                 out   1      clk_char  capture record valid
-cap_ready                 in    1      clk_char  capture sink ready
-trig_out                  out   8      clk_char  selected event pulses
-pclk                      in    1                APB clock, 10 ns
-preset_n                  in    1      async     reset of the APB slave, active low
-apb_paddr                 in    16     pclk      byte address (bits 1:0 ignored)
-apb_psel                  in    1      pclk      select
-apb_penable               in    1      pclk      access phase
-apb_pwrite                in    1      pclk      write
-apb_pwdata                in    32     pclk      write data
-apb_prdata                out   32     pclk      read data, registered
-apb_pready                out   1      pclk      ready, registered
-apb_pslverr               out   1      pclk      error, registered, valid with apb_pready
-scan_en                   in    1      static    scan shift enable, low in mode func
-scan_in                   in    21     per chain scan chain inputs
-scan_out                  out   21     per chain scan chain outputs
-========================  ====  =====  ========  ============================================
+========================  ====  =====  =========  ============================================
+Port                      Dir   Width  Clock      Function
+========================  ====  =====  =========  ============================================
+clk_char                  in    1                 character clock, 900 ps
+rst_char_n                in    1      async      reset of the clk_char domain, active low
+phy_lane<n>_char          in    18     clk_char   character of lane n (n = 0 to 3)
+phy_lane<n>_valid         in    1      clk_char   character valid of lane n
+cap_data                  out   64     clk_char   capture record
+cap_valid                 out   1      clk_char   capture record valid
+cap_ready                 in    1      clk_char   capture sink ready
+trig_out                  out   8      clk_char   selected event pulses
+pclk                      in    1                 APB clock, 10 ns
+preset_n                  in    1      async      reset of the APB slave, active low
+apb_paddr                 in    16     pclk       byte address (bits 1:0 ignored)
+apb_psel                  in    1      pclk       select
+apb_penable               in    1      pclk       access phase
+apb_pwrite                in    1      pclk       write
+apb_pwdata                in    32     pclk       write data
+apb_prdata                out   32     pclk       read data, registered
+apb_pready                out   1      pclk       ready, registered
+apb_pslverr               out   1      pclk       error, registered, valid with apb_pready
+scan_en                   in    1      static     scan shift enable, low in mode func
+scan_in                   in    21     per chain  scan chain inputs
+scan_out                  out   21     per chain  scan chain outputs
+========================  ====  =====  =========  ============================================
 
 Scan chains 4n to 4n+3 run through lane n, chains 16 to 19 through the top's clk_char registers and chain 20 through its pclk registers.
 

@@ -7,11 +7,11 @@ The reduced ASAP7 SRAM kit no longer has fakeram_256x128. Every 256 x 128 memory
 =======================  ===========================================================  ============  =================  ================
 Memory                   Instances of the macro wrappers                              Logical size  Macros             Rebanked
 =======================  ===========================================================  ============  =================  ================
-lane error map (x4)      ``u_laneN/u_map/u_ram_low``, ``u_laneN/u_map/u_ram_high``     256 x 128     2 fakeram_256x64   yes, from 256x128
+lane error map (x4)      ``u_laneN/u_map/u_ram_low``, ``u_laneN/u_map/u_ram_high``    256 x 128     2 fakeram_256x64   yes, from 256x128
 column pattern table     ``u_refgen/u_column_table/u_low``, ``.../u_high``            256 x 128     2 fakeram_256x64   yes, from 256x128
 row pattern table        ``u_refgen/u_row_table/u_low``, ``.../u_high``               256 x 128     2 fakeram_256x64   yes, from 256x128
 frame error map          ``u_frame_map/g_bank[0..3].u_bank``                          4 x 256 x 64  4 fakeram_256x64   no
-block buffer (x4)        ``u_laneN/u_buffer/u_sram0``, ``u_laneN/u_buffer/u_sram1``    256 x 64      2 fakeram7_128x64  no
+block buffer (x4)        ``u_laneN/u_buffer/u_sram0``, ``u_laneN/u_buffer/u_sram1``   256 x 64      2 fakeram7_128x64  no
 =======================  ===========================================================  ============  =================  ================
 
 Each wrapper places the macro as ``u_macro`` behind one ICG clock gate enabled by the chip enable, which is held low while scan_en is high.

@@ -310,21 +310,21 @@ Latencies
 
 Every latency below is fixed, in cycles of clk_char, and the testbench checks each one cycle for cycle. C = ceil(255 / CHIEN_WIDTH) and L_dec = 15 + 4C.
 
-=====================================================  ==========================  ==================
-From                                                   To                          Cycles
-=====================================================  ==========================  ==================
-rst_char_n sampled high (edge E)                       first accepted character    6 (edge E + 6)
-last character of a block on the latest lane's phy     lane_block_done at the lane L_dec
-lane_block_done at the lane (the last credit)          align_read at the lanes     5
-align_read at the lane                                 lane_data at the lane       3
-lane_data at the lane                                  aligned word                3
-aligned word                                           cap_data, source 1          3
-last character of a block on the latest lane's phy     its first word on cap_data  L_dec + 14 (1)
-rebuild output (pixel word)                            comparator input            5
-re-aim at the rebuild output                           first re-aimed comparison   6
-aligned word (pixel word)                              trig_out (mismatch)         8
-aligned word (pixel word)                              cap_data, source 2          10
-=====================================================  ==========================  ==================
+=====================================================  ===========================  ==================
+From                                                   To                           Cycles
+=====================================================  ===========================  ==================
+rst_char_n sampled high (edge E)                       first accepted character     6 (edge E + 6)
+last character of a block on the latest lane's phy     lane_block_done at the lane  L_dec
+lane_block_done at the lane (the last credit)          align_read at the lanes      5
+align_read at the lane                                 lane_data at the lane        3
+lane_data at the lane                                  aligned word                 3
+aligned word                                           cap_data, source 1           3
+last character of a block on the latest lane's phy     its first word on cap_data   L_dec + 14 (1)
+rebuild output (pixel word)                            comparator input             5
+re-aim at the rebuild output                           first re-aimed comparison    6
+aligned word (pixel word)                              trig_out (mismatch)          8
+aligned word (pixel word)                              cap_data, source 2           10
+=====================================================  ===========================  ==================
 
 (1) when the aligner is waiting for that block, that is, when the previous block's 502 reads have ended.
 

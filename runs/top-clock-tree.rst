@@ -39,12 +39,12 @@ Trial    Method                                               Result
 
 Trial 4 still met RSZ-0060 in hold repair. The path report showed the SRAM clocks at 914 ps, behind 13 delay buffers that the tree builder had added in front of the SRAM clock gates: with the SRAM pins held off the tree, the gates look like sinks of zero latency. The hook now bypasses every delay buffer that feeds only such idle gates (27 of 43).
 
-=====================  ==============  ==============
-Figure (before repair) Before bypass   After bypass
-=====================  ==============  ==============
-SRAM clock at SS       914.1 ps        337.9 ps
-SS setup / hold        -307.9 / -469.5 -34.5 / -167.0
-=====================  ==============  ==============
+======================  ===============  ==============
+Figure (before repair)  Before bypass    After bypass
+======================  ===============  ==============
+SRAM clock at SS        914.1 ps         337.9 ps
+SS setup / hold         -307.9 / -469.5  -34.5 / -167.0
+======================  ===============  ==============
 
 After repair (run T1) setup at SS was +13.4 ps, hold -27.9 ps at SS and -42.0 ps at FF, with 725 hold buffers and endpoints left (RSZ-0064).
 

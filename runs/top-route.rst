@@ -42,13 +42,13 @@ The top was rebuilt from its scan stage on the lane views of run R6 with both ch
   9940 1072 562 9 0
   route: 0 DRC markers
 
-==================  ===========  ===========
-Figure              T4           T6
-==================  ===========  ===========
-Markers at the end  30           0
-Iterations          12 (stopped) 4
-Overflow            0            0
-==================  ===========  ===========
+==================  ============  ===========
+Figure              T4            T6
+==================  ============  ===========
+Markers at the end  30            0
+Iterations          12 (stopped)  4
+Overflow            0             0
+==================  ============  ===========
 
 The detailed route is run T6 in the run table. Timed on the flow's own extraction, it gave SS setup +9.0 ps and FF hold -17.1 ps.
 

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Trial placement of both levels at size
-=====================================
+======================================
 
 The first synthesis and placement of both levels on the designed floorplan, with the real 900 ps clock from the first run, scan flops and clock gates in, 5% derates and the 27 ps setup uncertainty. Clocks are ideal, so these figures say how much room the logic leaves before the tree. Runs P1 to P3 in the run table.
 
