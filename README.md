@@ -8,26 +8,27 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263), and its layout is rebuilt byte for byte by later commits. The top `frx_top` now runs to GDS, and its first full sign-off run (S5, commit 3f5d861) passed DRC, LVS, IR drop, power, equivalence, gate-level simulation and timing in both modes at every corner. It failed on four items. Two were configuration (unread APB address bits and penable, and the APB handshake's crossings), which now stand in the configuration with their reasons and pass in a run of those two checks alone. The other two are slew: 23 register clock pins over the 60 ps limit at TT (worst 78.05 ps) and 2 data pins over 320 ps. The eco stage now repairs slew on the extracted layout, and its result has not been signed off yet. The project's own checks (flat timing in both modes at SS and FF, floorplan and utilization, scan shift through every chain) pass on the layout of S5, and the four-state simulation passes. Every open item stands in `signoff/pending` with its figure.
+The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263), and later commits rebuild its layout byte for byte. The top `frx_top` runs to GDS, and its sign-off run S6 (layout of run T9) gives SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, power, equivalence, gate-level simulation and timing in both modes at every corner among them, and two stay open. Four register clock pins in the frame map are over the 60 ps slew limit at TT (worst 62.03 ps), and two data pins on long nets from u_lane3's outputs are over 320 ps (355 ps at SS). The project's own checks (flat timing in both modes at SS and FF, floorplan and utilization, scan shift through every chain, four-state after reset) pass on the layout of S6. Both open items stand in `signoff/pending` with their figures and causes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +30.9 ps | S4 (e727ec7), S5 (3f5d861) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top +10.7 ps, flat +9.3 ps | S4 (e727ec7), S5 (3f5d861) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7), S5 (3f5d861) |
-| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), S5 (3f5d861), bench latency run |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +28.0 ps, flat +22.7 ps | S4 (e727ec7), S6 (2f5ca4c) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top +12.1 ps, flat +10.8 ps | S4 (e727ec7), S6 (2f5ca4c) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7), S6 (2f5ca4c) |
+| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), S6 (2f5ca4c), bench latency run |
 | lane instances | about 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S4 (e727ec7) |
-| top instances | about 16,000 | 22,504 synthesized, 26,844 placed and routed | S5 (3f5d861) |
+| top instances | about 16,000 | 22,504 synthesized, 27,210 placed and routed | S6 (2f5ca4c) |
 | partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (01cc1cd), S4 (e727ec7) |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | S5 (3f5d861) |
-| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), S5 (3f5d861) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top 0.67% on VDD, 0.65% on VSS | S4 (e727ec7), S5 (3f5d861) |
-| register clock pin slew at TT | <= 60 ps | lane pass; top 78.05 ps, 23 pins over | S4 (e727ec7), S5 (3f5d861) |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top 99.3% and 98.5% | S4 (e727ec7), S5 (3f5d861) |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top 90% and 90% | S4 (e727ec7), S5 (3f5d861) |
-| skew at the lane boundary | <= 45 ps (own check) | 43.4 ps (u_lane1, SS) | flat timing on S5 (3f5d861) |
+| channels between partitions | <= 10 um | 3.80 to 4.05 um | S6 (2f5ca4c) |
+| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), S6 (2f5ca4c) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top 0.67% on VDD, 0.65% on VSS | S4 (e727ec7), S6 (2f5ca4c) |
+| register clock pin slew at TT | <= 60 ps | lane pass; top 62.03 ps, 4 pins over (open) | S4 (e727ec7), S6 (2f5ca4c) |
+| data pin slew | <= 320 ps | lane pass; top 355 ps at SS, 2 pins over (open) | S4 (e727ec7), S6 (2f5ca4c) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top 99.3% and 98.5% | S4 (e727ec7), S6 (2f5ca4c) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top 90% and 90% | S4 (e727ec7), S6 (2f5ca4c) |
+| skew at the lane boundary | <= 45 ps (own check) | 43.2 ps (u_lane1, SS) | flat timing on S6 (2f5ca4c) |
 
-Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used (S6 ran at 2f5ca4c on the layout that T9 built with the scripts of 5df8537). Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
 ## Using the repository
 
