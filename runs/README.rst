@@ -27,6 +27,8 @@ T5   frx_top   global route     +6.3 ps    0          -9.7        0         -   
 R7   frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
 S4   frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     e727ec7   lane-eco
 T6   frx_top   detailed route   +9.0 ps    0          -17.1       0         0           4,163 + 38,771  f9f1010   top-route
+CG1  frx_top   clock tree       +11.6 ps   0          +0.9        -         -           42,978 (all)    see rec.  top-cts-gates
+CG2  frx_top   clock tree       -          -          -           -         -           -               see rec.  top-cts-gates
 CG3  frx_top   clock tree       +12.2 ps   0          +8.1        -         -           42,809 (all)    3f5d861   top-cts-gates
 T7   frx_top   eco, GDS         +30.9 ps   0          +10.7       0         0           3,995 + 38,771  3f5d861   top-signoff
 S5   frx_top   sign-off FAIL    +30.9 ps   0          +10.7       0         0           3,995 + 38,771  3f5d861   top-signoff
