@@ -35,9 +35,9 @@ foreach corner $repair_corners {
 set hold_met [expr {[worst_slack [lindex $repair_corners end] min] >= $eco_hold_margin_ps}]
 
 # slew of the extracted layout
-# The tree builder judges leaf wires by estimated parasitics on M5, and a
-# leaf that is routed lower and longer can leave its far clock pins over
-# the limit. The same goes for long nets from a block's output pins.
+# The tree builder judges leaf wires by estimated parasitics on M5, and it
+# can leave a leaf buffer tens of um from its registers, which the router
+# then reaches on M2 and M3. Long nets in the strip can end up on M2 too.
 proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -53,12 +53,42 @@ proc slow_clock_nets {limit_ps} {
     return [dict values $nets]
 }
 
+# nets with a pin over its own limit, read from the timer's violator report
+proc slow_data_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins [dict create]
+    set nets [dict create]
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "eco: slew violator $name is not a pin"
+        }
+        dict set pins $name 1
+        set net [get_nets -of_objects $pin]
+        dict set nets [get_full_name $net] $net
+    }
+    set count [sta::max_slew_violation_count]
+    if {[dict size $pins] != $count} {
+        error "eco: [dict size $pins] slew violators read from the report, $count counted"
+    }
+    return [dict values $nets]
+}
+
 set clock_slew_margin_ps 5
 set clock_slew_target_ps [expr {$clock_max_slew_ps - $clock_slew_margin_ps}]
-set slow_clocks [slow_clock_nets $clock_slew_target_ps]
-set slow_pins [sta::max_slew_violation_count]
-puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_slew_target_ps ps, $slow_pins pins over their slew limit"
-set slew_met [expr {![llength $slow_clocks] && $slow_pins == 0}]
+
+proc measure_slew {} {
+    global clock_slew_target_ps slow_clocks slow_nets
+    set slow_clocks [slow_clock_nets $clock_slew_target_ps]
+    set slow_nets [slow_data_nets]
+    puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_slew_target_ps ps, [llength $slow_nets] nets with a pin over its slew limit"
+    return [expr {![llength $slow_clocks] && ![llength $slow_nets]}]
+}
+
+set slew_met [measure_slew]
 
 # Extraction drops the router's patches from the database, so a layout
 # that needs no repair is taken over as the file that the route stage saved.
@@ -76,43 +106,80 @@ proc pin_location {pin} {
     return [list $x $y]
 }
 
-# Each slow leaf net gets a buffer halfway from its driver to the far half
-# of its loads, which move onto the new buffer, so that neither wire is
-# longer than about half the old one.
-proc repair_slew {} {
-    global block slow_clocks slow_pins clock_root_buffer
+proc net_loads {net} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return {}
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_location $pin] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+    }
+    return [list $driver_x $driver_y [lsort -integer -decreasing -index 0 $loads]]
+}
+
+# A slow leaf gets a buffer of its own at the centre of its registers, and
+# every register moves onto it. The long wire from the old leaf buffer then
+# drives one buffer input, which is held to the data limit.
+proc localize_leaf {net name} {
+    global block clock_root_buffer
     set dbu [$block getDbUnitsPerMicron]
-    set split 0
+    lassign [net_loads $net] driver_x driver_y loads
+    if {![llength $loads]} {
+        puts "eco: [get_full_name $net] has no single driver pin, left as it is"
+        return
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $clock_root_buffer \
+        -load_pins [lmap load $loads {lindex $load 3}] -location [list $x $y] \
+        -buffer_name $name -net_name $name
+}
+
+# A slow data net gets a buffer halfway from its driver to the far half of
+# its loads, which move onto the new buffer, so that neither wire is longer
+# than about half the old one.
+proc split_net {net name} {
+    global block
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [net_loads $net] driver_x driver_y loads
+    if {![llength $loads]} {
+        puts "eco: [get_full_name $net] has no single driver pin, left as it is"
+        return
+    }
+    set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+    }
+    set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [primary_cell BUFx8] \
+        -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
+        -buffer_name $name -net_name $name
+}
+
+proc repair_slew {round} {
+    global slow_clocks slow_nets
+    set index 0
     foreach net $slow_clocks {
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            error "eco: clock net [get_full_name $net] has [llength $driver] drivers"
-        }
-        lassign [pin_location $driver] driver_x driver_y
-        set loads {}
-        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-            lassign [pin_location $pin] x y
-            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
-        }
-        set loads [lsort -integer -decreasing -index 0 $loads]
-        set far [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]]
-        set sum_x 0
-        set sum_y 0
-        foreach load $far {
-            incr sum_x [lindex $load 1]
-            incr sum_y [lindex $load 2]
-        }
-        set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2.0 / $dbu}]
-        set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell $clock_root_buffer \
-            -load_pins [lmap load $far {lindex $load 3}] -location [list $x $y] \
-            -buffer_name clock_split_$split -net_name clock_split_$split
-        incr split
+        localize_leaf $net clock_leaf_${round}_${index}_
+        incr index
     }
-    puts "eco: $split clock leaf nets split"
-    if {$slow_pins > 0} {
-        repair_design
+    set clock_names [lmap net $slow_clocks {get_full_name $net}]
+    set index 0
+    foreach net $slow_nets {
+        if {[get_full_name $net] in $clock_names} continue
+        split_net $net slew_split_${round}_${index}_
+        incr index
     }
+    puts "eco: [llength $slow_clocks] clock leaves given a local buffer, [llength $slow_nets] nets split"
 }
 
 # A round repairs on the extracted parasitics, legalizes the new cells and
@@ -130,9 +197,7 @@ proc eco_round {round} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
-    if {$round == 1} {
-        repair_slew
-    }
+    repair_slew $round
     repair_timing -setup -setup_margin $eco_setup_margin_ps
     repair_timing -hold -hold_margin $eco_hold_margin_ps
 
@@ -188,23 +253,25 @@ proc extract_again {} {
     file delete $spef
 }
 
-eco_round 1
-stage_parasitics routed $repair_corners
-report_corners "eco" $repair_corners
-
-# The first round repairs hold against parasitics that are estimated for
-# every net it changes, and a clock net split there can move its loads
-# further than the estimate shows. A second round follows only where the
-# first left a real violation, and it starts from the extracted layout.
-set violated 0
-foreach corner $repair_corners {
-    if {[worst_slack $corner max] < 0 || [worst_slack $corner min] < 0} {
-        set violated 1
-    }
-}
-if {$violated} {
-    eco_round 2
+# Each round starts from the extracted result of the one before. The first
+# repairs hold against parasitics that are estimated for every net it
+# changes, and the router can take a changed net lower and longer than the
+# estimate, so the layout is measured again after every round.
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    eco_round $round
     extract_again
-    report_corners "eco round 2" $repair_corners
+    report_corners "eco round $round" $repair_corners
+    set violated 0
+    foreach corner $repair_corners {
+        if {[worst_slack $corner max] < 0 || [worst_slack $corner min] < 0} {
+            set violated 1
+        }
+    }
+    set slew_met [measure_slew]
+    if {!$violated && $slew_met} break
+    if {$round == $max_rounds} {
+        puts "eco: slack or slew still violated after $round rounds"
+    }
 }
 report_design_area
