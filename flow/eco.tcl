@@ -84,6 +84,13 @@ proc measure_slew {} {
     global clock_slew_target_ps slow_clocks slow_nets
     set slow_clocks [slow_clock_nets $clock_slew_target_ps]
     set slow_nets [slow_data_nets]
+    foreach net [concat $slow_clocks $slow_nets] {
+        set worst 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [pin_slew $pin])}]
+        }
+        puts [format "eco: slow net %s, %.1f ps" [get_full_name $net] $worst]
+    }
     puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_slew_target_ps ps, [llength $slow_nets] nets with a pin over its slew limit"
     return [expr {![llength $slow_clocks] && ![llength $slow_nets]}]
 }
@@ -197,9 +204,14 @@ proc eco_round {round} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
-    repair_slew $round
     repair_timing -setup -setup_margin $eco_setup_margin_ps
     repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+    # Slew buffers go in after the timing repair, which the next round
+    # extends to their effect. Once insert_buffer has changed a net, the
+    # repairs fall back to wire-load models (EST-0027), and on the routed
+    # top hold repair then inserted 1,516 buffers where 28 served.
+    repair_slew $round
 
     # Only new and resized cells are legalized. Every other cell is locked
     # while the placer runs, so that its guides stay valid.
