@@ -127,12 +127,13 @@ proc net_loads {net} {
     return [list $driver_x $driver_y [lsort -integer -decreasing -index 0 $loads]]
 }
 
-# A slow leaf gets a buffer of its own at the centre of its registers, and
-# every register moves onto it. The long wire from the old leaf buffer then
-# drives one buffer input, which is held to the data limit.
-proc localize_leaf {net name} {
-    global block clock_root_buffer
-    set dbu [$block getDbUnitsPerMicron]
+# A slow leaf's buffer moves to the centre of its registers. The long wire
+# then lies on the net above it, whose driver has few loads, and the
+# registers keep their depth in the tree, which a new buffer would add to
+# the top registers that face a lane. A leaf driven by anything but a
+# buffer, such as a clock gate, gets a buffer of its own there instead.
+proc move_leaf_driver {net name} {
+    global block clock_root_buffer moved
     lassign [net_loads $net] driver_x driver_y loads
     if {![llength $loads]} {
         puts "eco: [get_full_name $net] has no single driver pin, left as it is"
@@ -140,10 +141,20 @@ proc localize_leaf {net name} {
     }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set moved [$inst getName] 1
+        return
+    }
+    set dbu [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell $clock_root_buffer \
-        -load_pins [lmap load $loads {lindex $load 3}] -location [list $x $y] \
+        -load_pins [lmap load $loads {lindex $load 3}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $name -net_name $name
 }
 
@@ -173,10 +184,10 @@ proc split_net {net name} {
 }
 
 proc repair_slew {round} {
-    global slow_clocks slow_nets
+    global slow_clocks slow_nets moved
     set index 0
     foreach net $slow_clocks {
-        localize_leaf $net clock_leaf_${round}_${index}_
+        move_leaf_driver $net clock_leaf_${round}_${index}_
         incr index
     }
     set clock_names [lmap net $slow_clocks {get_full_name $net}]
@@ -186,14 +197,15 @@ proc repair_slew {round} {
         split_net $net slew_split_${round}_${index}_
         incr index
     }
-    puts "eco: [llength $slow_clocks] clock leaves given a local buffer, [llength $slow_nets] nets split"
+    puts "eco: [llength $slow_clocks] clock leaves brought to their registers, [dict size $moved] by moving their buffer, [llength $slow_nets] nets split"
 }
 
 # A round repairs on the extracted parasitics, legalizes the new cells and
 # routes every signal net again from its guide.
 proc eco_round {round} {
     global block signal_layers clock_layers route_adjustment reports
-    global eco_setup_margin_ps eco_hold_margin_ps
+    global eco_setup_margin_ps eco_hold_margin_ps moved
+    set moved [dict create]
     remove_fillers
     set masters [dict create]
     foreach inst [$block getInsts] {
@@ -213,13 +225,14 @@ proc eco_round {round} {
     # top hold repair then inserted 1,516 buffers where 28 served.
     repair_slew $round
 
-    # Only new and resized cells are legalized. Every other cell is locked
-    # while the placer runs, so that its guides stay valid.
+    # Only new, resized and moved cells are legalized. Every other cell is
+    # locked while the placer runs, so that its guides stay valid.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name]} continue
         if {[dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        if {[dict exists $moved $name]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
