@@ -59,7 +59,7 @@ router marker           routed      detailed routing stopped after its second pa
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
-The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 55 ps (the 60 ps limit less 5 ps) or any pin over its Liberty slew limit. A slow clock leaf gets a buffer of its own at the centre of its registers, which all move onto it, because the leaves that miss are those whose buffer the tree builder left tens of microns from its registers and the router then reached on M2 and M3. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. Setup and then hold are repaired on the extracted parasitics, only the new and resized cells are legalized with every other cell locked, and the design is routed again in detail from the kept global routes. The router of a new session treats any wire left in the database as an obstacle and reroutes every net from its guide, so the stage removes all signal wires before it routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The repairs time every net that they change with wire-load models (OpenROAD warns EST-0027), because the layout has extracted parasitics and no placement estimate, and the router can take a changed net lower and longer than that estimate. The layout is therefore extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under the same limit it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 55 ps (the 60 ps limit less 5 ps) or any pin over its Liberty slew limit. Setup and then hold are repaired on the extracted parasitics first. Then a slow clock leaf's buffer moves to the centre of its registers, because the leaves that miss are those whose buffer the tree builder left tens of microns from its registers and the router then reached on M2 and M3. Moving the buffer puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree, where a new buffer at the registers would add a stage in front of them. A leaf driven by anything but a buffer gets a new buffer at the centre of its registers instead. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. On the top, the stage also delays the lanes' clock branch, by BUFx2 cells ahead of the lanes' root buffer, until the mean late arrival at the top registers that face the lanes is within 10 ps (about half the delay of one BUFx2 at SS) of the lanes' clock pins plus the middle of the lane view's minimum and maximum clock tree paths (215 ps at SS). The clock tree stage balances those registers against the maximum path (271 ps) on estimated M5 wires, which left them 22 to 46 ps later than the lanes' registers in flat timing on the routed top, against the 45 ps limit of the boundary check. The right place for that correction is the clock tree stage itself, which was not rerun. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The router of a new session treats any wire left in the database as an obstacle and reroutes every net from its guide, so the stage removes all signal wires before it routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, repairs the effect of the slew buffers and follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
 Scan inputs that are not stitched yet are let through at global placement, and the constraint check is repeated in the repair stage once the chains exist.
 

@@ -1,6 +1,9 @@
 source flow/common.tcl
 source $::env(SETTINGS)
 source flow/routing.tcl
+if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
+    source flow/$::env(DESIGN)/eco.tcl
+}
 
 load_stage routed $repair_corners
 read_mode_sdc func 1
@@ -224,6 +227,9 @@ proc eco_round {round} {
     # repairs fall back to wire-load models (EST-0027), and on the routed
     # top hold repair then inserted 1,516 buffers where 28 served.
     repair_slew $round
+    if {[llength [info procs balance_lanes]]} {
+        balance_lanes $round
+    }
 
     # Only new, resized and moved cells are legalized. Every other cell is
     # locked while the placer runs, so that its guides stay valid.
