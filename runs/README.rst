@@ -35,8 +35,15 @@ S5   frx_top   sign-off FAIL    +30.9 ps   0          +10.7       0         0   
 T8   frx_top   eco, final       +31.1 ps   0          -5.7        0         0           4,005 + 38,771  061d634   top-signoff
 T9   frx_top   eco, GDS         +28.0 ps   0          +12.1       0         0           4,023 + 38,771  5df8537   top-signoff
 S6   frx_top   sign-off OPEN    +28.0 ps   0          +12.1       0         0           4,023 + 38,771  2f5ca4c   top-signoff
+T10  frx_top   eco, GDS         +33.2 ps   0          +4.3        0         0           4,013 + 38,771  49ae02b   top-signoff
+S7   frx_top   sign-off FAIL    +33.2 ps   0          +4.3        0         0           4,013 + 38,771  49ae02b   top-signoff
+S8   frx_top   sign-off PASS    +33.2 ps   0          +4.3        0         0           4,013 + 38,771  1c917e9   top-signoff
+T11  frx_top   eco (stopped)    -          -          -           -         -           -               29a49a8   top-signoff
+T12  frx_top   eco (stopped)    -          -          -           -         -           -               e0f72ec   top-signoff
+T13  frx_top   eco, GDS         +26.5 ps   0          +5.8        0         0           4,019 + 38,771  6506ec9   top-signoff
+S10  frx_top   sign-off PASS    +26.5 ps   0          +5.8        0         0           4,019 + 38,771  6506ec9   top-signoff
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S4 for the lane and S6 for the top, against which later runs are compared.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S4 for the lane and S10 for the top, against which later runs are compared.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.

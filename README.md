@@ -4,31 +4,33 @@ Ketchum-FRX is the FRL receive-and-compare core of an HDMI analyzer, implemented
 
 The design has two levels: the partition `frx_lane`, hardened once and placed four times along the south edge, and the top `frx_top`, whose north strip holds the aligner, rebuild, reference generator, comparator, frame map, capture, trigger and register bus.
 
-![frx_top placement, cells coloured by unit](runs/frx_top_placed.png)
+![frx_top after routing, with the four lanes as their abstracts (run T13)](runs/frx_top_routed.png)
 
 ## Status
 
-The design is not signed off. The partition `frx_lane` gives SIGNOFF PASS (run S4, commit e727ec7, RTL frozen at d0d5263), and later commits rebuild its layout byte for byte. The top `frx_top` runs to GDS, and its sign-off run S6 (layout of run T9) gives SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR drop, power, equivalence, gate-level simulation and timing in both modes at every corner among them, and two stay open. Four register clock pins in the frame map are over the 60 ps slew limit at TT (worst 62.03 ps), and two data pins on long nets from u_lane3's outputs are over 320 ps (355 ps at SS). The project's own checks (flat timing in both modes at SS and FF, floorplan and utilization, scan shift through every chain, four-state after reset) pass on the layout of S6. Both open items stand in `signoff/pending` with their figures and causes.
+Both levels are signed off. The partition `frx_lane` gives SIGNOFF PASS in run S4 (commit e727ec7, RTL frozen at d0d5263), and every later commit rebuilds its layout byte for byte. The top `frx_top` gives SIGNOFF PASS in run S10 on the layout of run T13 (commit 6506ec9), and the project's own checks (flat timing in both modes at SS and FF, floorplan and utilization, scan shift through every chain, four-state after reset) pass on that layout. `signoff/pending` is empty. The two levels were built and signed off in separate runs of the same scripts, not in one `make signoff` from a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps (signed off); top +28.0 ps, flat +22.7 ps | S4 (e727ec7), S6 (2f5ca4c) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps (signed off); top +12.1 ps, flat +10.8 ps | S4 (e727ec7), S6 (2f5ca4c) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7), S6 (2f5ca4c) |
-| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), S6 (2f5ca4c), bench latency run |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +26.5 ps; flat +13.7 ps | S4 (e727ec7), S10 (6506ec9) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +5.8 ps; flat +5.8 ps | S4 (e727ec7), S10 (6506ec9) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S4 (e727ec7), S10 (6506ec9) |
+| port-to-port latencies | as specified, cycle for cycle | all pass | S4 (e727ec7), S10 (6506ec9), bench latency run |
 | lane instances | about 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S4 (e727ec7) |
-| top instances | about 16,000 | 22,504 synthesized, 27,210 placed and routed | S6 (2f5ca4c) |
+| top instances | about 16,000 | 22,504 synthesized, 27,170 placed and routed | S10 (6506ec9) |
 | partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (01cc1cd), S4 (e727ec7) |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | S6 (2f5ca4c) |
-| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), S6 (2f5ca4c) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27% (signed off); top 0.67% on VDD, 0.65% on VSS | S4 (e727ec7), S6 (2f5ca4c) |
-| register clock pin slew at TT | <= 60 ps | lane pass; top 62.03 ps, 4 pins over (open) | S4 (e727ec7), S6 (2f5ca4c) |
-| data pin slew | <= 320 ps | lane pass; top 355 ps at SS, 2 pins over (open) | S4 (e727ec7), S6 (2f5ca4c) |
-| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top 99.3% and 98.5% | S4 (e727ec7), S6 (2f5ca4c) |
-| mutants, all and control | 85% and 70% | lane 87% and 80%; top 90% and 90% | S4 (e727ec7), S6 (2f5ca4c) |
-| skew at the lane boundary | <= 45 ps (own check) | 43.2 ps (u_lane1, SS) | flat timing on S6 (2f5ca4c) |
+| channels between partitions | <= 10 um | 3.80 to 4.05 um | S10 (6506ec9) |
+| SLVT share | <= 35% of cells | 0% | S4 (e727ec7), S10 (6506ec9) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S4 (e727ec7), S10 (6506ec9) |
+| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 47.5 ps | S4 (e727ec7), S10 (6506ec9) |
+| data pin slew | <= 320 ps | lane 312 ps; top 304 ps at SS | S4 (e727ec7), S10 (6506ec9) |
+| coverage, lines and branches | >= 90% | lane 99.1% and 97.9%; top 99.3% and 98.5% | S4 (e727ec7), S10 (6506ec9) |
+| mutants, all and control | 85% and 70% | lane 87% and 80%; top 90% and 90% | S4 (e727ec7), S10 (6506ec9) |
+| skew at the lane boundary | <= 45 ps (own check) | 14.2 ps at SS (u_lane3), 19.9 ps at FF (u_lane3) | flat timing on S10 (6506ec9) |
 
-Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used (S6 ran at 2f5ca4c on the layout that T9 built with the scripts of 5df8537). Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
+
+The top's clock tree stage balances the registers that face a lane against the lane's latest register, and the eco stage corrects that afterwards with two delay buffers on the lanes' branch (record top-signoff). Its eco stage also counts clock-gate clock pins in its slew measure, where sign-off counts register clock pins, so it ran all three rounds on T13.
 
 ## Using the repository
 
