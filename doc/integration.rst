@@ -121,6 +121,8 @@ Each lane's registers see the arrival at its clk_char pin plus the lane's insert
 
 The whole top tree is moved rather than the facing registers alone, because delaying only those registers moved their paths to the rest of the top apart by the same amount and left hold misses that repair could not mend.
 
+The maximum clock tree path is the lane's latest register, about 60 ps after the mean of its registers, so on the routed top the facing registers came 22 to 46 ps after the lanes' registers in flat timing. The eco stage corrects this after routing. It delays the lane branch by BUFx2 cells ahead of its root buffer until the facing registers' mean late arrival is within 10 ps of the lanes' pins plus the middle of the view's minimum and maximum clock tree paths, 215.1 ps at SS. In run T13 it added two, and the boundary skew came to at most 14.2 ps at SS and 19.9 ps at FF in flat timing on sign-off run S10.
+
 Boundary timing
 ===============
 
