@@ -226,4 +226,4 @@ The flat setup slack fell by 9 ps because the lanes' registers are clocked 34 ps
 Not run or open
 ===============
 
-The DRC deck of sign-off runs on a sample of the die's windows. Sign-off's port skew at SS is 40.2 ps against 45 ps. The lane balance in the eco stage corrects after routing what the clock tree stage set wrongly (it balances against the lane view's maximum clock tree path); the clock tree stage itself was not changed, since that rebuilds the top from the tree. The eco stage's slew measure counts clock-gate clock pins, which sign-off leaves out, so two leaves of clock gates kept it going to its third round, and in round 1 it moved a buffer of the tree's middle that drives one register besides 13 buffers. Its early exit, which keeps a layout that meets every margin, does not look at the lane balance. The eco stage routes the whole design again in every round. The two levels were signed off in separate runs, not in one ``make signoff`` from a clean checkout.
+The DRC deck of sign-off runs on a sample of the die's windows. Sign-off's port skew at SS is 40.2 ps against 45 ps. The lane balance in the eco stage corrects after routing what the clock tree stage set wrongly (it balances against the lane view's maximum clock tree path); the clock tree stage itself was not changed, since that rebuilds the top from the tree. The eco stage's slew measure counts clock-gate clock pins, which sign-off leaves out, so two leaves of clock gates kept it going to its third round, and in round 1 it moved a buffer of the tree's middle that drives one register besides 13 buffers. Its early exit, which keeps a layout that meets every margin, does not look at the lane balance. The eco stage routes the whole design again in every round. The two levels were signed off in separate runs, not in one ``make signoff`` from a clean checkout. The facing-register search is written twice, in ``flow/frx_top/cts.tcl`` and ``flow/frx_top/eco.tcl``, and the comment above the eco stage's leaf move still names a reason that T10's loads disproved. Each of these mends changes an input of T13's eco or clock tree stage, so none was made after S10.

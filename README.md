@@ -30,7 +30,12 @@ Both levels are signed off. The partition `frx_lane` gives SIGNOFF PASS in run S
 
 Run names refer to the run table in `runs/README.rst`, with the commit whose scripts and RTL each run used. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16. It is neither padded nor cut, and the trial placement record gives the figures.
 
-The top's clock tree stage balances the registers that face a lane against the lane's latest register, and the eco stage corrects that afterwards with two delay buffers on the lanes' branch (record top-signoff). Its eco stage also counts clock-gate clock pins in its slew measure, where sign-off counts register clock pins, so it ran all three rounds on T13.
+Closed: every target in the table above and every sign-off check at both levels. Open, with no target missed, and each left as it is because mending it changes an input of the signed-off layout and would need the top rebuilt and signed off again:
+
+- The top's clock tree stage balances the registers that face a lane against the lane's latest register. The eco stage corrects that after routing with two delay buffers on the lanes' branch (record top-signoff), where the fix belongs in the clock tree stage.
+- The eco stage counts clock-gate clock pins in its slew measure, where sign-off counts register clock pins, so it ran all three rounds on T13, and in its first round it moved a clock buffer of the tree's middle.
+- The facing-register search is written twice, in the top's clock tree and eco scripts, and a comment in the eco stage still gives the reason for moving leaf buffers that T10 disproved (that a new buffer delayed registers facing a lane).
+- Margins are small in places: flat setup +13.7 ps at SS, top hold +5.8 ps at FF, port skew 40.2 ps against 45 ps.
 
 ## Using the repository
 
