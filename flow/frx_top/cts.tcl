@@ -35,7 +35,11 @@ dict for {name unused} $idle_gates {
 }
 puts "cts: [dict size $idle_gates] SRAM gates sized to [$sram_gate getName]"
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable
+# The tree builder judges a leaf's wire at the M5 estimate, while the router
+# reaches the registers on M2 and M3, so leaf clusters are kept small enough
+# that no leaf wire is long on any layer.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_max_diameter $clock_cluster_diameter_um
 
 # SRAM gate padding
 # A gate whose SRAM is held off looks to the tree builder like a sink with
@@ -81,6 +85,43 @@ foreach inst $padding {
 set removed [llength $padding]
 puts "cts: $removed padding buffers taken off the SRAM gates"
 
+# leaf buffers at their registers
+# The tree builder puts a leaf buffer at its branch point, which on the
+# small gated trees of the frame map and the rebuild stage lies up to 65 um
+# from the leaf's registers, and the router reaches them on M2 and M3. Such
+# a buffer moves to the centre of its registers, so that the long wire lies
+# on the net above, whose driver has few loads.
+set leaf_distance_um 10.0
+set leaf_moves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            set xs {}
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_distance_um * $dbu} continue
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_moves
+}
+puts "cts: $leaf_moves leaf buffers moved to their registers"
+
 # root at the strip centre
 # The port sits at the south edge between two lanes, and the channel there
 # has no rows, so the root buffers are moved up into the strip and the trunk
@@ -122,41 +163,91 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # lane insertion delay at the slow corner
+# The lane's registers sit between its view's shortest and longest clock
+# tree paths, about 208 ps after the pin at SS against 271 ps for the
+# latest, so the top registers that face a lane are balanced against the
+# middle of the two. Against the longest they ended 22 to 46 ps late.
 set handle [open [block_views frx_lane]/frx_lane_SS.lib]
 set liberty [read $handle]
 close $handle
-if {![regexp {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $liberty -> insertion]} {
-    error "cts: the lane's SS view gives no max_clock_tree_path on clk_char"
+set paths {}
+foreach kind {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $liberty -> value]} {
+        error "cts: the lane's SS view gives no ${kind}_clock_tree_path on clk_char"
+    }
+    lappend paths $value
 }
+set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+puts [format "cts: lane clock tree paths %.1f to %.1f ps, balanced at %.1f ps" {*}$paths $insertion]
 
 # top registers that face each lane
 proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-proc facing_clock_pins {inst} {
-    set lane [get_cells [$inst getName]]
-    set outputs [get_pins -of_objects $lane -filter "direction == output"]
-    set inputs {}
-    foreach pin [get_pins -of_objects $lane -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk_char" && ![string match scan_* [get_property $pin lib_pin_name]]} {
-            lappend inputs $pin
-        }
-    }
-    set registers {}
-    foreach pin [concat [get_fanout -from $outputs -flat -endpoints_only] [get_fanin -to $inputs -flat -startpoints_only]] {
-        if {[get_property $pin is_port]} continue
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {![string match SDF* $master] && ![string match DFF* $master]} continue
-        foreach clock [get_pins -of_objects $cell -filter "direction == input"] {
-            if {[get_property $clock lib_pin_name] eq "CLK"} {
-                lappend registers $clock
+# clock pins of the registers that drive or capture a net through buffers
+# and inverters only, forward from an input port or a lane output and back
+# from the rest
+proc register_clock_pins {net forward} {
+    set wanted [expr {$forward ? {D} : {QN Q}}]
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach other [get_pins -of_objects $net] {
+            set cell [get_cells -of_objects $other]
+            set master [get_property $cell ref_name]
+            set name [get_property $other lib_pin_name]
+            if {[regexp {^(SDF|DFF)} $master] && $name in $wanted} {
+                lappend found [get_pins [get_full_name $cell]/CLK]
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $name eq ($forward ? "A" : "Y")} {
+                lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/[expr {$forward ? "Y" : "A"}]]]
             }
         }
     }
+    return $found
+}
+
+proc facing_clock_pins {inst} {
+    set registers {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq "clk_char" || [string match scan_* $name]} continue
+        lappend registers {*}[register_clock_pins [get_nets -of_objects $pin] [expr {[get_property $pin direction] eq "output"}]]
+    }
     return [lsort -unique $registers]
 }
+
+# port registers
+# Sign-off limits the spread of clock arrival at the registers behind the
+# clk_char ports in mode func, where scan_in reaches no register, and the
+# top's scan chains end on registers near the strip centre, close to the
+# root.
+set pclk_ports {pclk preset_n}
+foreach chain $scan_chains {
+    lassign $chain index clock
+    if {$clock eq "pclk"} {
+        lappend pclk_ports "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk_char rst_char_n scan_en} || [string match scan_in* $name]} continue
+    if {$name in $pclk_ports || [string match apb_* $name]} continue
+    set net [sta::find_net [[$bterm getNet] getName]]
+    lappend port_registers {*}[register_clock_pins $net [expr {[$bterm getIoType] eq "INPUT"}]]
+}
+set port_registers [lsort -unique $port_registers]
+if {![llength $port_registers]} {
+    error "cts: no register found behind the clk_char ports"
+}
+puts "cts: [llength $port_registers] registers behind the clk_char ports"
 
 # Every lane's registers see the pin arrival plus the insertion delay, and
 # the top registers that face it must see the same. The lanes are first
@@ -237,6 +328,43 @@ for {set round 0} {$round < 16} {incr round} {
         delay_pins $roots clk_char_roots_$round
     } else {
         delay_pins [get_pins [$lanes_root getName]/A] clk_char_lanes_$round
+    }
+    estimate_parasitics -placement
+}
+
+# A port register far ahead of the mean gets a delay buffer on its own
+# clock pin.
+set port_tolerance_ps 15.0
+for {set round 0} {$round < 4} {incr round} {
+    set sum 0.0
+    foreach pin $port_registers {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    set port_mean [expr {$sum / [llength $port_registers]}]
+    set early {}
+    set spread 0.0
+    foreach pin $port_registers {
+        set offset [expr {[clock_arrival $pin] - $port_mean}]
+        set spread [expr {max($spread, abs($offset))}]
+        if {$offset < -$port_tolerance_ps} {
+            lappend early $pin
+        }
+    }
+    puts [format "cts: port round %d, %d port registers at %.1f ps, at most %.1f ps apart, %d early" \
+        $round [llength $port_registers] $port_mean $spread [llength $early]]
+    if {![llength $early]} break
+    set index 0
+    foreach pin $early {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        set name clk_char_port_${round}_${index}_
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+            insert_buffer -buffer_cell $delay_buffer -net $net -location $location -buffer_name ${name}delay -net_name $name
+        } else {
+            insert_buffer -buffer_cell $delay_buffer -load_pins $pin -location $location -buffer_name ${name}delay -net_name $name
+        }
+        incr index
     }
     estimate_parasitics -placement
 }
