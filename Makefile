@@ -181,33 +181,30 @@ check-flat:
 own-checks: check-layout check-scan check-four-state check-flat
 
 # every level from a clean checkout to GDS, sign-off, then the own checks;
-# each step runs even when one before it failed, and the target fails if any did
+# each step runs even when one before it failed, and the target fails if any
+# did. The lane's sign-off runs beside the top's build, which needs only the
+# lane's views, and the top's sign-off reads the lane's report.
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 6
 signoff:
+	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(MAKE) lane || status=1; \
-	signoff run signoff/frx_lane.toml -j $(THREADS) --out $(BUILD)/signoff/frx_lane || status=1; \
+	signoff run signoff/frx_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/frx_lane > $(BUILD)/signoff/frx_lane.log 2>&1 & lane=$$!; \
 	$(MAKE) top || status=1; \
-	signoff run signoff/frx_top.toml -j $(THREADS) --out $(BUILD)/signoff/frx_top || status=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/signoff/frx_lane.log; \
+	signoff run signoff/frx_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/frx_top || status=1; \
 	for check in check-layout check-scan check-four-state check-flat; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # hand-off views for chip integration
 HANDOFF := $(BUILD)/handoff
-handoff: lane top
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/frx_top/final.gds $(HANDOFF)/frx_top.gds
-	cp $(BUILD)/frx_lane/final.gds $(HANDOFF)/frx_lane.gds
-	cp $(BUILD)/frx_lane/views/frx_lane.lef $(BUILD)/frx_lane/views/frx_lane_*.lib $(HANDOFF)/
-	cp $(BUILD)/frx_top/final.v $(HANDOFF)/frx_top.v
-	cp $(BUILD)/frx_lane/final.v $(HANDOFF)/frx_lane.v
-	for level in frx_lane frx_top; do \
-	    for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	        test -f $$spef || { echo "handoff: no SPEF of $$level; run make signoff first"; exit 1; }; \
-	        cp $$spef $(HANDOFF)/$$level.$$(basename $$spef); \
-	    done; \
-	done
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+HANDOFF_INPUTS := $(foreach level,frx_lane frx_top,$(addprefix $(BUILD)/$(level)/final,.odb .v .gds) \
+    $(addprefix $(BUILD)/signoff/$(level)/parasitics/,SS.spef TT.spef FF.spef)) $(LANE_VIEWS)
+handoff: $(HANDOFF_INPUTS)
+	OPENROAD="$(OPENROAD)" KLAYOUT="$(KLAYOUT)" STA="timeout $(TIMEOUT) sta -threads $(THREADS) -exit -no_init -no_splash" \
+	    flow/handoff.sh $(BUILD) $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/frx_lane $(BUILD)/frx_top $(BUILD)/kit

@@ -79,6 +79,7 @@ Target             Result
 ``place-top``      the top through ``placed``, which first builds the lane and its views
 ``route-top``      the top through ``final``
 ``top``            ``route-top`` and the top's ``final.gds`` with the lane's GDS merged
+``handoff``        the views for chip integration in ``build/handoff``, each one read back
 =================  ===============================================================================
 
 ``make lane`` rebuilds the lane from a clean checkout. Any stage's report is made by ``make build/NAME/reports/STAGE_summary.txt``. ``make validate`` reads both sign-off configurations, ``make early-lane`` and ``make early-top`` run the early sign-off checks, and ``make ci`` runs what every landing needs: the model tests, sign-off's function checks of both levels side by side, the lane through stitching with its floorplan and early checks, the top's synthesis with its early checks, and the four-state simulation.
@@ -179,6 +180,17 @@ Setting                Lane       Use
 
 The hold margin covers the few ps by which hold inside a partition reads worse in flat timing than alone. The fakeram inputs need 50 ps of hold at every corner, so the channel in front of each macro's pins is kept free for the hold buffers.
 
+The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
+
+1. The lanes' clock pins are held off the tree with the SRAMs' pins, and the eight SRAM clock gates are sized to ICGx4, because an ICGx1 drives the macro's clock pin with 235 ps of slew at SS.
+2. The register tree is built with leaf clusters at most 20 um across (``clock_cluster_diameter_um``). The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
+3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
+4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Lanes that arrive more than 10 ps before the latest get BUFx2 cells on their clock pins.
+5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (159.3 and 270.8 ps at SS, so 215.1 ps). The lane's registers average about 208 ps after the pin. Balanced against the maximum path, as before, the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing on every routed top.
+6. The registers behind the clk_char ports in mode func (cap_data, cap_valid, trig_out and the ends of the top's four clk_char scan chains) are balanced for sign-off's port skew. A register more than 15 ps ahead of their mean gets a BUFx2 on its own clock pin. The chain ends lie near the strip centre, close to the root, and one of them stood 40.2 ps ahead in S10, against the 45 ps limit.
+
+The facing and the port registers are found by one procedure, which follows a net through buffers and inverters only to the registers that drive or capture it.
+
 Routing
 -------
 
@@ -215,4 +227,110 @@ The phy characters are not registered at the top. They arrive with the top's inp
 Constraints
 ===========
 
-``constraints/`` holds one SDC per level and mode (``frx_lane_func.sdc``, ``frx_lane_shift.sdc``, ``frx_top_func.sdc`` and ``frx_top_shift.sdc``) and ``frx_lane_view.sdc``, which reads the lane's func constraints without the driving cell on clk_char for the lane's timing views. Mode func holds scan_en at 0. Mode shift holds it at 1 and runs both clocks at 10 ns. Every cell and net is derated by 5%, and the SRAMs by 10% in its place, because their views are typical only. The board resets and the APB handshake between pclk and clk_char are bounded to 900 ps without clock latency, with no hold check.
+``constraints/`` holds one SDC per level and mode (``frx_lane_func.sdc``, ``frx_lane_shift.sdc``, ``frx_top_func.sdc`` and ``frx_top_shift.sdc``) and ``frx_lane_view.sdc``, which reads the lane's func constraints without the driving cell on clk_char for the lane's timing views. ``frx_top_view.sdc`` does the same for the top's timing models, with clk_char and pclk undriven. Mode func holds scan_en at 0. Mode shift holds it at 1 and runs both clocks at 10 ns. Every cell and net is derated by 5%, and the SRAMs by 10% in its place, because their views are typical only. The board resets and the APB handshake between pclk and clk_char are bounded to 900 ps without clock latency, with no hold check.
+
+Hand-off
+========
+
+``make handoff`` collects the views that chip integration needs in ``build/handoff/`` and reads each of them back. Its inputs are the final databases, netlists and streams of both levels, the lane's views and the parasitics of both sign-off runs. make brings those up to date first, and the script, ``flow/handoff.sh``, runs no stage of the flow itself. Nothing it writes is committed. On four threads it takes about four minutes, most of it in flat timing (about 40 s a corner) and in the three sessions that write the top's views (about 23 s each). The target fails when a view is missing or any read-back fails.
+
+Views
+-----
+
+==================================  =========  ==============================================================
+File                                Level      Source
+==================================  =========  ==============================================================
+``frx_top.gds``                     frx_top    ``build/frx_top/final.gds``, the lane's layout merged
+``frx_top.lef``                     frx_top    write_abstract_lef in the SS session of ``flow/handoff_views.tcl``
+``frx_top_SS.lib`` (TT, FF)         frx_top    write_timing_model, one corner a session
+``frx_top.v``                       frx_top    ``build/frx_top/final.v``
+``frx_top_SS.spef`` (TT, FF)        frx_top    ``build/signoff/frx_top/parasitics``
+``frx_top_func.sdc``, ``_shift``    frx_top    ``constraints/``
+``frx_lane.gds``                    frx_lane   ``build/frx_lane/final.gds``
+``frx_lane.lef``                    frx_lane   ``build/frx_lane/views``
+``frx_lane_SS.lib`` (TT, FF)        frx_lane   ``build/frx_lane/views``
+``frx_lane.v``                      frx_lane   ``build/frx_lane/final.v``
+``frx_lane_SS.spef`` (TT, FF)       frx_lane   ``build/signoff/frx_lane/parasitics``
+``frx_lane_func.sdc``, ``_shift``   frx_lane   ``constraints/``
+==================================  =========  ==============================================================
+
+The top's models are written from ``final.odb`` with the top's sign-off SPEF of the same corner and ``constraints/frx_top_view.sdc``. That file reads the func constraints as they are and keeps their set_driving_cell off clk_char and pclk. A BUFx4 on the clock port moves the arcs of the SS model by about 20 ps, its delay and the effect of its slew on the tree. The func constraints themselves are not changed for the views, because they are an input of every stage of the top. The abstract keeps the power pins on M9, with the signal pins on M4 at the west edge and on M5 at the north and south edges.
+
+The lane's layout reaches the top's stream through ``flow/gds.py``. The top's DEF is read with the lane's abstract, the abstract's cell frx_lane is emptied, and the lane's own ``final.gds`` is copied into it with every cell below it. The lane's standard cells therefore arrive as second copies of the kit cells that the top uses itself, and KLayout names each copy with the suffix ``$1`` (73 cells, such as ``AND2x2_ASAP7_75t_L$1``). A hierarchical LVS of the chip must map those names back to the kit cells.
+
+Sign-off extracts each level once, since ASAP7 has a single set of extraction rules, so the three SPEF files of a level are one file under three names.
+
+Read-back
+---------
+
+=================================  ========  =====================================================================
+Script                             Tool      Passes when
+=================================  ========  =====================================================================
+``flow/handoff_lef.tcl``           OpenROAD  both LEFs read with the kit's technology LEF, VDD and VSS of power
+                                             and ground use on M6 (lane) and M9 (top), every signal pin on the
+                                             lane's north or south edge or on the top's north, south or west
+                                             edge, the pins exactly the netlist's ports with VDD and VSS
+``flow/handoff_gds.py``            KLayout   each GDS has its level as its only top cell, with the extent, pin
+                                             shapes and labels of its LEF as KLayout reads it, and frx_top places
+                                             frx_lane four times, that cell and each cell it places with the
+                                             shape and instance counts of ``frx_lane.gds``
+``flow/handoff_timing.tcl`` lane   OpenSTA   each lane model links at u_lane0 to u_lane3 of ``frx_top.v``, with a
+                                             pin for every port of ``frx_lane.v``
+``flow/handoff_timing.tcl`` model  OpenSTA   each top model links into a shell with the ports of ``frx_top.v``,
+                                             and its slack at every port of the groups below lies within 30 ps
+                                             of flat timing at the same corner
+=================================  ========  =====================================================================
+
+The OpenROAD of this installation has no GDS reader, so the streams are read back by KLayout alone.
+
+Flat timing reads both netlists, the top's SPEF and the lane's SPEF at each of u_lane0 to u_lane3, as the flat timing check does. The model is timed in a shell module that places frx_top once. Both read ``constraints/frx_top_func.sdc`` with ``clock_tree_built`` unset, so that every port budget counts from the clock edge at the port, as a chip would give it, and both propagate the clocks. The model must be timed with propagated clocks, because with an ideal clock OpenSTA takes the model's clock tree path off every check (247 ps at SS), which the model's margins already count. The slacks are therefore not the sign-off figures. A lane input's hold, for example, reads -263 ps in flat timing at SS without derates, because its minimum input delay of 0 now counts from the clock edge at the port, ahead of the whole clock tree.
+
+Each session takes the worst setup and hold slack at every port of five groups, first with the constraints' derates and then without any. write_timing_model sets the derates aside while it writes, so a model holds none, and only the timing without derates can agree with the flat layout port by port. The check is made on that timing. A port that no path leaves or reaches must be untimed on both sides, as apb_penable, apb_paddr[0] and apb_paddr[1] are, since they drive nothing.
+
+=================  ===================================================
+Group              Ports
+=================  ===================================================
+lane inputs        phy_lane0_char to phy_lane3_char, phy_lane*_valid
+capture outputs    cap_data, cap_valid, trig_out
+cap_ready          cap_ready
+APB inputs         apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata
+APB outputs        apb_prdata, apb_pready, apb_pslverr
+=================  ===================================================
+
+Tolerance
+---------
+
+Without derates the model differs from flat timing through the clock alone. Both levels' views are written with the clock pin undriven, so the first buffer of each tree sees an ideal edge and the model's clock reaches the registers earlier than in flat timing, where the constraints' BUFx4 drives the top's clock ports and the top's tree drives each lane's. That makes setup at the inputs pessimistic and hold optimistic by the same amount, 8 to 12 ps for the top's own registers at SS and 18 to 24 ps for the lanes' registers, whose paths cross both views. Each output's clock-to-output table is its latest path, which hold uses as well, so hold at the outputs reads up to 14 ps optimistic. The tolerance is 30 ps at every corner. It covers the largest difference at SS (24.4 ps, hold at phy_lane0_valid) with 5.6 ps to spare, and the differences shrink with the delays at TT and FF. It catches a missing arc, a model of another corner and an arc moved by more than 30 ps, which was seen to fail once with the setup arc of cap_ready raised by 40 ps. An error under 30 ps, such as the 20 ps of a driver left on the clock, passes.
+
+The results below are from ``make handoff`` on the layout of run T13 (commit 6506ec9), signed off as S10. Each figure is the largest difference in the group, the model's slack less the flat one's, in ps.
+
+=================  ======  ======  ======  ===============  ==============
+Group              Corner  Setup   Hold    Setup, derated   Hold, derated
+=================  ======  ======  ======  ===============  ==============
+lane inputs        SS      -23.1   +24.4   +12.2            +55.1
+capture outputs    SS      +7.4    +14.3   +7.8             +13.6
+cap_ready          SS      -8.2    +8.7    +27.3            +38.5
+APB inputs         SS      -11.4   +12.1   +16.1            +23.0
+APB outputs        SS      +8.9    +3.8    +9.4             +3.6
+lane inputs        TT      -15.3   +16.6   +12.1            +40.3
+capture outputs    TT      +3.7    +11.6   +3.9             +11.1
+cap_ready          TT      -4.2    +4.4    +22.7            +26.4
+APB inputs         TT      -6.6    +7.0    +13.1            +14.9
+APB outputs        TT      +5.2    +4.4    +5.4             +4.1
+lane inputs        FF      -10.8   +11.8   +11.5            +30.9
+capture outputs    FF      +2.1    +9.6    +2.2             +9.1
+cap_ready          FF      -2.4    +2.5    +19.7            +20.0
+APB inputs         FF      -4.0    +4.2    +11.4            +10.6
+APB outputs        FF      +3.3    +4.0    +3.5             +3.8
+=================  ======  ======  ======  ===============  ==============
+
+What the views leave out
+------------------------
+
+- OCV derates. With the constraints' 5% derates the models read up to 55.1 ps optimistic at SS (hold of the lane inputs), 40.3 ps at TT and 30.9 ps at FF, because the paths inside both levels are timed without them. A chip that times frx_top by its models must allow that margin at these ports, or time frx_top flat from the handed-off netlists and SPEF.
+- The earliest clock-to-output. Each output arc has one table, from the latest path.
+- Mode shift. The models are of mode func, where scan_en is held at 0 and has no arc. The scan ports and the board resets are not compared, and rst_char_n and preset_n carry only a setup arc, from the constraints' 900 ps bound.
+- Power and antennas. The models hold no internal power and the abstracts no antenna values.
+- A usable clock tree path. The top's SS model gives clk_char a min_clock_tree_path of 247.0 ps and a max_clock_tree_path of 177.6 ps, the minimum above the maximum, so neither should be used to balance the chip's clock.
+- A die that holds every shape. On T13 the pins clk_char and rst_char_n stand 0.096 um out of the top's south edge, and the abstract's blanket obstruction and the stream's extent reach as far, so the chip must keep that strip clear below the top.
+- Port budgets for use elsewhere. The constraints take the mean clock arrival from sign-off's ``sdc.tcl``, so outside this flow the budgets must be given again against the chip's clock.

@@ -274,6 +274,27 @@ preset_n    4 pclk cycles        two synchronizer stages, and two clk_char synch
 
 If rst_char_n is sampled high first at clock edge E, the lanes accept phy characters from the cycle that ends at edge E + 6.
 
+Size
+====
+
+The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,700 once placed, half the plan, and the top to about 22,500 and 27,200. The design with its four lanes therefore holds about 90,000 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
+
+========================  ===================  ===================  ==========  ==========================================
+Figure                    frx_lane             frx_top              Design      Source
+========================  ===================  ===================  ==========  ==========================================
+first plan, cells         24,000               16,000               112,000     trial placement record
+planned size, cells       24,000               32,000                           sign-off limits (``cells``)
+synthesized cells         12,015               22,504               70,564      S4, S10 (``synth_cells``)
+logic cells               11,265               20,672               65,732      S4, S10 (``logic_cells``, ``all_levels_cells``)
+placed and routed cells   15,701               27,170               89,974      S4, S10 (``placed_cells``)
+synthesis stage count     12,177               22,628               71,336      ``synth_cells.txt`` of the S4 and S10 netlists
+die (um)                  149.742 x 55.350     618.462 x 123.930                frozen outline, S4, S10
+die area (um2)            8,288.22             76,646.00                        S4, S10 (``die_area_um2``)
+die area goal (um2)       8,290                76,650                           sign-off limits
+========================  ===================  ===================  ==========  ==========================================
+
+S4 is the lane's sign-off on layout R7 (commit e727ec7) and S10 the top's on layout T13 (commit 6506ec9). The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. S4 was run while the lane's planned size still stood at 48,000, and the area goals were set after S4 and S10, so neither run checked them. Both runs' figures meet the present limits.
+
 Floorplan
 =========
 
@@ -293,7 +314,7 @@ north strip      59.9 um                pipes, aligner, rebuild, reference gener
 
 Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane on its own M5 track, straight through the strip or the south row. Every lane is therefore moved west from its nominal place, by less than one pin pitch, until its pins share one position on that pitch with the other lanes' (mirrored lanes included), and the top's M5 straps stand at nine pin pitches (5.184 um) midway between pin tracks. The channels then come to 4.05, 3.80 and 4.05 um instead of 4.32 um.
 
-Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane: a die of 618.462 x 123.930 um for frx_top and 149.742 x 55.350 um for frx_lane. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
+Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 
 Clocking
 ========

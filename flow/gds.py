@@ -82,6 +82,25 @@ for path in block_gds:
         stop(f"{design} places no {source.name}")
     target.copy_tree(source)
 
+# copy_tree brings the block's standard cells in again as NAME$1, so their
+# instances are pointed back at the kit's cells of the same name
+standard_cell = re.compile(r"(.+_ASAP7_75t_(?:L|R|SL))\$\d+")
+duplicates = 0
+for cell in list(layout.each_cell()):
+    match = standard_cell.fullmatch(cell.name)
+    if match is None:
+        continue
+    original = layout.cell(match.group(1))
+    if original is None:
+        stop(f"{cell.name} has no kit cell {match.group(1)}")
+    for parent_index in list(cell.each_parent_cell()):
+        for instance in list(layout.cell(parent_index).each_inst()):
+            if instance.cell_index == cell.cell_index():
+                instance.cell_index = original.cell_index()
+    layout.delete_cell(cell.cell_index())
+    duplicates += 1
+print(f"gds: {duplicates} copies of standard cells merged into the kit's cells")
+
 # only what the design places, with the SRAMs left as empty black boxes
 final = pya.Layout()
 final.dbu = layout.dbu

@@ -46,9 +46,13 @@ proc lane_pin_span {inst patterns} {
 
 # clock and reset at the middle of the south edge
 # The pins sit on M5 tracks, which lie 0.012 um off the 0.048 um grid.
+# place_pin takes the centre of the shape, so it stands half its length
+# above the edge to stay inside the die.
 set middle [expr {[snap [expr {$die_width / 2 - 0.012}] 0.048] + 0.012}]
-place_pin -pin_name clk_char -layer M5 -location [list $middle 0] -pin_size {0.024 0.192}
-place_pin -pin_name rst_char_n -layer M5 -location [list [expr {$middle + 0.96}] 0] -pin_size {0.024 0.192}
+set pin_size {0.024 0.192}
+set pin_y [expr {[lindex $pin_size 1] / 2}]
+place_pin -pin_name clk_char -layer M5 -location [list $middle $pin_y] -pin_size $pin_size
+place_pin -pin_name rst_char_n -layer M5 -location [list [expr {$middle + 0.96}] $pin_y] -pin_size $pin_size
 
 # each lane's phy and scan ports under the lane's own pins
 set index 0
