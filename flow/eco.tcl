@@ -1,9 +1,6 @@
 source flow/common.tcl
 source $::env(SETTINGS)
 source flow/routing.tcl
-if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
-    source flow/$::env(DESIGN)/eco.tcl
-}
 
 load_stage routed $repair_corners
 read_mode_sdc func 1
@@ -38,16 +35,47 @@ foreach corner $repair_corners {
 set hold_met [expr {[worst_slack [lindex $repair_corners end] min] >= $eco_hold_margin_ps}]
 
 # slew of the extracted layout
-# The tree builder judges leaf wires by estimated parasitics on M5, and it
-# can leave a leaf buffer tens of um from its registers, which the router
-# then reaches on M2 and M3. Long nets in the strip can end up on M2 too.
+# Clock slew is judged at the clock pins of registers, as sign-off judges
+# it. The clock pins of clock gates and SRAMs are reported, not repaired.
 proc pin_slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
+proc report_clock_slew {label pins limit_ps} {
+    set worst 0.0
+    set over 0
+    foreach pin $pins {
+        set slew [pin_slew $pin]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $limit_ps} {
+            incr over
+        }
+    }
+    puts [format "eco: %s clock pins, worst %.1f ps, %d of %d over %.0f ps, not repaired" $label $worst $over [llength $pins] $limit_ps]
+}
+
 proc slow_clock_nets {limit_ps} {
-    set nets [dict create]
+    set registers {}
+    set gates {}
     foreach pin [get_pins -hierarchical */CLK] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers $pin
+        } elseif {[string match ICG* $master]} {
+            lappend gates $pin
+        }
+    }
+    set srams {}
+    foreach pin [get_pins -hierarchical */clk] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend srams $pin
+        }
+    }
+    report_clock_slew "clock gate" $gates $limit_ps
+    report_clock_slew SRAM $srams $limit_ps
+
+    set nets [dict create]
+    foreach pin $registers {
         if {[pin_slew $pin] > $limit_ps} {
             set net [get_nets -of_objects $pin]
             dict set nets [get_full_name $net] $net
@@ -130,31 +158,48 @@ proc net_loads {net} {
     return [list $driver_x $driver_y [lsort -integer -decreasing -index 0 $loads]]
 }
 
-# A slow leaf's buffer moves to the centre of its registers. The long wire
-# then lies on the net above it, whose driver has few loads, and the
-# registers keep their depth in the tree, which a new buffer would add to
-# the top registers that face a lane. A leaf driven by anything but a
-# buffer, such as a clock gate, gets a buffer of its own there instead.
-proc move_leaf_driver {net name} {
+# A slow leaf's buffer moves to the centre of its registers, so that the
+# registers keep their depth in the tree and the long wire moves onto the
+# net above, whose driver has few loads. A buffer that also drives other
+# buffers stays where it is, since moving it would move a whole subtree,
+# and the slow registers get a buffer of their own beside them instead, as
+# does a leaf driven by a clock gate.
+proc is_leaf_net {net} {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[regexp {^(BUF|INV|ICG)} $master]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc move_leaf_driver {net name limit_ps} {
     global block clock_root_buffer moved
     lassign [net_loads $net] driver_x driver_y loads
     if {![llength $loads]} {
         puts "eco: [get_full_name $net] has no single driver pin, left as it is"
         return
     }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set leaf [is_leaf_net $net]
+    if {!$leaf} {
+        set loads [lmap load $loads {if {[pin_slew [lindex $load 3]] > $limit_ps} {set load} else continue}]
+    }
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
+    if {$leaf && [string match BUF* [[$inst getMaster] getName]]} {
+        puts "eco: clock buffer [$inst getName] moved to its registers"
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict set moved [$inst getName] 1
         return
     }
     set dbu [$block getDbUnitsPerMicron]
+    puts "eco: clock buffer $name inserted for [llength $loads] registers of [get_full_name $net]"
     insert_buffer -buffer_cell $clock_root_buffer \
         -load_pins [lmap load $loads {lindex $load 3}] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -187,10 +232,10 @@ proc split_net {net name} {
 }
 
 proc repair_slew {round} {
-    global slow_clocks slow_nets moved
+    global slow_clocks slow_nets moved clock_slew_target_ps
     set index 0
     foreach net $slow_clocks {
-        move_leaf_driver $net clock_leaf_${round}_${index}_
+        move_leaf_driver $net clock_leaf_${round}_${index}_ $clock_slew_target_ps
         incr index
     }
     set clock_names [lmap net $slow_clocks {get_full_name $net}]
@@ -211,8 +256,10 @@ proc eco_round {round} {
     set moved [dict create]
     remove_fillers
     set masters [dict create]
+    set places [dict create]
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
     }
 
     # repair on the extracted parasitics
@@ -227,9 +274,6 @@ proc eco_round {round} {
     # repairs fall back to wire-load models (EST-0027), and on the routed
     # top hold repair then inserted 1,516 buffers where 28 served.
     repair_slew $round
-    if {[llength [info procs balance_lanes]]} {
-        balance_lanes $round
-    }
 
     # Only new, resized and moved cells are legalized. Every other cell is
     # locked while the placer runs, so that its guides stay valid.
@@ -251,7 +295,17 @@ proc eco_round {round} {
 
     # A detailed route in a new session reroutes every net from its guide and
     # takes any wire left in the database as an obstacle, so every signal wire
-    # is removed and the guides are kept.
+    # is removed and the guides are kept. With only the touched nets' wires
+    # removed, the lane's router reached 208,766 markers in its first pass.
+    set touched 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]
+            || [dict get $masters $name] ne [[$inst getMaster] getName]
+            || [dict get $places $name] ne [$inst getLocation]} {
+            incr touched
+        }
+    }
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -261,7 +315,7 @@ proc eco_round {round} {
         }
         incr rerouted
     }
-    puts "eco: [llength $locked] cells held, $rerouted nets to route again"
+    puts "eco: $touched cells new, resized or moved, [llength $locked] held, $rerouted nets to route again"
 
     # fill again ahead of the router, as in the route stage
     place_fill
