@@ -73,7 +73,8 @@
       "+test=video",
       "+test=latency",
       "+test=resets",
-      "+test=model_case"
+      "+test=model_case",
+      "+test=triggers"
     ]
   },
   "spec": "doc/spec.rst",

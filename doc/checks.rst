@@ -121,3 +121,61 @@ Input                                  Check                Seen to fail with
 =====================================  ===================  ==============================================================
 
 The scan edit expects the placed lane, whose chain has no hold buffers between flops yet. The floorplan and scan edits are read through ``EDIT``, the SDC through ``EXTRA_SDC`` and the patch as the argument of the four-state check.
+
+Testbench
+=========
+
+``tb/frx_tb.sv`` is the self-checking bench of both levels. Sign-off builds it with Verilator and runs it once for each ``+test`` entry of the design file, twelve runs in all, and the lane is judged where it stands in the top (``dut.u_lane0`` to ``dut.u_lane3``). A run ends with ``BENCH PASS`` only if it made checks and none failed. The transmitter encodes every super-block from a plan of packets, byte errors, character overrides and holes, and the expected counters, capture records, map contents and events follow from the plan.
+
+=============  ==================================================================================
+Run            Content
+=============  ==================================================================================
+workload       mixed traffic at full rate, ``FIGURE lane_gbps``, mismatch trigger cycle for cycle
+correction     single, double and uncorrectable codewords, two roots in one Chien group
+skew           lane skew inside and past the 256-character window
+holes          hole bursts within the bound on a late lane, then one past it
+realign        damaged markers, three missed markers, align_enable toggles in flight
+tables_maps    table staging and refusal, frame map tiles, re-entry, overrun, a zero pitch past
+               line 1024, lane map bins of every counter, both clears, scan_en in mid-traffic
+capture        packet and record streams under backpressure, FIFO drops
+video          slipped and repeated pixels, masks and pixel operations
+latency        first accepted character, aligned words, mismatch triggers and records
+resets         minimum resets, resets across APB transfers, lane map counters across a reset
+model_case     replay of ``tests/cases/stream_basic`` from the reference model
+triggers       every trigger select for its bit and cycle, the format errors, a lock loss at
+               each cycle around the end of a Chien search, overflows with and without reads
+=============  ==================================================================================
+
+Trigger events
+--------------
+
+The trigger runs write a select to each field of TRIG_SELECT and enter every event the plan causes on each bit whose field selects it. Every cycle in which a bit of trig_out is high must match exactly one entry, and every entry must be matched, so a pulse on the wrong bit, in the wrong cycle or without a cause fails as well as a missing one. The aligned cycle of a word is its capture cycle with source 1 less 3. The corrected event of codeword k leaves the lane (3 - k) C cycles before the block's lane_block_done.
+
+======  ======================  ===============================================================
+Select  Event                   Cycle checked
+======  ======================  ===============================================================
+1       mismatch                aligned cycle of the pixel word + 8
+2, 3    FRAME, LINE re-aim      aligned cycle of the header + 8
+4       fault word              aligned cycle + 1
+5       alignment reached       latest lane's marker of the first aligned super-block + learned
+6       alignment lost          character that loses lock + 7, or within the CTRL write + 4
+7       capture drop            aligned cycle of the dropped word + 3
+8       DATA header             aligned cycle + 2
+9-12    lane lock lost          33rd hole at the PHY + 6, or overflowing character + learned
+13      lockstep error          never, since no stimulus takes the lanes out of lockstep
+14      corrected codeword      last character of the block + L_dec - (3 - k) C + 3
+15      frame map overrun       aligned cycle of the re-aim that leaves the second word + learned
+======  ======================  ===============================================================
+
+The specification does not give the latency inside the aligner's search, the frame map pipeline or the overflow path of the lane, so for those three the bench takes the latency of the first pulse and holds every later pulse to it, as it does for the decode latency. The triggers and tables_maps runs learn 9, 12 and 9 cycles.
+
+The overflow latency is learned on lanes that lock with no reads behind them and overflow at their 1025th payload character. It is then held for lanes that stop after a lock loss on the latest lane, which the triggers run places after the aligner has read block 0 of a super-block and before it starts block 1. The reads are then a known number of whole blocks, so each other lane overflows at its 1025th character not yet read. A few holes on those lanes first shift their writes against the reads, so the occupancy reaches 1024 by another history.
+
+A lock loss empties the lane's buffer in the cycle in which the lane drives lock lost, three cycles after the character that caused it. The bench takes a decode as discarded when its result would reach the correction table after that cycle, and a result reaches the table one cycle before its event leaves the lane. The triggers run places the 33rd hole of each lane at one of the cycles -1, 0, 1 and 2 around the last cycle of a codeword's search, so that two lanes discard the codeword and two count it.
+
+Format errors and scan_en
+-------------------------
+
+Every format error of the specification is sent in the triggers run: a header with an unknown type (9 and 15) in mid-super-block, a DATA header with its fault flag set, a DATA packet still open at the next super-block, a faulted FILL header, and packets cut off by a lock loss and by align_enable. The words after a bad header are decoy DATA, FRAME, LINE and VIDEO packets, which must add no packet, frame, comparison or trigger pulse.
+
+In the tables_maps run scan_en is raised for 2000 cycles while characters arrive. A netlist with stitched chains shifts every flop meanwhile, so the bench stops judging the outputs from that point until a reset of both domains has ended, and then reads the pattern tables, which no reset clears, and expects what was written before. The lane maps and the frame map are cleared by the reset's sweep, so their contents across scan_en cannot be seen at the ports. A first form of this part read the maps back without a reset and passed on the RTL, where scan_en only opens the clock gates and holds the macro enables low, and failed in sign-off's gate-level run of the final netlist (``capture record 97dd07f32d7fc91f while capture is off``).
