@@ -59,7 +59,26 @@ router marker           routed      detailed routing stopped after its second pa
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
-The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 55 ps (the 60 ps limit less 5 ps) or any pin over its Liberty slew limit. Setup and then hold are repaired on the extracted parasitics first. Then a slow clock leaf's buffer moves to the centre of its registers, because the leaves that miss are those whose buffer the tree builder left tens of microns from its registers and the router then reached on M2 and M3. Moving the buffer puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree, where a new buffer at the registers would add a stage in front of them. A leaf driven by anything but a buffer gets a new buffer at the centre of its registers instead. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. On the top, the stage also delays the lanes' clock branch, by BUFx2 cells ahead of the lanes' root buffer, until the mean late arrival at the top registers that face the lanes is within 10 ps (about half the delay of one BUFx2 at SS) of the lanes' clock pins plus the middle of the lane view's minimum and maximum clock tree paths (215 ps at SS). The clock tree stage balances those registers against the maximum path (271 ps) on estimated M5 wires, which left them 22 to 46 ps later than the lanes' registers in flat timing on the routed top, against the 45 ps limit of the boundary check. The right place for that correction is the clock tree stage itself, which was not rerun. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The router of a new session treats any wire left in the database as an obstacle and reroutes every net from its guide, so the stage removes all signal wires before it routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, repairs the effect of the slew buffers and follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 55 ps (the 60 ps limit less 5 ps) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired, and the lane's four SRAM clock pins read 234 ps at SS there, behind ICGx1 gates (the top sizes its SRAM gates to ICGx4 in the clock tree stage). Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+
+Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
+
+- With only the wires of the nets that touch a new, resized or moved cell removed (1,468 nets after the eco hold buffers), the router took every net's guide again, assigned tracks to all of them and ran each iteration over the whole die, counting the old wires as obstacles. The run was stopped in its first pass::
+
+      [INFO DRT-0184] Done with 61658 vertical wires in 6 frboxes and 44771 horizontal wires in 2 frboxes.
+      [INFO DRT-0195] Start 0th optimization iteration.
+          Completing 20% with 0 violations.
+          Completing 30% with 130439 violations.
+          Completing 60% with 208766 violations.
+
+- With a single new buffer, the router of a new session stopped on a net that no edit had touched, whose wire the earlier route had cut at a worker boundary over the pin's own M2 shape::
+
+      [ERROR DRT-1231] Pin u_decoder/u_chien/symbol1\[1\]$_DFF_P_/SE does not have access point
+
+- Extraction rewrites every wire of the database and drops the router's patches (22,532 on the lane), so wires kept through a round must be copies taken before it.
+- Holding every untouched net as a special net, with its guides and preferred access points cleared, routed one to five new buffers in 15 to 97 s with no marker and left every other wire identical. At 27 buffers it left 3 M2 shorts next to the new cells after four iterations, and at 92 buffers 13, where the frozen wires of the neighbours leave the new pins no room. An eco round on either level changes 100 to 750 cells, so it would fall back to the full route every time, and the stage does not use it.
+
+Removing every signal wire and keeping the guides routed the lane clean in 18 minutes on eight threads in the eco stage of run R11.
 
 Scan inputs that are not stitched yet are let through at global placement, and the constraint check is repeated in the repair stage once the chains exist.
 
@@ -256,7 +275,7 @@ File                                Level      Source
 
 The top's models are written from ``final.odb`` with the top's sign-off SPEF of the same corner and ``constraints/frx_top_view.sdc``. That file reads the func constraints as they are and keeps their set_driving_cell off clk_char and pclk. A BUFx4 on the clock port moves the arcs of the SS model by about 20 ps, its delay and the effect of its slew on the tree. The func constraints themselves are not changed for the views, because they are an input of every stage of the top. The abstract keeps the power pins on M9, with the signal pins on M4 at the west edge and on M5 at the north and south edges.
 
-The lane's layout reaches the top's stream through ``flow/gds.py``. The top's DEF is read with the lane's abstract, the abstract's cell frx_lane is emptied, and the lane's own ``final.gds`` is copied into it with every cell below it. The lane's standard cells therefore arrive as second copies of the kit cells that the top uses itself, and KLayout names each copy with the suffix ``$1`` (73 cells, such as ``AND2x2_ASAP7_75t_L$1``). A hierarchical LVS of the chip must map those names back to the kit cells.
+The lane's layout reaches the top's stream through ``flow/gds.py``. The top's DEF is read with the lane's abstract, the abstract's cell frx_lane is emptied, and the lane's own ``final.gds`` is copied into it with every cell below it. KLayout names the copies of cells that the top already holds with the suffix ``$1``, and the stream points the instances of such copies of kit standard cells back at the kit's cells and deletes the copies (64 on T13). The nine via cells that both levels define keep their second copy (``VIA_VIA12$1`` and the like), because a via of one level's DEF may differ from the other's.
 
 Sign-off extracts each level once, since ASAP7 has a single set of extraction rules, so the three SPEF files of a level are one file under three names.
 
@@ -300,34 +319,34 @@ APB outputs        apb_prdata, apb_pready, apb_pslverr
 Tolerance
 ---------
 
-Without derates the model differs from flat timing through the clock alone. Both levels' views are written with the clock pin undriven, so the first buffer of each tree sees an ideal edge and the model's clock reaches the registers earlier than in flat timing, where the constraints' BUFx4 drives the top's clock ports and the top's tree drives each lane's. That makes setup at the inputs pessimistic and hold optimistic by the same amount, 8 to 12 ps for the top's own registers at SS and 18 to 24 ps for the lanes' registers, whose paths cross both views. Each output's clock-to-output table is its latest path, which hold uses as well, so hold at the outputs reads up to 14 ps optimistic. The tolerance is 30 ps at every corner. It covers the largest difference at SS (24.4 ps, hold at phy_lane0_valid) with 5.6 ps to spare, and the differences shrink with the delays at TT and FF. It catches a missing arc, a model of another corner and an arc moved by more than 30 ps, which was seen to fail once with the setup arc of cap_ready raised by 40 ps. An error under 30 ps, such as the 20 ps of a driver left on the clock, passes.
+Without derates the model differs from flat timing through the clock alone. Both levels' views are written with the clock pin undriven, so the first buffer of each tree sees an ideal edge and the model's clock reaches the registers earlier than in flat timing, where the constraints' BUFx4 drives the top's clock ports and the top's tree drives each lane's. That makes setup at the inputs pessimistic and hold optimistic by the same amount, 8 to 12 ps for the top's own registers at SS and 18 to 24 ps for the lanes' registers, whose paths cross both views. Each output's clock-to-output table is its latest path, which hold uses as well, so hold at the outputs reads up to 14 ps optimistic. The tolerance is 30 ps at every corner. It covers the largest difference at SS (26.3 ps on T14, hold at the lane inputs) with 3.7 ps to spare, and the differences shrink with the delays at TT and FF. It catches a missing arc, a model of another corner and an arc moved by more than 30 ps, which was seen to fail once with the setup arc of cap_ready raised by 40 ps. An error under 30 ps, such as the 20 ps of a driver left on the clock, passes.
 
-The results below are from ``make handoff`` on the layout of run T13 (commit 6506ec9), signed off as S10. Each figure is the largest difference in the group, the model's slack less the flat one's, in ps.
+The results below are from ``make handoff`` on the layout of run T14 (commit 937e9b1, sign-off S12). Each figure is the largest difference in the group, the model's slack less the flat one's, in ps.
 
 =================  ======  ======  ======  ===============  ==============
 Group              Corner  Setup   Hold    Setup, derated   Hold, derated
 =================  ======  ======  ======  ===============  ==============
-lane inputs        SS      -23.1   +24.4   +12.2            +55.1
-capture outputs    SS      +7.4    +14.3   +7.8             +13.6
-cap_ready          SS      -8.2    +8.7    +27.3            +38.5
-APB inputs         SS      -11.4   +12.1   +16.1            +23.0
-APB outputs        SS      +8.9    +3.8    +9.4             +3.6
-lane inputs        TT      -15.3   +16.6   +12.1            +40.3
-capture outputs    TT      +3.7    +11.6   +3.9             +11.1
-cap_ready          TT      -4.2    +4.4    +22.7            +26.4
-APB inputs         TT      -6.6    +7.0    +13.1            +14.9
-APB outputs        TT      +5.2    +4.4    +5.4             +4.1
-lane inputs        FF      -10.8   +11.8   +11.5            +30.9
-capture outputs    FF      +2.1    +9.6    +2.2             +9.1
-cap_ready          FF      -2.4    +2.5    +19.7            +20.0
-APB inputs         FF      -4.0    +4.2    +11.4            +10.6
-APB outputs        FF      +3.3    +4.0    +3.5             +3.8
+lane inputs        SS      -24.4   +26.3   +8.5             +53.5
+capture outputs    SS      +7.4    +13.5   +7.7             +12.8
+cap_ready          SS      -7.5    +8.5    +25.3            +33.1
+APB inputs         SS      -12.6   +13.3   +14.6            +23.8
+APB outputs        SS      +9.3    +3.1    +9.8             +2.9
+lane inputs        TT      -16.1   +17.6   +9.5             +38.8
+capture outputs    TT      +3.5    +10.9   +3.7             +10.3
+cap_ready          TT      -3.8    +4.2    +19.5            +22.3
+APB inputs         TT      -7.3    +7.7    +12.1            +15.3
+APB outputs        TT      +5.4    +3.7    +5.7             +3.5
+lane inputs        FF      -11.2   +12.3   +9.6             +29.5
+capture outputs    FF      +1.7    +9.1    +1.8             +8.6
+cap_ready          FF      -2.0    +2.1    +17.1            +16.5
+APB inputs         FF      -4.5    +4.7    +10.6            +10.9
+APB outputs        FF      +3.4    +3.3    +3.6             +3.1
 =================  ======  ======  ======  ===============  ==============
 
 What the views leave out
 ------------------------
 
-- OCV derates. With the constraints' 5% derates the models read up to 55.1 ps optimistic at SS (hold of the lane inputs), 40.3 ps at TT and 30.9 ps at FF, because the paths inside both levels are timed without them. A chip that times frx_top by its models must allow that margin at these ports, or time frx_top flat from the handed-off netlists and SPEF.
+- OCV derates. With the constraints' 5% derates the models read up to 53.5 ps optimistic at SS (hold of the lane inputs), 38.8 ps at TT and 29.5 ps at FF on T14, because the paths inside both levels are timed without them. A chip that times frx_top by its models must allow that margin at these ports, or time frx_top flat from the handed-off netlists and SPEF.
 - The earliest clock-to-output. Each output arc has one table, from the latest path.
 - Mode shift. The models are of mode func, where scan_en is held at 0 and has no arc. The scan ports and the board resets are not compared, and rst_char_n and preset_n carry only a setup arc, from the constraints' 900 ps bound.
 - Power and antennas. The models hold no internal power and the abstracts no antenna values.

@@ -42,8 +42,14 @@ T11  frx_top   eco (stopped)    -          -          -           -         -   
 T12  frx_top   eco (stopped)    -          -          -           -         -           -               e0f72ec   top-signoff
 T13  frx_top   eco, GDS         +26.5 ps   0          +5.8        0         0           4,019 + 38,771  6506ec9   top-signoff
 S10  frx_top   sign-off PASS    +26.5 ps   0          +5.8        0         0           4,019 + 38,771  6506ec9   top-signoff
+R11  frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     937e9b1   clean-signoff
+S11  frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     937e9b1   clean-signoff
+T14  frx_top   eco, GDS         +26.2 ps   0          +7.5        0         0           4,043 + 38,771  937e9b1   clean-signoff
+T15  frx_top   global route     -13.1 ps   -129.4     +3.6        0         -           -               see rec.  clean-signoff
+S13  frx_lane  release PASS     +22.7 ps   0          +10.8       0         0           4,466 (all)     af613d7   clean-signoff
+S12  frx_top   sign-off FAIL    +26.2 ps   0          +7.5        0         0           4,043 + 38,771  af613d7   clean-signoff
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S4 for the lane and S10 for the top, against which later runs are compared.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S11 for the lane, equal to those of S4, and S12 for the top, against which later runs are compared.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.
