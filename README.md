@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.0
 
-Release 1.0 is the build of this repository at commit af613d7 (flow scripts unchanged since 937e9b1), made from a clean checkout by one `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a machine of 15 cores and 47 GiB (record `runs/clean-signoff.rst`). It holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
+Release 1.0 is the build of this repository at commit af613d7 (flow scripts unchanged since 937e9b1), made from a clean checkout by `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a machine of 15 cores and 47 GiB. The record `runs/clean-signoff.rst` gives the run, including a first start with `--release` added, which sign-off refuses, and the move of the clone from 937e9b1 to af613d7, which rebuilt no stage. It holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
 
 **The release is not signed off.** The lane `frx_lane` gives SIGNOFF PASS in S11 and in its release run S13. The top `frx_top` gives SIGNOFF FAIL in S12 on one item, clk_char port skew at SS of 45.2 ps against the 45 ps limit, which stands in `signoff/pending`; every other sign-off check of the top passed, DRC and LVS included, and the project's own checks pass on both layouts. The top's release run was therefore not completed. The previous layout of the top, T13, gave SIGNOFF PASS in S10 with the same scripts except its clock tree and eco stages.
 
