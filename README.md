@@ -35,7 +35,7 @@ Release 1.0 is the build of this repository at commit af613d7 (flow scripts unch
 
 Run names refer to the run table in `runs/README.rst` and the record `runs/clean-signoff.rst`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,000 placed in all, against 112,000 first planned). Neither level is padded or cut.
 
-Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, with no lane correction left in the eco stage; the eco stage's clock slew judged at register clock pins with no move of a buffer in the tree's middle; one procedure for the facing and port registers; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; one clean build of both levels with the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME passed in 15 minutes at commit af613d7).
+Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, with no lane correction left in the eco stage; the eco stage's clock slew judged at register clock pins with no move of a buffer in the tree's middle; one procedure for the facing and port registers; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; one clean build of both levels with the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME passed in 15 minutes at commit af613d7 and in 14.5 minutes at effde23).
 
 Open, each with its figure in `runs/clean-signoff.rst`:
 
