@@ -45,7 +45,7 @@ S10  frx_top   sign-off PASS    +26.5 ps   0          +5.8        0         0   
 R11  frx_lane  eco, GDS, views  +22.7 ps   0          +10.8       0         0           4,466 (all)     937e9b1   clean-signoff
 S11  frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     937e9b1   clean-signoff
 T14  frx_top   eco, GDS         +26.2 ps   0          +7.5        0         0           4,043 + 38,771  937e9b1   clean-signoff
-T15  frx_top   global route     -13.1 ps   -129.4     +3.6        0         -           -               see rec.  clean-signoff
+T15  frx_top   detailed route   +4.6 ps    0          -1.3        0         0           -               see rec.  clean-signoff
 S13  frx_lane  release PASS     +22.7 ps   0          +10.8       0         0           4,466 (all)     af613d7   clean-signoff
 S12  frx_top   sign-off FAIL    +26.2 ps   0          +7.5        0         0           4,043 + 38,771  af613d7   clean-signoff
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============

@@ -57,7 +57,17 @@ T13 had moved 15 leaf buffers in its three rounds and added two lane balance buf
 
 The eco report also shows two clock gate clock pins over 55 ps at SS, u_frame_map/u_current_gate at 113.6 ps and u_refgen/u_input_gate at 61.4 ps, both on clknet_leaf_7_clk_char of the gates' own tree, whose clusters are up to 299.5 um across (the tree builder's default for that tree). Sign-off does not judge clock gate pins.
 
-Trial T15 took T14's placed database through the clock tree and global route with clusters of at most 20 registers and the gates' tree clustered within 60 um (patch kept out of the repository). It gave 101 register clusters in place of 72, and every leaf drives 20 pins, but global route ended at SS -13.1 ps after repair against +5.0 ps for T14, and the gates' tree still formed 13 clusters. It was not routed, because the routing of T14's eco stage needed the memory. The next build of the top should route it and compare the eco stage's clock changes.
+Trial T15 took T14's placed database through the clock tree and global route with clusters of at most 20 registers and the gates' tree clustered within 60 um (patch kept out of the repository). It gave 101 register clusters in place of 72, and every leaf drives 20 pins, but global route ended at SS -13.1 ps after repair against +5.0 ps for T14, and the gates' tree still formed 13 clusters. After S12 it was routed on six threads (44 minutes, no marker) and measured as the eco stage measures, without an eco round:
+
+==============================================  ==============  ==============
+Routed, before the eco stage                    T14             T15
+==============================================  ==============  ==============
+SS setup, FF hold                               +30.4, -7.1 ps  +4.6, -1.3 ps
+register leaves with a pin over 55 ps at SS     7               1 (58.9 ps)
+worst clock gate clock pin at SS                113.6 ps        72.3 ps
+==============================================  ==============  ==============
+
+The one slow register leaf left is clknet_3_7__leaf of the frame map's current_clk, and the gates' pins stay slow because their tree still forms 13 clusters. The trial points the right way for the leaves but costs 26 ps of setup before repair, and it was not taken into the scripts.
 
 Sign-off of the top
 ===================
@@ -113,7 +123,7 @@ Open after these runs
 =====================
 
 - The top's port skew at SS, 45.2 ps against 45 ps, in signoff/pending. The top is not signed off in this build.
-- The eco stage still makes clock changes on the top: three rounds of leaf buffer moves on register leaves of 30 pins (trial T15 with 20-pin leaves not yet routed), and a clock gate pin at 113.6 ps on the gates' tree.
+- The eco stage still makes clock changes on the top: three rounds of leaf buffer moves on register leaves of 30 pins (trial T15 with 20-pin leaves routed with one slow leaf left), and a clock gate pin at 113.6 ps on the gates' tree.
 - Lane boundary skew up to 31.8 ps at FF, where S10 read 19.9 ps.
 - The lane's SRAM clock pins at 234 ps at SS behind ICGx1 gates.
 

@@ -40,7 +40,7 @@ Closed in this release: the corrected planned sizes and die area goals; the lane
 Open, each with its figure in `runs/clean-signoff.rst`:
 
 - Top port skew at SS 45.2 ps against 45 ps (signoff/pending). The clock tree stage balanced its 77 port registers to 13.3 ps apart (estimated), but sign-off's mean over 146 port registers lies 79 ps earlier, and which registers set it was not traced.
-- The eco stage still makes clock changes on the top: 13 leaf buffer moves and 1 added buffer over its three rounds (T13: 15 moves and 2 lane buffers), on register leaves of 30 pins that read 55 to 62 ps at SS against its 55 ps target. Leaves of at most 20 pins (trial T15) were taken to global route only.
+- The eco stage still makes clock changes on the top: 13 leaf buffer moves and 1 added buffer over its three rounds (T13: 15 moves and 2 lane buffers), on register leaves of 30 pins that read 55 to 62 ps at SS against its 55 ps target. Leaves of at most 20 pins (trial T15, routed without an eco round) left one slow leaf at 58.9 ps and cost 26 ps of setup, and were not taken into the scripts.
 - Lane boundary skew up to 31.8 ps at FF (S10: 19.9 ps), the top's facing registers arriving early after routing.
 - Every eco round routes the whole layout again, because the router does not keep untouched wires (flow manual, eco stage, with the tool's lines).
 - The lane's SRAM clock pins read 234 ps at SS behind ICGx1 gates. Sign-off judges register clock pins only, and the data limit of 320 ps holds.
