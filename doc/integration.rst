@@ -262,18 +262,20 @@ Views and corners
 ==========================================  ============================================================================================
 View                                        Content
 ==========================================  ============================================================================================
-``build/frx_top/final.gds``                 the block's layout, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
-``build/frx_top/final.def``, ``final.odb``  the block's placed and routed database (T14)
-``build/frx_top/final.v``                   netlist without taps, decap and filler cells, the lanes as frx_lane instances
-``build/frx_lane/final.v``                  the lane's netlist, for flat timing
-``build/signoff/frx_top/parasitics/``       SPEF of the top at SS, TT and FF (S12)
-``build/signoff/frx_lane/parasitics/``      SPEF of the lane at SS, TT and FF (S11)
-``build/frx_lane/views/frx_lane.lef``       the lane's abstract, written in the SS session
-``build/frx_lane/views/frx_lane_*.lib``     the lane's SS, TT and FF timing models, one corner a session
-``constraints/frx_top_*.sdc``               modes func and shift, which read sign-off's SDC helper for the mean-arrival reference
+``frx_top.gds``                             the block's layout from T14, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
+``frx_top.lef``                             the block's abstract, supply pins on M9, written in the SS session
+``frx_top_SS.lib``, ``_TT``, ``_FF``        the block's timing models of mode func, one corner a session, without derates
+``frx_top.v``                               netlist without taps, decap and filler cells, the lanes as frx_lane instances
+``frx_top_SS.spef``, ``_TT``, ``_FF``       SPEF of the top from S12 (one extraction under three names)
+``frx_lane.gds``, ``frx_lane.v``            the lane's layout and netlist from R11
+``frx_lane.lef``                            the lane's abstract, supply pins on M6, written in the SS session
+``frx_lane_SS.lib``, ``_TT``, ``_FF``       the lane's timing models, one corner a session
+``frx_lane_SS.spef``, ``_TT``, ``_FF``      SPEF of the lane from S11
+``frx_top_func.sdc``, ``_shift``            modes func and shift, which read the sign-off command's SDC procedures for the mean-arrival reference
+``frx_lane_func.sdc``, ``_shift``           the lane's modes func and shift
 ==========================================  ============================================================================================
 
-``make handoff`` copies the GDS, netlists, lane views and SPEF above into ``build/handoff``, and has not been run on T14. No abstract and no timing model of ``frx_top`` itself was written from T14, so until they are, the chip must time the block flat from the netlists and SPEF above, as the project's flat timing check does. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
+``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T14 and R11 it passed in 4 minutes on four threads (run record "Both levels from a clean checkout"). The top's models lie within 30 ps of flat timing without derates, but they hold no derates, so a chip that times the block by them must allow up to 53.5 ps at SS at the lane inputs (flow manual, section Hand-off), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
 
 =======  ============================================  ====================================  ============================
 Corner   Standard cells                                SRAMs                                 Used for
