@@ -14,26 +14,26 @@ Release 1.0 is the build of this repository at commit af613d7 (flow scripts unch
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +26.2 ps; flat +22.7 ps | S11, S12, flat check on T14 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +7.5 ps; flat +7.5 ps | S11, S12, flat check on T14 |
-| clk_char port skew at SS | <= 45 ps | lane 20.2 ps; **top 45.2 ps (missed)**, 35.3 ps at TT, 29.4 ps at FF | S11, S12 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S11, S12 |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S12 bench and gatesim |
-| die area | lane <= 8,290 um2, top <= 76,650 um2 | 8,288.2 um2, 76,646.0 um2 | S11, S12 |
-| lane cells | planned 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S11 |
-| top cells | planned 32,000 | 22,504 synthesized, 27,754 placed and routed | S12 |
-| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI at af613d7, own floorplan check on R11 |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | own floorplan check on T14 |
-| SLVT share | <= 35% of cells | 0 of 90,554 cells | flat check on T14 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S11, S12 |
-| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 52.1 ps | S11, S12 |
-| data pin slew | <= 320 ps | lane 312 ps; top 298 ps at SS | S11, S12 |
-| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S13, S12 |
-| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S13, S12 |
-| skew at the lane boundary (own check) | <= 45 ps | at most 30.5 ps at SS (u_lane3), 31.8 ps at FF (u_lane3) | flat check on T14 |
-| power on the workload at TT | none | lane 11.64 mW, top 68.80 mW with its lanes | S11, S12 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +26.2 ps; flat +22.7 ps | S11 (937e9b1), S12 (af613d7), flat check on T14 (af613d7) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +7.5 ps; flat +7.5 ps | S11 (937e9b1), S12 (af613d7), flat check on T14 (af613d7) |
+| clk_char port skew at SS | <= 45 ps | lane 20.2 ps; **top 45.2 ps (missed)**, 35.3 ps at TT, 29.4 ps at FF | S11 (937e9b1), S12 (af613d7) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S11 (937e9b1), S12 (af613d7) |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S12 bench and gatesim (af613d7) |
+| die area | lane <= 8,290 um2, top <= 76,650 um2 | 8,288.2 um2, 76,646.0 um2 | S11 (937e9b1), S12 (af613d7) |
+| lane cells | planned 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S11 (937e9b1) |
+| top cells | planned 32,000 | 22,504 synthesized, 27,754 placed and routed | S12 (af613d7) |
+| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (af613d7), own floorplan check on R11 (af613d7) |
+| channels between partitions | <= 10 um | 3.80 to 4.05 um | own floorplan check on T14 (af613d7) |
+| SLVT share | <= 35% of cells | 0 of 90,554 cells | flat check on T14 (af613d7) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S11 (937e9b1), S12 (af613d7) |
+| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 52.1 ps | S11 (937e9b1), S12 (af613d7) |
+| data pin slew | <= 320 ps | lane 312 ps; top 298 ps at SS | S11 (937e9b1), S12 (af613d7) |
+| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S13 (af613d7), S12 (af613d7) |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S13 (af613d7), S12 (af613d7) |
+| skew at the lane boundary (own check) | <= 45 ps | at most 30.5 ps at SS (u_lane3), 31.8 ps at FF (u_lane3) | flat check on T14 (af613d7) |
+| power on the workload at TT | none | lane 11.64 mW, top 68.80 mW with its lanes | S11 (937e9b1), S12 (af613d7) |
 
-Run names refer to the run table in `runs/README.rst` and the record `runs/clean-signoff.rst`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,000 placed in all, against 112,000 first planned). Neither level is padded or cut.
+Run names refer to the run table in `runs/README.rst` and the record `runs/clean-signoff.rst`. The layouts R11 and T14 were built with the scripts of commit 937e9b1 and S11 ran there; S12, S13 and the own checks ran at af613d7 on the same layouts, a commit that changes only the bench and documents. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,000 placed in all, against 112,000 first planned). Neither level is padded or cut.
 
 Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, with no lane correction left in the eco stage; the eco stage's clock slew judged at register clock pins with no move of a buffer in the tree's middle; one procedure for the facing and port registers; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; one clean build of both levels with the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME passed in 15 minutes at commit af613d7 and in 14.5 minutes at effde23).
 
