@@ -112,3 +112,5 @@ mutants caught, control    19 of 20         19 of 20
 =========================  ===============  ===============
 
 In lane_v2 the miss-count mutant (5) was proved equivalent again, and the survivors are 3, 9 and 91 of the table above. In top_v2 they are 11, 20, 25 and 94, with 10 proved equivalent.
+
+After S12 the re-lock and trigger check that the triggers run repeats after each lock loss was made one task. A bench-only run of the top on the RTL (run refactor) then passed all twelve runs. Coverage, mutants and the gate-level runs were not repeated on that form of the bench, whose checks are unchanged.
