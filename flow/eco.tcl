@@ -108,8 +108,11 @@ proc slow_data_nets {} {
     return [dict values $nets]
 }
 
-set clock_slew_margin_ps 5
-set clock_slew_target_ps [expr {$clock_max_slew_ps - $clock_slew_margin_ps}]
+# Register clock pins are repaired only above the slew that the tree was
+# built to at SS, which sign-off's typical corner reads about a sixth lower.
+# A margin below it moved leaf buffers on every round of T14 and delayed
+# two trigger output registers by 37 ps against the mean.
+set clock_slew_target_ps $clock_max_slew_ps
 
 proc measure_slew {} {
     global clock_slew_target_ps slow_clocks slow_nets

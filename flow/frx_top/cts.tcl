@@ -37,9 +37,14 @@ puts "cts: [dict size $idle_gates] SRAM gates sized to [$sram_gate getName]"
 
 # The tree builder judges a leaf's wire at the M5 estimate, while the router
 # reaches the registers on M2 and M3, so leaf clusters are kept small enough
-# that no leaf wire is long on any layer.
+# that no leaf wire is long on any layer. Within 20 um alone the builder
+# chose leaves of 30 registers, several of which reached 62 ps of slew at
+# SS once routed, so the register count of a leaf is bounded too. The clock
+# gates' own tree is clustered within 60 um, where the default of 300 um
+# left a gate's clock pin at 114 ps.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -sink_clustering_max_diameter $clock_cluster_diameter_um
+    -sink_clustering_max_diameter $clock_cluster_diameter_um -sink_clustering_size $clock_cluster_size \
+    -macro_clustering_max_diameter $gate_cluster_diameter_um
 
 # SRAM gate padding
 # A gate whose SRAM is held off looks to the tree builder like a sink with
@@ -224,30 +229,68 @@ proc facing_clock_pins {inst} {
 }
 
 # port registers
-# Sign-off limits the spread of clock arrival at the registers behind the
-# clk_char ports in mode func, where scan_in reaches no register, and the
-# top's scan chains end on registers near the strip centre, close to the
-# root.
-set pclk_ports {pclk preset_n}
-foreach chain $scan_chains {
-    lassign $chain index clock
-    if {$clock eq "pclk"} {
-        lappend pclk_ports "scan_in\[$index\]" "scan_out\[$index\]"
+# Sign-off holds every clk_char register on a path from or to a port,
+# through logic too, within 45 ps of the mean arrival over all clk_char
+# registers, so that mean is the target here. scan_en is held constant in
+# each mode and starts no path.
+proc is_char_register {pin} {
+    if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        return 0
+    }
+    set clocks [get_property $pin clocks]
+    return [expr {[llength $clocks] == 1 && [get_property [lindex $clocks 0] full_name] eq "clk_char"}]
+}
+
+# clock pins of the registers that a port's paths start or end at, traced
+# through any logic up to registers, clock gates and lanes
+proc port_path_registers {bterm} {
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set side [expr {$forward ? "INPUT" : "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    set found {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne $side} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[regexp {^(SDF|DFF)} [$master getName]]} {
+                set clock [sta::find_pin [$inst getName]/CLK]
+                if {[is_char_register $clock]} {
+                    lappend found $clock
+                }
+                continue
+            }
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            foreach other [$inst getITerms] {
+                if {[$other getSigType] ne "SIGNAL" || [$other getIoType] eq $side} continue
+                lappend nets [$other getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set char_registers [lmap pin [get_pins -hierarchical */CLK] {
+    if {![is_char_register $pin]} continue
+    set pin
+}]
+set port_names [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk_char pclk scan_en}} continue
+    foreach clock [port_path_registers $bterm] {
+        dict set port_names [get_full_name $clock] $clock
     }
 }
-set port_registers {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in {clk_char rst_char_n scan_en} || [string match scan_in* $name]} continue
-    if {$name in $pclk_ports || [string match apb_* $name]} continue
-    set net [sta::find_net [[$bterm getNet] getName]]
-    lappend port_registers {*}[register_clock_pins $net [expr {[$bterm getIoType] eq "INPUT"}]]
-}
-set port_registers [lsort -unique $port_registers]
+set port_registers [dict values $port_names]
 if {![llength $port_registers]} {
     error "cts: no register found behind the clk_char ports"
 }
-puts "cts: [llength $port_registers] registers behind the clk_char ports"
+puts "cts: [llength $port_registers] of [llength $char_registers] clk_char registers on port paths"
 
 # Every lane's registers see the pin arrival plus the insertion delay, and
 # the top registers that face it must see the same. The lanes are first
@@ -333,25 +376,32 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # A port register far ahead of the mean gets a delay buffer on its own
-# clock pin.
-set port_tolerance_ps 15.0
-for {set round 0} {$round < 4} {incr round} {
+# clock pin. A late one can only be reported.
+proc mean_arrival {pins} {
     set sum 0.0
-    foreach pin $port_registers {
+    foreach pin $pins {
         set sum [expr {$sum + [clock_arrival $pin]}]
     }
-    set port_mean [expr {$sum / [llength $port_registers]}]
+    return [expr {$sum / [llength $pins]}]
+}
+
+set port_tolerance_ps 15.0
+for {set round 0} {$round < 4} {incr round} {
+    set mean [mean_arrival $char_registers]
     set early {}
+    set late 0
     set spread 0.0
     foreach pin $port_registers {
-        set offset [expr {[clock_arrival $pin] - $port_mean}]
+        set offset [expr {[clock_arrival $pin] - $mean}]
         set spread [expr {max($spread, abs($offset))}]
         if {$offset < -$port_tolerance_ps} {
             lappend early $pin
+        } elseif {$offset > $port_tolerance_ps} {
+            incr late
         }
     }
-    puts [format "cts: port round %d, %d port registers at %.1f ps, at most %.1f ps apart, %d early" \
-        $round [llength $port_registers] $port_mean $spread [llength $early]]
+    puts [format "cts: port round %d, clk_char registers at %.1f ps, %d port registers at most %.1f ps from it, %d early, %d late" \
+        $round $mean [llength $port_registers] $spread [llength $early] $late]
     if {![llength $early]} break
     set index 0
     foreach pin $early {

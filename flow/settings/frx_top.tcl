@@ -56,6 +56,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_slew_ps 60
 set clock_cluster_diameter_um 20
+set clock_cluster_size 20
+set gate_cluster_diameter_um 60
 set repair_corners {SS FF}
 set setup_margin_ps 10
 set hold_margin_ps 10
