@@ -15,16 +15,16 @@ frx_lane,timed_endpoints,10620
 frx_lane,wire_length_um,77226.5
 frx_top,bench_cycles,35278
 frx_top,bench_lane_gbps,20
-frx_top,cell_area_um2,4043.02
+frx_top,cell_area_um2,4039.27
 frx_top,core_area_um2,75047.1
 frx_top,die_area_um2,76646
 frx_top,excepted_endpoints,344
 frx_top,exceptions,18
-frx_top,hold_slack_ns,0.007546
+frx_top,hold_slack_ns,0.004088
 frx_top,max_delays_ns,0.9
 frx_top,period_ns,0.9
-frx_top,power_mw,68.804
-frx_top,setup_slack_ns,0.026249
+frx_top,power_mw,68.8568
+frx_top,setup_slack_ns,0.011171
 frx_top,synth_cells,22504
 frx_top,timed_endpoints,21830
-frx_top,wire_length_um,265355
+frx_top,wire_length_um,265655
