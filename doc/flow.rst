@@ -59,7 +59,7 @@ router marker           routed      detailed routing stopped after its second pa
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
-The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 55 ps (the 60 ps limit less 5 ps) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired, and the lane's four SRAM clock pins read 234 ps at SS there, behind ICGx1 gates (the top sizes its SRAM gates to ICGx4 in the clock tree stage). Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired, and the lane's four SRAM clock pins read 234 ps at SS there, behind ICGx1 gates (the top sizes its SRAM gates to ICGx4 in the clock tree stage). Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 
@@ -202,13 +202,13 @@ The hold margin covers the few ps by which hold inside a partition reads worse i
 The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
 
 1. The lanes' clock pins are held off the tree with the SRAMs' pins, and the eight SRAM clock gates are sized to ICGx4, because an ICGx1 drives the macro's clock pin with 235 ps of slew at SS.
-2. The register tree is built with leaf clusters at most 20 um across (``clock_cluster_diameter_um``). The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
+2. The register tree is built with leaf clusters at most 20 um across and of at most 20 registers (``clock_cluster_diameter_um``, ``clock_cluster_size``), and the clock gates' own tree with clusters at most 60 um across (``gate_cluster_diameter_um``). With the diameter bound alone the tree builder chose leaves of 30 registers, and in T14 seven of them reached 55 to 62 ps of slew at SS once routed. The gates' tree, left at the tree builder's default of 300 um, clocked u_frame_map/u_current_gate at 113.6 ps. The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
 3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
 4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Lanes that arrive more than 10 ps before the latest get BUFx2 cells on their clock pins.
 5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (159.3 and 270.8 ps at SS, so 215.1 ps). The lane's registers average about 208 ps after the pin. Balanced against the maximum path, as before, the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing on every routed top.
-6. The registers behind the clk_char ports in mode func (cap_data, cap_valid, trig_out and the ends of the top's four clk_char scan chains) are balanced for sign-off's port skew. A register more than 15 ps ahead of their mean gets a BUFx2 on its own clock pin. The chain ends lie near the strip centre, close to the root, and one of them stood 40.2 ps ahead in S10, against the 45 ps limit.
+6. The clk_char registers on port paths are balanced for sign-off's port skew, which holds each of them within 45 ps of the mean arrival over all the clock's registers. They are found by tracing every port's net through any logic to the registers that its paths start or end at (147 in T16: the capture registers behind cap_data, cap_valid and cap_ready, trig_out, the reset synchronizer's first stage and the ends of the top's scan chains), with scan_en left out because it is constant in each mode. A port register more than 15 ps ahead of the mean of all clk_char registers gets a BUFx2 on its own clock pin, and the late ones are counted in the log. Up to T14 the stage balanced only the 77 registers reached through buffers against their own mean, while sign-off's mean over all 4,923 registers lay 15 to 20 ps earlier.
 
-The facing and the port registers are found by one procedure, which follows a net through buffers and inverters only to the registers that drive or capture it.
+The registers that face a lane are found by following the lane pin's net through buffers and inverters only to the registers that drive or capture it.
 
 Routing
 -------
@@ -319,37 +319,36 @@ APB outputs        apb_prdata, apb_pready, apb_pslverr
 Tolerance
 ---------
 
-Without derates the model differs from flat timing through the clock alone. Both levels' views are written with the clock pin undriven, so the first buffer of each tree sees an ideal edge and the model's clock reaches the registers earlier than in flat timing, where the constraints' BUFx4 drives the top's clock ports and the top's tree drives each lane's. That makes setup at the inputs pessimistic and hold optimistic by the same amount, 8 to 12 ps for the top's own registers at SS and 18 to 24 ps for the lanes' registers, whose paths cross both views. Each output's clock-to-output table is its latest path, which hold uses as well, so hold at the outputs reads up to 14 ps optimistic. The tolerance is 30 ps at every corner. It covers the largest difference at SS (26.3 ps on T14, hold at the lane inputs) with 3.7 ps to spare, and the differences shrink with the delays at TT and FF. It catches a missing arc, a model of another corner and an arc moved by more than 30 ps, which was seen to fail once with the setup arc of cap_ready raised by 40 ps. An error under 30 ps, such as the 20 ps of a driver left on the clock, passes.
+Without derates the model differs from flat timing through the clock alone. Both levels' views are written with the clock pin undriven, so the first buffer of each tree sees an ideal edge and the model's clock reaches the registers earlier than in flat timing, where the constraints' BUFx4 drives the top's clock ports and the top's tree drives each lane's. That makes setup at the inputs pessimistic and hold optimistic by the same amount, 8 to 12 ps for the top's own registers at SS and 18 to 24 ps for the lanes' registers, whose paths cross both views. Each output's clock-to-output table is its latest path, which hold uses as well, so hold at the outputs reads up to 14 ps optimistic. The tolerance is 30 ps at every corner. It covers the largest difference at SS (26.1 ps on T16, hold at the lane inputs) with 3.9 ps to spare, and the differences shrink with the delays at TT and FF. It catches a missing arc, a model of another corner and an arc moved by more than 30 ps, which was seen to fail once with the setup arc of cap_ready raised by 40 ps. An error under 30 ps, such as the 20 ps of a driver left on the clock, passes.
 
-The results below are from ``make handoff`` on the layout of run T14 (commit 937e9b1, sign-off S12). Each figure is the largest difference in the group, the model's slack less the flat one's, in ps.
+The results below are from ``make handoff`` on the layout of run T16 (commit c23d7d6, sign-off S16). Each figure is the largest difference in the group, the model's slack less the flat one's, in ps.
 
 =================  ======  ======  ======  ===============  ==============
 Group              Corner  Setup   Hold    Setup, derated   Hold, derated
 =================  ======  ======  ======  ===============  ==============
-lane inputs        SS      -24.4   +26.3   +8.5             +53.5
-capture outputs    SS      +7.4    +13.5   +7.7             +12.8
-cap_ready          SS      -7.5    +8.5    +25.3            +33.1
-APB inputs         SS      -12.6   +13.3   +14.6            +23.8
-APB outputs        SS      +9.3    +3.1    +9.8             +2.9
-lane inputs        TT      -16.1   +17.6   +9.5             +38.8
-capture outputs    TT      +3.5    +10.9   +3.7             +10.3
-cap_ready          TT      -3.8    +4.2    +19.5            +22.3
-APB inputs         TT      -7.3    +7.7    +12.1            +15.3
-APB outputs        TT      +5.4    +3.7    +5.7             +3.5
-lane inputs        FF      -11.2   +12.3   +9.6             +29.5
-capture outputs    FF      +1.7    +9.1    +1.8             +8.6
-cap_ready          FF      -2.0    +2.1    +17.1            +16.5
-APB inputs         FF      -4.5    +4.7    +10.6            +10.9
-APB outputs        FF      +3.4    +3.3    +3.6             +3.1
+lane inputs        SS      -24.2   +26.1   +7.8             +52.8
+capture outputs    SS      +7.3    +13.3   +7.6             +12.6
+cap_ready          SS      -7.6    +8.5    +23.8            +32.3
+APB inputs         SS      -11.3   +12.1   +15.1            +23.3
+APB outputs        SS      +8.5    +4.0    +9.0             +3.8
+lane inputs        TT      -15.9   +17.5   +9.1             +38.3
+capture outputs    TT      +3.5    +10.5   +3.7             +10.0
+cap_ready          TT      -3.8    +4.2    +18.5            +21.7
+APB inputs         TT      -6.8    +7.1    +12.3            +15.3
+APB outputs        TT      +5.1    +4.2    +5.4             +3.9
+lane inputs        FF      -11.1   +12.2   +9.3             +29.1
+capture outputs    FF      +1.7    +9.3    +1.7             +8.8
+cap_ready          FF      -2.0    +2.1    +15.8            +16.1
+APB inputs         FF      -4.1    +4.4    +10.9            +10.9
+APB outputs        FF      +3.2    +3.7    +3.4             +3.5
 =================  ======  ======  ======  ===============  ==============
 
 What the views leave out
 ------------------------
 
-- OCV derates. With the constraints' 5% derates the models read up to 53.5 ps optimistic at SS (hold of the lane inputs), 38.8 ps at TT and 29.5 ps at FF on T14, because the paths inside both levels are timed without them. A chip that times frx_top by its models must allow that margin at these ports, or time frx_top flat from the handed-off netlists and SPEF.
+- OCV derates. With the constraints' 5% derates the models read up to 52.8 ps optimistic at SS (hold of the lane inputs), 38.3 ps at TT and 29.1 ps at FF on T16, because the paths inside both levels are timed without them. A chip that times frx_top by its models must allow that margin at these ports, or time frx_top flat from the handed-off netlists and SPEF.
 - The earliest clock-to-output. Each output arc has one table, from the latest path.
 - Mode shift. The models are of mode func, where scan_en is held at 0 and has no arc. The scan ports and the board resets are not compared, and rst_char_n and preset_n carry only a setup arc, from the constraints' 900 ps bound.
 - Power and antennas. The models hold no internal power and the abstracts no antenna values.
-- A usable clock tree path. The top's SS model gives clk_char a min_clock_tree_path of 247.0 ps and a max_clock_tree_path of 177.6 ps, the minimum above the maximum, so neither should be used to balance the chip's clock.
-- A die that holds every shape. On T13 the pins clk_char and rst_char_n stand 0.096 um out of the top's south edge, and the abstract's blanket obstruction and the stream's extent reach as far, so the chip must keep that strip clear below the top.
+- A usable clock tree path. The top's SS model of T16 gives clk_char a min_clock_tree_path of 248.8 ps and a max_clock_tree_path of 140.0 ps (rising edge), the minimum above the maximum, so neither should be used to balance the chip's clock.
 - Port budgets for use elsewhere. The constraints take the mean clock arrival from sign-off's ``sdc.tcl``, so outside this flow the budgets must be given again against the chip's clock.

@@ -277,23 +277,23 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Size
 ====
 
-The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,700 once placed, half the plan, and the top to about 22,500 and 27,800. The design with its four lanes therefore holds about 90,600 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
+The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,700 once placed, half the plan, and the top to about 22,500 and 27,700. The design with its four lanes therefore holds about 90,500 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
 
 ========================  ===================  ===================  ==========  ==========================================
 Figure                    frx_lane             frx_top              Design      Source
 ========================  ===================  ===================  ==========  ==========================================
 first plan, cells         24,000               16,000               112,000     trial placement record
 planned size, cells       24,000               32,000                           sign-off limits (``cells``)
-synthesized cells         12,015               22,504               70,564      S11, S12 (``synth_cells``)
-logic cells               11,265               20,672               65,732      S11, S12 (``logic_cells``, ``all_levels_cells``)
-placed and routed cells   15,701               27,754               90,558      S11, S12 (``placed_cells``)
-synthesis stage count     12,177               22,628               71,336      ``synth_cells.txt`` of the R11 and T14 netlists
-die (um)                  149.742 x 55.350     618.462 x 123.930                frozen outline, S11, S12
-die area (um2)            8,288.22             76,646.00                        S11, S12 (``die_area_um2``)
+synthesized cells         12,015               22,504               70,564      S14, S16 (``synth_cells``)
+logic cells               11,265               20,672               65,732      S14, S16 (``logic_cells``, ``all_levels_cells``)
+placed and routed cells   15,701               27,699               90,503      S14, S16 (``placed_cells``)
+synthesis stage count     12,177               22,628               71,336      ``synth_cells.txt`` of the R12 and T16 netlists
+die (um)                  149.742 x 55.350     618.462 x 123.930                frozen outline, S14, S16
+die area (um2)            8,288.22             76,646.00                        S14, S16 (``die_area_um2``)
 die area goal (um2)       8,290                76,650                           sign-off limits
 ========================  ===================  ===================  ==========  ==========================================
 
-S11 is the lane's sign-off on layout R11 and S12 the top's on layout T14, both layouts made with the scripts of commit 937e9b1, with S11 run at that commit and S12 at commit af613d7. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. S11 and S12 checked their levels against these planned sizes and area goals, and both levels meet them.
+S14 is the lane's sign-off on layout R12 and S16 the top's on layout T16, both made with the scripts of commit c23d7d6. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. S14 and S16 checked their levels against these planned sizes and area goals, and both levels meet them.
 
 Floorplan
 =========

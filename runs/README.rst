@@ -48,8 +48,14 @@ T14  frx_top   eco, GDS         +26.2 ps   0          +7.5        0         0   
 T15  frx_top   detailed route   +4.6 ps    0          -1.3        0         0           -               see rec.  clean-signoff
 S13  frx_lane  release PASS     +22.7 ps   0          +10.8       0         0           4,466 (all)     af613d7   clean-signoff
 S12  frx_top   sign-off FAIL    +26.2 ps   0          +7.5        0         0           4,043 + 38,771  af613d7   clean-signoff
+R12  frx_lane  eco (R11 again)  +22.7 ps   0          +10.8       0         0           4,466 (all)     c23d7d6   release-build
+S14  frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     c23d7d6   release-build
+S15  frx_lane  release PASS     +22.7 ps   0          +10.8       0         0           4,466 (all)     c23d7d6   release-build
+T16  frx_top   eco, GDS         +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c23d7d6   release-build
+S16  frx_top   sign-off FAIL    +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c23d7d6   release-build
+S17  frx_top   release PASS     +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c820103   release-build
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S11 for the lane, equal to those of S4, and S12 for the top, against which later runs are compared.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S14 for the lane, equal to those of S4 and S11, and S16 for the top, against which later runs are compared. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.
