@@ -43,7 +43,7 @@ Case   Failing case                                               Severity  Fix 
        super-block group, and a false SR reseeds it mid-block               reseeds at the expected position, extra markers are counted   position)
                                                                             and processed as data
 16     The top's IR-drop run has no load for the four lanes       high      The top's power and ir checks take each lane's power from     sign-off power and ir at the top, after
-                                                                            the lane's own sign-off run, with its SRAM allowance          the lane's run (run S12: 0.67% on VDD)
+                                                                            the lane's own sign-off run, with its SRAM allowance          the lane's run (run S17: 0.67% on VDD)
 17     The last frame map word of a frame stays in the            medium    Write-back on every re-aim and when comparison stops, and     tables_maps (mismatches in the last
        coalescing register when video stops                                 register-bus reads forwarded from the coalescing register     word, read after the stream stops)
 =====  =========================================================  ========  ============================================================  =======================================

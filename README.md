@@ -35,7 +35,7 @@ Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scri
 
 Run names refer to the run table in `runs/README.rst` and the record `runs/release-build.rst`. R12 (lane) and T16 (top) are the layouts, both built with the scripts of commit c23d7d6; R12's database is bit for bit that of R11. S15 ran at c23d7d6 and S17 at c820103, which changes only `signoff/pending` and `runs/signoff.csv`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,500 placed in all, against 112,000 first planned). Neither level is padded or cut.
 
-Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, the port registers found as sign-off counts them and held to the mean of all clk_char registers (port skew 20.4 ps at SS, where T14 read 45.2 ps); leaves of at most 20 registers, so that the eco stage made no clock change on T16 or R12; the eco stage's clock slew judged at register clock pins against the tree's own 60 ps at SS; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME, last at commit CI_COMMIT in CI_TIME minutes).
+Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, the port registers found as sign-off counts them and held to the mean of all clk_char registers (port skew 20.4 ps at SS, where T14 read 45.2 ps); leaves of at most 20 registers, so that the eco stage made no clock change on T16 or R12; the eco stage's clock slew judged at register clock pins against the tree's own 60 ps at SS; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME, last at commit 28a42e6 in 14.5 minutes).
 
 Open, each with its figure in `runs/release-build.rst`:
 
