@@ -54,6 +54,8 @@ S15  frx_lane  release PASS     +22.7 ps   0          +10.8       0         0   
 T16  frx_top   eco, GDS         +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c23d7d6   release-build
 S16  frx_top   sign-off FAIL    +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c23d7d6   release-build
 S17  frx_top   release PASS     +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c820103   release-build
+S18  frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     162e02b   release-build
+S19  frx_top   sign-off PASS    +11.2 ps   0          +4.1        0         0           4,039 + 38,771  162e02b   release-build
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S14 for the lane, equal to those of S4 and S11, and S16 for the top, against which later runs are compared. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it.

@@ -12,7 +12,7 @@ T14's one sign-off miss was port skew at SS, 45.2 ps against 45 ps, on u_trigger
     24   18.1   39.1   44.3 1212.3 ^ clkbuf_leaf_43_clk_char_regs/Y (BUFx8_ASAP7_75t_L)
      7    4.0   14.2   36.7 1249.0 ^ clock_leaf_1_1_7337/Y (BUFx12_ASAP7_75t_L)
 
-The eco stage had split that 24-pin leaf for slew, because one pin read over its 55 ps target at SS, and put trig_out[6] and [7] 36.7 ps later than the rest of the leaf. Sign-off's mean is taken over all 4,923 clk_char registers (330.0 ps), not over the port registers, and the other port registers lay 5 to 20 ps after it. So the miss came from the eco stage's clock change and not from the port balance of the tree stage. Three changes followed.
+The eco stage had split that 24-pin leaf for slew, because one pin read over its 55 ps target at SS, and put trig_out[6] and [7] 36.7 ps later than the rest of the leaf. Sign-off's mean is taken over all 4,923 clk_char registers (330.0 ps), not over the port registers, and the other port registers lay between 25 ps before it and 20 ps after it. So the miss came from the eco stage's clock change and not from the port balance of the tree stage. Three changes followed.
 
 - The tree's leaves hold at most 20 registers (``clock_cluster_size``), and the clock gates' tree is clustered within 60 um (``gate_cluster_diameter_um``), as in trial T15.
 - The eco stage repairs a register clock pin only over 60 ps at SS, the slew the tree is built to, and no longer over 55 ps. Sign-off judges 60 ps at TT, where the same pins read about a sixth lower (T14: 62.2 ps at SS, 52.1 ps at TT).
@@ -80,7 +80,12 @@ mutants, all and control           90%, 95%        90%, 95%
 
 The port register now furthest from the mean at SS is u_capture/cap_data[45] at 350.4 ps, 20.4 ps after the mean of 330.0 ps. The worst hold slack at FF, +4.1 ps, is at the PHY inputs of the lanes, where S12 read +19.2 ps, because the lanes' clock pins now arrive later against the mean from which the inputs' minimum delay counts. The worst setup slack at SS fell from +26.2 to +11.2 ps, with the leaves of 20 registers in place of 30.
 
-The project's own checks passed on T16 and R12:
+``make signoff`` was then run once more in the same folder at commit 162e02b, which changes only documents. It rebuilt nothing, and its record runs S18 (lane) and S19 (top) gave SIGNOFF PASS at both levels, with figures equal to S14's and S16's, and every own check passed again, in 42 minutes::
+
+    SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS frx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The project's own checks passed on T16 and R12, in both make runs:
 
 ==========================================  ===================================================
 Check                                       Result
@@ -112,13 +117,13 @@ synthesis to placed         not rebuilt                   5 min
 clock tree                  not rebuilt                   1.5 min
 global route                not rebuilt                   5 min
 detailed route              not rebuilt                   39 min
-eco                         22 min (R11's database)       81 min (2 rounds)
+eco                         22 min (R11's database)       81 min
 final, GDS, views           not rebuilt                   2 min
 sign-off, record            20 min (S14)                  22 min (S16)
 sign-off, release           24 min (S15)                  26 min (S17)
-own checks                  7 min for both levels
-make handoff                4 min on four threads
 ==========================  ============================  ============
+
+The own checks of both levels took 7 minutes, ``make handoff`` 4 minutes on four threads, and the second ``make signoff`` 42 minutes with nothing rebuilt.
 
 Open after these runs
 =====================

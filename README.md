@@ -10,7 +10,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scripts are those of commit c23d7d6. It was made by `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` and then `make handoff THREADS=4` on a machine of 15 cores and 47 GiB, in the clone of the clean build of 937e9b1, where make rebuilt every stage whose inputs had changed (the lane from its eco stage, the top from its scan stage). The record `runs/release-build.rst` gives the runs, their stage times and what was reused. The release holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
 
-**Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in its record run S14 and its release run S15 (`--release`), and the top `frx_top` in its release run S17, with `signoff/pending` empty. The top's record run S16 failed only on the pending row that the previous build's port skew had left, which sign-off asks to remove once nothing fails under it. The project's own checks pass on both layouts, and `make handoff` passed on them.
+**Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in its record run S14 and its release run S15 (`--release`), and the top `frx_top` in its release run S17, with `signoff/pending` empty. The top's record run S16 failed only on the pending row that the previous build's port skew had left, which sign-off asks to remove once nothing fails under it. A second `make signoff` in the same folder at commit 162e02b rebuilt nothing and gave SIGNOFF PASS at both levels (S18, S19), with every own check passing. `make handoff` passed on the same layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
