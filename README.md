@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.0
 
-Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scripts are those of commit c23d7d6. It was made by `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` and then `make handoff THREADS=4` on a machine of 15 cores and 47 GiB, in the clone of the clean build of 937e9b1, where make rebuilt every stage whose inputs had changed (the lane from its eco stage, the top from its scan stage). The record `runs/release-build.rst` gives the runs, their stage times and what was reused. The release holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
+Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scripts are those of commit c23d7d6. It was made by `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` and then `make handoff THREADS=4` on a machine of 15 cores and 47 GiB, in the clone of the clean build of 937e9b1, where make rebuilt every stage whose inputs had changed (the lane from its eco stage, the top from its scan stage). The run record "Release build of both levels" in `runs/` gives the runs, their stage times and what was reused. The release holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
 
 **Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in its record run S14 and its release run S15 (`--release`), and the top `frx_top` in its release run S17, with `signoff/pending` empty. The top's record run S16 failed only on the pending row that the previous build's port skew had left, which sign-off asks to remove once nothing fails under it. A second `make signoff` in the same folder at commit 162e02b rebuilt nothing and gave SIGNOFF PASS at both levels (S18, S19), with every own check passing. `make handoff` passed on the same layouts.
 
@@ -33,11 +33,11 @@ Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scri
 | skew at the lane boundary (own check) | <= 45 ps | at most 31.5 ps at SS, 31.9 ps at FF (u_lane3) | flat check on T16 |
 | power on the workload at TT | none | lane 11.64 mW, top 68.86 mW with its lanes | S15, S17 |
 
-Run names refer to the run table in `runs/README.rst` and the record `runs/release-build.rst`. R12 (lane) and T16 (top) are the layouts, both built with the scripts of commit c23d7d6; R12's database is bit for bit that of R11. S15 ran at c23d7d6 and S17 at c820103, which changes only `signoff/pending` and `runs/signoff.csv`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,500 placed in all, against 112,000 first planned). Neither level is padded or cut.
+Run names refer to the run table "Runs" and the run record "Release build of both levels", both in `runs/`. R12 (lane) and T16 (top) are the layouts, both built with the scripts of commit c23d7d6; R12's database is bit for bit that of R11. S15 ran at c23d7d6 and S17 at c820103, which changes only `signoff/pending` and `runs/signoff.csv`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,500 placed in all, against 112,000 first planned). Neither level is padded or cut.
 
 Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, the port registers found as sign-off counts them and held to the mean of all clk_char registers (port skew 20.4 ps at SS, where T14 read 45.2 ps); leaves of at most 20 registers, so that the eco stage made no clock change on T16 or R12; the eco stage's clock slew judged at register clock pins against the tree's own 60 ps at SS; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME, last at commit 28a42e6 in 14.5 minutes).
 
-Open, each with its figure in `runs/release-build.rst`:
+Open, each with its figure in the run record "Release build of both levels":
 
 - The smallest margins are flat hold at FF (+2.0 ps), the top's hold at the lane inputs (+4.1 ps) and setup at SS (+11.2 ps). Leaves of 20 registers cost about 15 ps of setup against T14's leaves of 30.
 - Every eco round routes the whole layout again, because the router does not keep untouched wires (flow manual, eco stage, with the tool's lines).
