@@ -125,6 +125,16 @@ sign-off, release           24 min (S15)                  26 min (S17)
 
 The own checks of both levels took 7 minutes, ``make handoff`` 4 minutes on four threads, and the second ``make signoff`` 42 minutes with nothing rebuilt.
 
+Repeatability
+=============
+
+The clock tree stage was run twice more on T16's placed database, at eight threads, into scratch folders: once with the committed script and once with the facing registers' mean taken by the script's own mean_arrival procedure. Both printed the same ``cts:`` lines as T16 to the last digit, but neither database matched T16's bytes, and their DEFs differ from T16's in the orientation of three or four frame map cells, for example::
+
+    <     - u_frame_map/_09438_ AND2x2_ASAP7_75t_L + PLACED ( 391824 105300 ) N ;
+    >     - u_frame_map/_09438_ AND2x2_ASAP7_75t_L + PLACED ( 391824 105300 ) FN ;
+
+The stage is therefore not exactly repeatable at a fixed thread count, probably in its final detailed placement or mirroring, which was not traced. Any change to the stage's inputs rebuilds the top from there into a layout that was not signed off, so the script was left as it was released. The lane's eco stage, by contrast, gave R11's database to the byte.
+
 Open after these runs
 =====================
 
@@ -132,3 +142,4 @@ Open after these runs
 - Two clock gate clock pins of the top at 84.0 ps at SS and the lane's SRAM clock pins at 234 ps at SS behind ICGx1 gates, neither judged by sign-off.
 - Lane boundary skew up to 31.9 ps at FF (limit 45 ps), the top's facing registers arriving early at the mirrored east lane.
 - The smallest margins are flat hold at FF (+2.0 ps) and the top's hold at the lane inputs (+4.1 ps).
+- The top's clock tree stage is not exactly repeatable (section Repeatability).

@@ -14,24 +14,24 @@ Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scri
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +11.2 ps; flat +11.2 ps | S15, S17, flat check on T16 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +4.1 ps; flat +2.0 ps | S15, S17, flat check on T16 |
-| clk_char port skew at SS | <= 45 ps | lane 20.2 ps; top 20.4 ps (18.4 ps at TT, 19.3 ps at FF) | S15, S17 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S15, S17 |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S15, S17 bench and gatesim |
-| die area | lane <= 8,290 um2, top <= 76,650 um2 | 8,288.2 um2, 76,646.0 um2 | S15, S17 |
-| lane cells | planned 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S15 |
-| top cells | planned 32,000 | 22,504 synthesized, 27,699 placed and routed | S17 |
-| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI, own floorplan check on R12 |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | own floorplan check on T16 |
-| SLVT share | <= 35% of cells | 0 of 90,499 cells | flat check on T16 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S15, S17 |
-| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 46.8 ps | S15, S17 |
-| data pin slew | <= 320 ps | lane 312 ps; top 290 ps at SS | S15, S17 |
-| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S15, S17 |
-| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S15, S17 |
-| skew at the lane boundary (own check) | <= 45 ps | at most 31.5 ps at SS, 31.9 ps at FF (u_lane3) | flat check on T16 |
-| power on the workload at TT | none | lane 11.64 mW, top 68.86 mW with its lanes | S15, S17 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +11.2 ps; flat +11.2 ps | S15 (c23d7d6), S17 (c820103), flat check on T16 (c23d7d6, again at 162e02b) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +4.1 ps; flat +2.0 ps | S15 (c23d7d6), S17 (c820103), flat check on T16 (c23d7d6, again at 162e02b) |
+| clk_char port skew at SS | <= 45 ps | lane 20.2 ps; top 20.4 ps (18.4 ps at TT, 19.3 ps at FF) | S15 (c23d7d6), S17 (c820103) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S15 (c23d7d6), S17 (c820103) |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S15 (c23d7d6), S17 (c820103), bench and gatesim |
+| die area | lane <= 8,290 um2, top <= 76,650 um2 | 8,288.2 um2, 76,646.0 um2 | S15 (c23d7d6), S17 (c820103) |
+| lane cells | planned 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S15 (c23d7d6) |
+| top cells | planned 32,000 | 22,504 synthesized, 27,699 placed and routed | S17 (c820103) |
+| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (28a42e6), own floorplan check on R12 (c23d7d6) |
+| channels between partitions | <= 10 um | 3.80 to 4.05 um | own floorplan check on T16 (c23d7d6) |
+| SLVT share | <= 35% of cells | 0 of 90,499 cells | flat check on T16 (c23d7d6, again at 162e02b) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S15 (c23d7d6), S17 (c820103) |
+| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 46.8 ps | S15 (c23d7d6), S17 (c820103) |
+| data pin slew | <= 320 ps | lane 312 ps; top 290 ps at SS | S15 (c23d7d6), S17 (c820103) |
+| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S15 (c23d7d6), S17 (c820103) |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S15 (c23d7d6), S17 (c820103) |
+| skew at the lane boundary (own check) | <= 45 ps | at most 31.5 ps at SS, 31.9 ps at FF (u_lane3) | flat check on T16 (c23d7d6, again at 162e02b) |
+| power on the workload at TT | none | lane 11.64 mW, top 68.86 mW with its lanes | S15 (c23d7d6), S17 (c820103) |
 
 Run names refer to the run table "Runs" and the run record "Release build of both levels", both in `runs/`. R12 (lane) and T16 (top) are the layouts, both built with the scripts of commit c23d7d6; R12's database is bit for bit that of R11. S15 ran at c23d7d6 and S17 at c820103, which changes only `signoff/pending` and `runs/signoff.csv`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,500 placed in all, against 112,000 first planned). Neither level is padded or cut.
 
@@ -39,10 +39,11 @@ Closed in this release: the corrected planned sizes and die area goals; the lane
 
 Open, each with its figure in the run record "Release build of both levels":
 
-- The smallest margins are flat hold at FF (+2.0 ps), the top's hold at the lane inputs (+4.1 ps) and setup at SS (+11.2 ps). Leaves of 20 registers cost about 15 ps of setup against T14's leaves of 30.
+- The smallest margins are flat hold at FF (+2.0 ps), the top's hold at the lane inputs (+4.1 ps) and setup at SS (+11.2 ps). T16's setup is 15 ps under T14's, as trial T15 with the same leaves of 20 registers showed before routing.
 - Every eco round routes the whole layout again, because the router does not keep untouched wires (flow manual, eco stage, with the tool's lines).
 - Lane boundary skew up to 31.9 ps at FF (u_lane3) against the own check's 45 ps, the top's facing registers arriving early at the mirrored east lane.
 - Two clock gate clock pins of the top read 84.0 ps at SS, and the lane's SRAM clock pins 234 ps at SS behind ICGx1 gates. Sign-off judges register clock pins only, and the data limit of 320 ps holds.
+- The top's clock tree stage does not repeat exactly. Two runs of it at eight threads on the same placed database, with unchanged scripts, gave the same log lines but three cells of the frame map in other orientations (run record, section Repeatability). Any change to the stage's inputs therefore rebuilds a top that was not signed off, which is why the clock tree script keeps a facing-register mean written out beside its mean_arrival procedure and the eco script keeps its clock slew target as a second name for the tree's limit: both were left as they are, since tidying either reruns the signed-off top from that stage.
 - The release build reused, by content hash, the stages of the clean build of 937e9b1 whose inputs had not changed. No build of c23d7d6 from an empty build folder was made.
 
 ## Using the repository
