@@ -47,7 +47,6 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
