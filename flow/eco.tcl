@@ -112,11 +112,9 @@ proc slow_data_nets {} {
 # built to at SS, which sign-off's typical corner reads about a sixth lower.
 # A margin below it moved leaf buffers on every round of T14 and delayed
 # two trigger output registers by 37 ps against the mean.
-set clock_slew_target_ps $clock_max_slew_ps
-
 proc measure_slew {} {
-    global clock_slew_target_ps slow_clocks slow_nets
-    set slow_clocks [slow_clock_nets $clock_slew_target_ps]
+    global clock_max_slew_ps slow_clocks slow_nets
+    set slow_clocks [slow_clock_nets $clock_max_slew_ps]
     set slow_nets [slow_data_nets]
     foreach net [concat $slow_clocks $slow_nets] {
         set worst 0
@@ -125,7 +123,7 @@ proc measure_slew {} {
         }
         puts [format "eco: slow net %s, %.1f ps" [get_full_name $net] $worst]
     }
-    puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_slew_target_ps ps, [llength $slow_nets] nets with a pin over its slew limit"
+    puts "eco: [llength $slow_clocks] clock nets with a pin over $clock_max_slew_ps ps, [llength $slow_nets] nets with a pin over its slew limit"
     return [expr {![llength $slow_clocks] && ![llength $slow_nets]}]
 }
 
@@ -235,10 +233,10 @@ proc split_net {net name} {
 }
 
 proc repair_slew {round} {
-    global slow_clocks slow_nets moved clock_slew_target_ps
+    global slow_clocks slow_nets moved clock_max_slew_ps
     set index 0
     foreach net $slow_clocks {
-        move_leaf_driver $net clock_leaf_${round}_${index}_ $clock_slew_target_ps
+        move_leaf_driver $net clock_leaf_${round}_${index}_ $clock_max_slew_ps
         incr index
     }
     set clock_names [lmap net $slow_clocks {get_full_name $net}]

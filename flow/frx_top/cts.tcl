@@ -191,6 +191,14 @@ proc clock_arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
 # clock pins of the registers that drive or capture a net through buffers
 # and inverters only, forward from an input port or a lane output and back
 # from the rest
@@ -354,11 +362,7 @@ for {set round 0} {$round < 16} {incr round} {
     foreach inst $lanes {
         set lane_mean [expr {$lane_mean + [lane_arrival [$inst getName]] / [llength $lanes]}]
     }
-    set sum 0.0
-    foreach pin $facing {
-        set sum [expr {$sum + [clock_arrival $pin]}]
-    }
-    set top_mean [expr {$sum / [llength $facing]}]
+    set top_mean [mean_arrival $facing]
     set gap [expr {$lane_mean - $top_mean}]
     puts [format "cts: roots round %d, lane registers at %.1f ps, %d facing registers at %.1f ps" \
         $round $lane_mean [llength $facing] $top_mean]
@@ -377,14 +381,6 @@ for {set round 0} {$round < 16} {incr round} {
 
 # A port register far ahead of the mean gets a delay buffer on its own
 # clock pin. A late one can only be reported.
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [clock_arrival $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 set port_tolerance_ps 15.0
 for {set round 0} {$round < 4} {incr round} {
     set mean [mean_arrival $char_registers]
