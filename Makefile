@@ -206,6 +206,19 @@ handoff: $(HANDOFF_INPUTS)
 	OPENROAD="$(OPENROAD)" KLAYOUT="$(KLAYOUT)" STA="timeout $(TIMEOUT) sta -threads $(THREADS) -exit -no_init -no_splash" \
 	    flow/handoff.sh $(BUILD) $(HANDOFF)
 
+# repeat check
+# One stage runs again from its saved input into a scratch folder and must
+# write exactly the build's files (make repeat LEVEL=frx_top STAGE=cts), or
+# every stage of both levels in turn (make repeat-all).
+.PHONY: repeat repeat-all
+REPEAT_OUT ?= $(BUILD)/repeat
+REPEAT_ENV = OPENROAD="$(OPENROAD)" YOSYS="$(YOSYS)" KLAYOUT="$(KLAYOUT)" LANE_VIEW_STAGE=$(LANE_VIEW_STAGE)
+repeat:
+	@test -n "$(LEVEL)" -a -n "$(STAGE)" || { echo "repeat: give LEVEL and STAGE"; exit 1; }
+	$(REPEAT_ENV) flow/repeat.sh $(BUILD) $(REPEAT_OUT) $(LEVEL) $(STAGE)
+repeat-all:
+	$(REPEAT_ENV) flow/repeat.sh $(BUILD) $(REPEAT_OUT)
+
 clean:
 	rm -rf $(BUILD)/frx_lane $(BUILD)/frx_top $(BUILD)/kit
 

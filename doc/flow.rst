@@ -213,6 +213,8 @@ The registers that face a lane are found by following the lane pin's net through
 Routing
 -------
 
+The global route stage first mirrors cells to shorten their nets (optimize_mirroring), on the clock tree stage's database as it is loaded. The tool visits nets of equal length in the order of a map keyed by their memory addresses. In a session that has built and repaired a tree, those addresses differ from run to run, and two runs of the top's clock tree stage on T16's placed database at eight threads wrote three or four frame map cells in other orientations. A freshly loaded database gives the same order every time, so the clock tree stage does not mirror.
+
 Signals are routed globally on M2 to M6 (``signal_layers``) and clocks on M4 to M6 (``clock_layers``), with every layer's capacity reduced by 0.25. M1 carries only the cells' own pins. Global routing stops on any overflow. Setup and hold are repaired again with global-route parasitics before the design is committed to detailed routing, so a run is judged at ``grouted``. The kit's technology LEF has no antenna rules and no diode cell, so only ``check_antennas`` is run.
 
 Decap and filler cells fill every row ahead of detailed routing, because the decap cells carry M1 shapes that must never land on finished wires. The routed stage fails if a net is left unrouted or if the router's report holds a single marker.
@@ -226,6 +228,35 @@ Views
 -----
 
 The lane's abstract LEF and its SS, TT and FF Liberty models are written from ``final.odb`` with extracted parasitics, one corner in each OpenROAD session, because with several corners loaded the fast model gets the slow clock-to-output. They read ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven so that no driver delay enters the arcs. The abstract keeps the power pins on M6.
+
+Repeat check
+------------
+
+A stage run twice on the same input at the same thread count must write the same files. ``make repeat LEVEL=frx_top STAGE=cts`` runs one stage again from the input saved in ``BUILD`` and compares what it writes with the build's own files, and ``make repeat-all`` does so for every stage of both levels in flow order, the lane first. ``flow/repeat.sh`` copies the stage's inputs (and, for the top, the lane's views and stream) into a folder of its own under ``build/repeat``, runs the stage there with the command that make uses, and prints one PASS or FAIL line per run. ``RUNS`` (default 1) repeats each stage that many times, because an unstable stage can still match the build on one run. The check must be run at the thread count of the build it checks, which for a release is eight.
+
+=============  ===========================================  ==========================================
+Stage          Files compared                               Rule
+=============  ===========================================  ==========================================
+synth          ``synth.v``, ``synchronizers.txt``           bytes
+scan to eco    ``STAGE.odb`` (pdn of the top with           bytes
+               ``bumps.toml``, stitch with
+               ``scan_chains.txt``)
+final          ``final.odb``, ``final.def``, ``final.v``    bytes
+gds            ``final.gds``                                bytes, with the dates of BGNLIB and BGNSTR
+                                                            blanked
+views          the lane's LEF and SS, TT and FF Liberty     bytes
+=============  ===========================================  ==========================================
+
+OpenROAD databases and DEF carry no time stamp, so they are compared byte for byte. KLayout writes the time of writing into every library and structure header of a stream, and only those dates are set aside. When a database differs, both are written as DEF and the first differing lines are printed. A stage fails when one of its inputs or the build's files is missing or empty, when it stops with an error, or when it writes a file that is missing or differs.
+
+Both checks below ran at eight threads on T16's placed database, two runs each.
+
+==================  ===================================  ==============================================
+Scripts             Result                               Differences
+==================  ===================================  ==============================================
+e3ba524 (1.0)       FAIL (run 1), PASS (run 2)           3 DEF lines, cell orientations in u_frame_map
+f6c04bf             PASS, PASS                           none
+==================  ===================================  ==============================================
 
 Lane port budgets
 =================
