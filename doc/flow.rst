@@ -59,7 +59,7 @@ router marker           routed      detailed routing stopped after its second pa
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
-The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired, and the lane's four SRAM clock pins read 234 ps at SS there, behind ICGx1 gates (the top sizes its SRAM gates to ICGx4 in the clock tree stage). Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 
@@ -184,7 +184,20 @@ Clock tree
 
 The tree is built with the SS and FF Liberty loaded, and SS drives the tree builder. Clock wires are estimated with the resistance and capacitance of M5 (``clock_wire_layer``), because the platform's default clock wire has almost three times its resistance. The buffers are LVT BUFx4, BUFx8 and BUFx12 with a BUFx12 at the root, and the tree is built to a slew of 60 ps at SS, which is sign-off's clock slew limit at TT. A level whose ``flow/NAME/cts.tcl`` exists builds its tree with that script instead.
 
-Every SRAM's clock pin is disconnected from its wrapper's clock gate while the tree is built and reconnected afterwards. The gate then hangs on the register tree like any other clock gate, and the tree builder never gives the macros a tree of their own, which would clock them well before their registers.
+Every SRAM's clock pin is disconnected from its wrapper's clock gate while the tree is built and reconnected afterwards. The gate then hangs on the register tree like any other clock gate, and the tree builder never gives the macros a tree of their own, which would clock them well before their registers. Every SRAM gate is sized to ``sram_gate_cell`` (ICGx5) at both levels before the tree is built. The gate drives the macro's 25 fF clock pin alone, and at SS an ICGx1 does so with 237 ps of slew, an ICGx4 with 64 ps and an ICGx5 with 54 ps.
+
+The stage ends by reporting the worst slew at SS of each kind of clock pin (registers, clock gates, SRAMs and the lanes in the top) against ``clock_max_slew_ps``, from placement parasitics. On the placed databases of R12 and T16 it reads as follows at commit COMMIT.
+
+==========  ==============  ==============  =====================================================
+Kind        Lane            Top             Worst pin of the top
+==========  ==============  ==============  =====================================================
+registers   29.0 ps         61.1 ps (5)     u_frame_map/g_bank[3].index[4]$_DFFE_PP_/CLK
+gates       42.8 ps         99.8 ps (3)     u_frame_map/u_current_gate/u_icg/CLK
+SRAMs       55.1 ps         54.4 ps         u_refgen/u_row_table/u_high/u_macro/clk
+lanes                       73.6 ps (2)     u_lane0/clk_char
+==========  ==============  ==============  =====================================================
+
+The count of pins over 60 ps is given in parentheses. With ICGx1 gates the lane's SRAM pins read 237 ps, and with ICGx4 gates the top's read 64.2 ps. The top's slow gate pins and lane pins lie on long wires of the gates' tree and of the lanes' branch, which the stage does not yet shorten.
 
 Once the tree is built, ``clock_tree_built`` is set and the level's SDC is read again, so that the port budgets count from the mean arrival at the registers. Setup and then hold are repaired with both corners loaded.
 
@@ -192,6 +205,7 @@ Once the tree is built, ``clock_tree_built`` is set and the level's SDC is read 
 Setting                Lane       Use
 =====================  =========  ===========================================================
 ``clock_max_slew_ps``  60         slew limit of the tree at SS
+``sram_gate_cell``     ICGx5      cell of every SRAM clock gate
 ``repair_corners``     SS FF      corners loaded for repair after the tree
 ``setup_margin_ps``    10         setup margin of every repair after the tree
 ``hold_margin_ps``     10         hold margin of every repair after the tree
@@ -201,7 +215,7 @@ The hold margin covers the few ps by which hold inside a partition reads worse i
 
 The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
 
-1. The lanes' clock pins are held off the tree with the SRAMs' pins, and the eight SRAM clock gates are sized to ICGx4, because an ICGx1 drives the macro's clock pin with 235 ps of slew at SS.
+1. The lanes' clock pins are held off the tree with the SRAMs' pins.
 2. The register tree is built with leaf clusters at most 20 um across and of at most 20 registers (``clock_cluster_diameter_um``, ``clock_cluster_size``), and the clock gates' own tree with clusters at most 60 um across (``gate_cluster_diameter_um``). With the diameter bound alone the tree builder chose leaves of 30 registers, and in T14 seven of them reached 55 to 62 ps of slew at SS once routed. The gates' tree, left at the tree builder's default of 300 um, clocked u_frame_map/u_current_gate at 113.6 ps. The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
 3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
 4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Lanes that arrive more than 10 ps before the latest get BUFx2 cells on their clock pins.

@@ -21,6 +21,69 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# SRAM gates
+# A gate drives its macro's 25 fF clock pin alone, a few um away, with
+# 237 ps of slew at SS as an ICGx1, 64 ps as an ICGx4 and 54 ps as an
+# ICGx5, so every SRAM gate is sized to sram_gate_cell before the tree is
+# built. A slow SRAM clock also left hold repair buffering nets that are
+# critical for setup.
+set block [ord::get_db_block]
+set sram_gates [dict create]
+foreach pair $sram_clocks {
+    set driver [[lindex $pair 1] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    dict set sram_gates [[$driver getInst] getName] 1
+}
+set sram_gate_master [[ord::get_db] findMaster [primary_cell $sram_gate_cell]]
+dict for {name unused} $sram_gates {
+    [$block findInst $name] swapMaster $sram_gate_master
+}
+puts "cts: [dict size $sram_gates] SRAM gates sized to [$sram_gate_master getName]"
+
+# clock pins of registers, clock gates, SRAMs and hardened blocks
+proc clock_pin_slew {pin} {
+    return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc clock_pins {} {
+    set pins [dict create register {} gate {} SRAM {} block {}]
+    foreach pin [get_pins -hierarchical {*/CLK */clk */clk_char}] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set name [get_property $pin lib_pin_name]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            dict lappend pins register $pin
+        } elseif {[string match ICG* $master] && $name eq "CLK"} {
+            dict lappend pins gate $pin
+        } elseif {[string match fakeram* $master] && $name eq "clk"} {
+            dict lappend pins SRAM $pin
+        } elseif {$master in [hard_blocks] && $name eq "clk_char"} {
+            dict lappend pins block $pin
+        }
+    }
+    return $pins
+}
+
+proc report_clock_pins {label limit_ps} {
+    dict for {kind pins} [clock_pins] {
+        if {![llength $pins]} continue
+        set worst 0.0
+        set worst_pin ""
+        set over 0
+        foreach pin $pins {
+            set slew [clock_pin_slew $pin]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [get_full_name $pin]
+            }
+            if {$slew > $limit_ps} {
+                incr over
+            }
+        }
+        puts [format "%s: %s clock pins, worst %.1f ps at %s, %d of %d over %.0f ps" \
+            $label $kind $worst $worst_pin $over [llength $pins] $limit_ps]
+    }
+}
+
 # tree, in the level's own way where it has one
 configure_cts_characterization -max_slew $clock_max_slew_ps
 if {[file exists flow/$::env(DESIGN)/cts.tcl]} {
@@ -52,6 +115,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners "cts" $repair_corners
 report_clock_skew
+report_clock_pins cts $clock_max_slew_ps
 report_design_area
 
 save_stage cts

@@ -13,28 +13,6 @@ foreach inst $lanes {
     $pin disconnect
 }
 
-# SRAM gates
-# A gate whose SRAM is held off drives nothing, which is how these gates
-# are found here and again once the tree is built.
-set idle_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-        dict set idle_gates [$inst getName] 1
-    }
-}
-
-# The SRAM gates are sized up to ICGx4 before the tree is built. An ICGx1
-# drives the macro's 25 fF clock pin with 235 ps of slew at SS and clocks
-# the SRAM about 190 ps after its address registers, and hold repair then
-# puts its buffers on nets that are critical for setup.
-set sram_gate [[ord::get_db] findMaster [primary_cell ICGx4]]
-dict for {name unused} $idle_gates {
-    [$block findInst $name] swapMaster $sram_gate
-}
-puts "cts: [dict size $idle_gates] SRAM gates sized to [$sram_gate getName]"
-
 # The tree builder judges a leaf's wire at the M5 estimate, while the router
 # reaches the registers on M2 and M3, so leaf clusters are kept small enough
 # that no leaf wire is long on any layer. Within 20 um alone the builder
@@ -52,8 +30,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 # the other gates' subtrees, about 450 ps at SS. Every delay buffer that
 # feeds only such gates is bypassed again, so that the SRAM clock leaves
 # its gate at the register tree's depth.
-proc feeds_idle_gates {inst} {
-    global idle_gates
+proc feeds_sram_gates {inst} {
+    global sram_gates
     set net [[$inst findITerm Y] getNet]
     # a dummy load of the tree builder has no output net
     if {$net eq "NULL"} {
@@ -62,8 +40,8 @@ proc feeds_idle_gates {inst} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [$iterm getInst]
-        if {[dict exists $idle_gates [$load getName]]} continue
-        if {[string match BUF* [[$load getMaster] getName]] && [feeds_idle_gates $load]} continue
+        if {[dict exists $sram_gates [$load getName]]} continue
+        if {[string match BUF* [[$load getMaster] getName]] && [feeds_sram_gates $load]} continue
         return 0
     }
     return 1
@@ -71,7 +49,7 @@ proc feeds_idle_gates {inst} {
 
 set padding {}
 foreach inst [$block getInsts] {
-    if {[string match delaybuf_* [$inst getName]] && [feeds_idle_gates $inst]} {
+    if {[string match delaybuf_* [$inst getName]] && [feeds_sram_gates $inst]} {
         lappend padding $inst
     }
 }

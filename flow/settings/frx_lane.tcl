@@ -43,6 +43,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_slew_ps 60
+set sram_gate_cell ICGx5
 set repair_corners {SS FF}
 set setup_margin_ps 10
 set hold_margin_ps 10

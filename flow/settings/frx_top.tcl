@@ -55,6 +55,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_slew_ps 60
+set sram_gate_cell ICGx5
 set clock_cluster_diameter_um 20
 set clock_cluster_size 20
 set gate_cluster_diameter_um 60
