@@ -218,7 +218,7 @@ The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
 1. The lanes' clock pins are held off the tree with the SRAMs' pins.
 2. The register tree is built with leaf clusters at most 20 um across and of at most 20 registers (``clock_cluster_diameter_um``, ``clock_cluster_size``), and the clock gates' own tree with clusters at most 60 um across (``gate_cluster_diameter_um``). With the diameter bound alone the tree builder chose leaves of 30 registers, and in T14 seven of them reached 55 to 62 ps of slew at SS once routed. The gates' tree, left at the tree builder's default of 300 um, clocked u_frame_map/u_current_gate at 113.6 ps. The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
 3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
-4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Lanes that arrive more than 10 ps before the latest get BUFx2 cells on their clock pins.
+4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Below it every lane's branch has the same three BUFx12 cells and about the same wire (one halfway to its pair of lanes, one midway between the pair's clock pins, one at its own pin, at most about 78 um apart), so that the lanes arrive together at every corner. Lanes that still arrive more than 10 ps before the latest get BUFx2 cells on their clock pins. With one buffer for all four lanes, as in T16, repair_clock_nets gave the outer lanes wire buffers and the balance gave the inner ones BUFx2 cells. At the clock tree stage of T16 the lanes' pins then spread over 7.0 ps at SS but 19.7 ps at FF, while the branches built alike spread over 2.0 ps at SS and 1.7 ps at FF.
 5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (159.3 and 270.8 ps at SS, so 215.1 ps). The lane's registers average about 208 ps after the pin. Balanced against the maximum path, as before, the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing on every routed top.
 6. The clk_char registers on port paths are balanced for sign-off's port skew, which holds each of them within 45 ps of the mean arrival over all the clock's registers. They are found by tracing every port's net through any logic to the registers that its paths start or end at (147 in T16: the capture registers behind cap_data, cap_valid and cap_ready, trig_out, the reset synchronizer's first stage and the ends of the top's scan chains), with scan_en left out because it is constant in each mode. A port register more than 15 ps ahead of the mean of all clk_char registers gets a BUFx2 on its own clock pin, and the late ones are counted in the log. Up to T14 the stage balanced only the 77 registers reached through buffers against their own mean, while sign-off's mean over all 4,923 registers lay 15 to 20 ps earlier.
 

@@ -130,17 +130,42 @@ foreach iterm [$port_net getITerms] {
     $root setPlacementStatus PLACED
 }
 
-# lane branch
+# lane branches
 # The lanes hang on a buffer of their own off the port's net, so that
-# their clock pins never load the register tree's roots.
+# their clock pins never load the register tree's roots. Below it the
+# branches are built alike, with the same cells and about the same wire to
+# every lane: a buffer halfway to each pair of lanes, one midway between
+# the pair's clock pins and one at each pin, no wire longer than about
+# 80 um. Left to repair_clock_nets, the outer lanes got wire buffers and the
+# inner ones delay buffers, and u_lane3 arrived 10 to 18 ps after the other
+# lanes at FF while SS was nearly even.
 foreach pin $lane_pins {
     $pin connect $port_net
 }
 set lane_clock_pins [get_pins [lmap inst $lanes {string cat [$inst getName] /clk_char}]]
-insert_buffer -buffer_cell $clock_root_buffer -load_pins $lane_clock_pins \
-    -location [list [expr {double($root_x) / $dbu}] [expr {double($lane_top) / $dbu + 2.0}]] \
+set root_um [expr {double($root_x) / $dbu}]
+set branch_y [expr {double($lane_top) / $dbu + 2.0}]
+insert_buffer -buffer_cell $clock_root_buffer -load_pins $lane_clock_pins -location [list $root_um $branch_y] \
     -buffer_name clk_char_lanes_root -net_name clk_char_lanes
 set lanes_root [[[[lindex $lanes 0] findITerm clk_char] getNet] getFirstDriverInst]
+
+set ordered [lsort -real -index 1 [lmap inst $lanes {
+    lassign [[$inst findITerm clk_char] getAvgXY] found x y
+    list [$inst getName] [expr {double($x) / $dbu}]
+}]]
+foreach {first second} $ordered side {west east} {
+    set pins [get_pins [list [lindex $first 0]/clk_char [lindex $second 0]/clk_char]]
+    set middle [expr {([lindex $first 1] + [lindex $second 1]) / 2.0}]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location [list [expr {($root_um + $middle) / 2.0}] $branch_y] \
+        -buffer_name clk_char_lanes_${side}_trunk -net_name clk_char_lanes_${side}_trunk
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $pins -location [list $middle $branch_y] \
+        -buffer_name clk_char_lanes_${side} -net_name clk_char_lanes_${side}
+}
+foreach pair $ordered {
+    lassign $pair name x
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $name/clk_char] -location [list $x $branch_y] \
+        -buffer_name ${name}_clock -net_name ${name}_clock
+}
 repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
