@@ -7,14 +7,6 @@ set_dont_use [concat $dont_use $resize_dont_use]
 set reports $::env(OUT)/reports
 file mkdir $reports
 
-# The clock tree stage's cells are mirrored here rather than in that stage.
-# optimize_mirroring visits nets of equal wire length in the order of a map
-# keyed by their addresses, and once a session has built and repaired a
-# tree those addresses differ run to run, so other cells were flipped. On a
-# database just loaded the order is that of the file.
-optimize_mirroring
-check_placement -verbose
-
 # global route, which stops on any overflow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
