@@ -186,7 +186,7 @@ The tree is built with the SS and FF Liberty loaded, and SS drives the tree buil
 
 Every SRAM's clock pin is disconnected from its wrapper's clock gate while the tree is built and reconnected afterwards. The gate then hangs on the register tree like any other clock gate, and the tree builder never gives the macros a tree of their own, which would clock them well before their registers. Every SRAM gate is sized to ``sram_gate_cell`` (ICGx5) at both levels before the tree is built. The gate drives the macro's 25 fF clock pin alone, and at SS an ICGx1 does so with 237 ps of slew, an ICGx4 with 64 ps and an ICGx5 with 54 ps.
 
-The stage ends by reporting the worst slew at SS of each kind of clock pin (registers, clock gates, SRAMs and the lanes in the top) against ``clock_max_slew_ps``, from placement parasitics. On the placed databases of R12 and T16 it reads as follows at commit COMMIT.
+The stage ends by reporting the worst slew at SS of each kind of clock pin (registers, clock gates, SRAMs and the lanes in the top) against ``clock_max_slew_ps``, from placement parasitics. On the placed databases of R12 and T16 it reads as follows at commit 491d48d.
 
 ==========  ==============  ==============  =====================================================
 Kind        Lane            Top             Worst pin of the top
@@ -194,10 +194,10 @@ Kind        Lane            Top             Worst pin of the top
 registers   29.0 ps         61.1 ps (5)     u_frame_map/g_bank[3].index[4]$_DFFE_PP_/CLK
 gates       42.8 ps         99.8 ps (3)     u_frame_map/u_current_gate/u_icg/CLK
 SRAMs       55.1 ps         54.4 ps         u_refgen/u_row_table/u_high/u_macro/clk
-lanes                       73.6 ps (2)     u_lane0/clk_char
+lanes                       16.7 ps         u_lane1/clk_char
 ==========  ==============  ==============  =====================================================
 
-The count of pins over 60 ps is given in parentheses. With ICGx1 gates the lane's SRAM pins read 237 ps, and with ICGx4 gates the top's read 64.2 ps. The top's slow gate pins and lane pins lie on long wires of the gates' tree and of the lanes' branch, which the stage does not yet shorten.
+The count of pins over 60 ps is given in parentheses. With ICGx1 gates the lane's SRAM pins read 237 ps, and with ICGx4 gates the top's read 64.2 ps. The top's slow gate pins lie on leaves of the gates' tree that span up to 159 um (u_frame_map/u_current_gate stands 121 um from its BUFx8), and its slow registers on one gated leaf of the frame map, which the stage does not yet shorten. The eco stage repairs register pins over 60 ps once routed.
 
 Once the tree is built, ``clock_tree_built`` is set and the level's SDC is read again, so that the port budgets count from the mean arrival at the registers. Setup and then hold are repaired with both corners loaded.
 
@@ -227,7 +227,7 @@ The registers that face a lane are found by following the lane pin's net through
 Routing
 -------
 
-The global route stage first mirrors cells to shorten their nets (optimize_mirroring), on the clock tree stage's database as it is loaded. The tool visits nets of equal length in the order of a map keyed by their memory addresses. In a session that has built and repaired a tree, those addresses differ from run to run, and two runs of the top's clock tree stage on T16's placed database at eight threads wrote three or four frame map cells in other orientations. A freshly loaded database gives the same order every time, so the clock tree stage does not mirror.
+Cells are mirrored to shorten their nets (optimize_mirroring) only in the placed stage, on the database as loaded. The tool visits nets of equal length in the order of a map keyed by their memory addresses, so its result can change with anything that moves the session's allocations. Run at the end of the clock tree stage, after the tree is built and repaired on eight threads, it flipped three or four frame map cells from run to run on T16's placed database. Run first in the global route stage on a freshly loaded database, it mirrored 10,950 cells in the build folder and 10,947 in the repeat check's folder. Neither stage mirrors, at a cost of about 1.3% of the top's half-perimeter wire length (239,107 against 235,904 um at the end of T16's clock tree stage).
 
 Signals are routed globally on M2 to M6 (``signal_layers``) and clocks on M4 to M6 (``clock_layers``), with every layer's capacity reduced by 0.25. M1 carries only the cells' own pins. Global routing stops on any overflow. Setup and hold are repaired again with global-route parasitics before the design is committed to detailed routing, so a run is judged at ``grouted``. The kit's technology LEF has no antenna rules and no diode cell, so only ``check_antennas`` is run.
 
@@ -263,14 +263,19 @@ views          the lane's LEF and SS, TT and FF Liberty     bytes
 
 OpenROAD databases and DEF carry no time stamp, so they are compared byte for byte. KLayout writes the time of writing into every library and structure header of a stream, and only those dates are set aside. When a database differs, both are written as DEF and the first differing lines are printed. A stage fails when one of its inputs or the build's files is missing or empty, when it stops with an error, or when it writes a file that is missing or differs.
 
-Both checks below ran at eight threads on T16's placed database, two runs each.
+The checks below ran at eight threads on the databases of R12 and T16, each rerun compared with the database that the same scripts had written in the build folder.
 
-==================  ===================================  ==============================================
-Scripts             Result                               Differences
-==================  ===================================  ==============================================
-e3ba524 (1.0)       FAIL (run 1), PASS (run 2)           3 DEF lines, cell orientations in u_frame_map
-f6c04bf             PASS, PASS                           none
-==================  ===================================  ==============================================
+==============  =========  ============  =============================================================
+Stage           Scripts    Result        Differences
+==============  =========  ============  =============================================================
+top cts         e3ba524    FAIL, PASS    3 DEF lines, cell orientations in u_frame_map
+top cts         f6c04bf    PASS, PASS    none
+top cts         491d48d    PASS, PASS    none
+lane cts        491d48d    PASS, PASS    none
+top placed      491d48d    PASS          none
+top grouted     f6c04bf    FAIL, FAIL    791 DEF lines, 10,947 cells mirrored against the build's 10,950
+top grouted     5499b03    PASS          none
+==============  =========  ============  =============================================================
 
 Lane port budgets
 =================
