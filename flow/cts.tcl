@@ -84,6 +84,94 @@ proc report_clock_pins {label limit_ps} {
     }
 }
 
+# A clock net with a pin over the limit has its buffer moved to the centre
+# of its sinks when it drives only sinks and stands away from them.
+# Otherwise the farther half of its sinks moves onto a new buffer halfway
+# between the driver and them, so that neither wire is longer than about
+# half the old one. A dummy load of the tree builder has no output net and
+# counts as neither sink nor buffer.
+proc is_dummy_load {pin} {
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[llength [get_nets -quiet -of_objects $other]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc pin_xy {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    return [list $x $y]
+}
+
+proc repair_clock_pins {label limit_ps kinds} {
+    global block clock_root_buffer
+    set dbu [$block getDbUnitsPerMicron]
+    set_propagated_clock [all_clocks]
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set nets [dict create]
+        dict for {kind pins} [clock_pins] {
+            if {$kind ni $kinds} continue
+            foreach pin $pins {
+                if {[clock_pin_slew $pin] > $limit_ps} {
+                    set net [get_nets -of_objects $pin]
+                    dict set nets [get_full_name $net] $net
+                }
+            }
+        }
+        if {![dict size $nets]} break
+        set moved 0
+        set index 0
+        dict for {name net} $nets {
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} continue
+            set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            lassign [pin_xy $driver] driver_x driver_y
+            set leaf 1
+            set sinks {}
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+                    if {![is_dummy_load $pin]} {
+                        set leaf 0
+                    }
+                    continue
+                }
+                lassign [pin_xy $pin] x y
+                lappend sinks [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+            }
+            if {![llength $sinks]} continue
+            set xs [lmap sink $sinks {lindex $sink 1}]
+            set ys [lmap sink $sinks {lindex $sink 2}]
+            set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+            set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+            if {$leaf && abs($x - $driver_x) + abs($y - $driver_y) > 10.0 * $dbu
+                && [string match BUF* [[$buffer getMaster] getName]]} {
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                incr moved
+                continue
+            }
+            set sinks [lsort -integer -decreasing -index 0 $sinks]
+            set far [lrange $sinks 0 [expr {max(1, [llength $sinks] / 2) - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach sink $far {
+                incr sum_x [lindex $sink 1]
+                incr sum_y [lindex $sink 2]
+            }
+            set x [expr {($driver_x + double($sum_x) / [llength $far]) / 2.0 / $dbu}]
+            set y [expr {($driver_y + double($sum_y) / [llength $far]) / 2.0 / $dbu}]
+            set name clock_pin_${round}_${index}_
+            insert_buffer -buffer_cell $clock_root_buffer -load_pins [lmap sink $far {lindex $sink 3}] \
+                -location [list $x $y] -buffer_name $name -net_name $name
+            incr index
+        }
+        puts "$label: pin slew round $round, [dict size $nets] clock nets over $limit_ps ps, $moved buffers moved to their sinks, $index inserted"
+    }
+    estimate_parasitics -placement
+}
+
 # tree, in the level's own way where it has one
 configure_cts_characterization -max_slew $clock_max_slew_ps
 if {[file exists flow/$::env(DESIGN)/cts.tcl]} {

@@ -167,8 +167,15 @@ foreach pair $ordered {
         -buffer_name ${name}_clock -net_name ${name}_clock
 }
 repair_clock_nets
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# gate leaves
+# Clock gate pins are brought to 50 ps here, because the balancing and
+# repair that follow raised one from 59 to 61.3 ps at SS. Register leaves
+# are left to the eco stage, since splitting them here delayed port
+# registers to 39 ps from the mean. The repair must come after the lanes'
+# pins are connected, as a raw connect after an estimate stops the next
+# insert_buffer (EST-0104).
+repair_clock_pins cts $gate_slew_target_ps {gate SRAM}
 
 # lane insertion delay at the slow corner
 # The lane's registers sit between its view's shortest and longest clock

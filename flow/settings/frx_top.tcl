@@ -59,6 +59,7 @@ set sram_gate_cell ICGx5
 set clock_cluster_diameter_um 20
 set clock_cluster_size 20
 set gate_cluster_diameter_um 60
+set gate_slew_target_ps 50
 set repair_corners {SS FF}
 set setup_margin_ps 10
 set hold_margin_ps 10
