@@ -186,18 +186,18 @@ The tree is built with the SS and FF Liberty loaded, and SS drives the tree buil
 
 Every SRAM's clock pin is disconnected from its wrapper's clock gate while the tree is built and reconnected afterwards. The gate then hangs on the register tree like any other clock gate, and the tree builder never gives the macros a tree of their own, which would clock them well before their registers. Every SRAM gate is sized to ``sram_gate_cell`` (ICGx5) at both levels before the tree is built. The gate drives the macro's 25 fF clock pin alone, and at SS an ICGx1 does so with 237 ps of slew, an ICGx4 with 64 ps and an ICGx5 with 54 ps.
 
-The stage ends by reporting the worst slew at SS of each kind of clock pin (registers, clock gates, SRAMs and the lanes in the top) against ``clock_max_slew_ps``, from placement parasitics. On the placed databases of R12 and T16 it reads as follows at commit 491d48d.
+The stage ends by reporting the worst slew at SS of each kind of clock pin (registers, clock gates, SRAMs and the lanes in the top) against ``clock_max_slew_ps``, from placement parasitics. On the placed databases of R12 and T16 it reads as follows, the lane's at commit 491d48d and the top's at 7edc2a7.
 
 ==========  ==============  ==============  =====================================================
 Kind        Lane            Top             Worst pin of the top
 ==========  ==============  ==============  =====================================================
 registers   29.0 ps         61.1 ps (5)     u_frame_map/g_bank[3].index[4]$_DFFE_PP_/CLK
-gates       42.8 ps         99.8 ps (3)     u_frame_map/u_current_gate/u_icg/CLK
-SRAMs       55.1 ps         54.4 ps         u_refgen/u_row_table/u_high/u_macro/clk
+gates       42.8 ps         51.5 ps         u_frame_map/g_bank[0].u_bank/u_gate/u_icg/CLK
+SRAMs       55.1 ps         54.3 ps         u_refgen/u_row_table/u_high/u_macro/clk
 lanes                       16.7 ps         u_lane1/clk_char
 ==========  ==============  ==============  =====================================================
 
-The count of pins over 60 ps is given in parentheses. With ICGx1 gates the lane's SRAM pins read 237 ps, and with ICGx4 gates the top's read 64.2 ps. The top's slow gate pins lie on leaves of the gates' tree that span up to 159 um (u_frame_map/u_current_gate stands 121 um from its BUFx8), and its slow registers on one gated leaf of the frame map, which the stage does not yet shorten. The eco stage repairs register pins over 60 ps once routed.
+The count of pins over 60 ps is given in parentheses. With ICGx1 gates the lane's SRAM pins read 237 ps, and with ICGx4 gates the top's read 64.2 ps. At T16's clock tree stage the top's gate pins read up to 99.8 ps, on leaves of the gates' tree that span up to 159 um (u_frame_map/u_current_gate stood 121 um from its BUFx8). The top's stage therefore repairs gate and SRAM clock pins to 50 ps (``gate_slew_target_ps``) once the lanes' branches are built. A leaf buffer that drives only sinks and stands more than 10 um from their centre is moved there, and otherwise the farther half of the net's sinks moves onto a new BUFx12 halfway between the driver and them. The five slow registers share one gated leaf of the frame map. They are left to the eco stage, which repairs register pins over 60 ps once routed, because the same repair at the clock tree stage left a port register 39.1 ps from the mean.
 
 Once the tree is built, ``clock_tree_built`` is set and the level's SDC is read again, so that the port budgets count from the mean arrival at the registers. Setup and then hold are repaired with both corners loaded.
 
@@ -271,6 +271,7 @@ Stage           Scripts    Result        Differences
 top cts         e3ba524    FAIL, PASS    3 DEF lines, cell orientations in u_frame_map
 top cts         f6c04bf    PASS, PASS    none
 top cts         491d48d    PASS, PASS    none
+top cts         7edc2a7    PASS, PASS    none
 lane cts        491d48d    PASS, PASS    none
 top placed      491d48d    PASS          none
 top grouted     f6c04bf    FAIL, FAIL    791 DEF lines, 10,947 cells mirrored against the build's 10,950

@@ -170,9 +170,9 @@ repair_clock_nets
 
 # gate leaves
 # Clock gate pins are brought to 50 ps here, because the balancing and
-# repair that follow raised one from 59 to 61.3 ps at SS. Register leaves
-# are left to the eco stage, since splitting them here delayed port
-# registers to 39 ps from the mean. The repair must come after the lanes'
+# repair that follow took one from under 60 to 61.3 ps at SS. Register leaves
+# are left to the eco stage, since splitting them here left a port
+# register 39.1 ps from the mean. The repair must come after the lanes'
 # pins are connected, as a raw connect after an estimate stops the next
 # insert_buffer (EST-0104).
 repair_clock_pins cts $gate_slew_target_ps {gate SRAM}
