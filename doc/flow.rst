@@ -276,6 +276,7 @@ lane cts        491d48d    PASS, PASS    none
 top placed      491d48d    PASS          none
 top grouted     f6c04bf    FAIL, FAIL    791 DEF lines, 10,947 cells mirrored against the build's 10,950
 top grouted     5499b03    PASS          none
+top grouted     da16fd7    PASS          none
 ==============  =========  ============  =============================================================
 
 Lane port budgets
