@@ -15,16 +15,14 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# core from the netlist's area, with the scan flops already in
+# cell and macro area, with the scan flops already in
 set cell_area 0.0
 set macro_area 0.0
-set macro_height 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        set macro_height [expr {max($macro_height, double([$master getHeight]) / $dbu)}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -48,21 +46,42 @@ if {[info exists outline_aspect]} {
     if {$core_height < $needed} {
         error [format "floorplan: a %.1f um core is too low for the south row, the blocks and the strip (%.1f um)" $core_height $needed]
     }
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 } else {
-    set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-    set core_width [expr {sqrt($core_area / $core_aspect)}]
-    set core_height [expr {$core_aspect * $core_width}]
-
-    # the tallest macro needs its halo and a few rows of taps above or below it
-    set core_height [expr {max($core_height, $macro_height + 2 * $macro_halo_um + 5 * $row_height)}]
+    # die on the site and row grid, core inside the margin
+    set margin_sites [expr {round($core_margin_um / $site_width)}]
+    set margin_rows [expr {round($core_margin_um / $row_height)}]
+    set core_width [expr {($die_sites - 2 * $margin_sites) * $site_width}]
+    set core_height [expr {($die_rows - 2 * $margin_rows) * $row_height}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_um}]
 set die_height [expr {$core_height + 2 * $core_margin_um}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-    $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
+
+if {![info exists outline_aspect]} {
+    # the die area goal is the sign-off limit itself
+    set limits_file signoff/$::env(DESIGN).limits.toml
+    set handle [open $limits_file]
+    set limits [read $handle]
+    close $handle
+    if {![regexp {figure = "die_area_um2"\s*\nmax = ([0-9.]+)} $limits -> area_cap]} {
+        error "floorplan: no die_area_um2 goal in $limits_file"
+    }
+    set die_area [expr {$die_width * $die_height}]
+    puts [format "floorplan: die %.3f x %.3f um (%d sites by %d rows), %.1f um2 against %.1f um2" \
+        $die_width $die_height [expr {round($die_width / $site_width)}] [expr {round($die_height / $row_height)}] \
+        $die_area $area_cap]
+    if {$die_area > $area_cap} {
+        error [format "floorplan: die area %.1f um2 exceeds the goal of %.1f um2" $die_area $area_cap]
+    }
+    if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+        error [format "floorplan: utilization %.1f%% is not within %.1f points of %.0f%%" \
+            [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $core_utilization}]]
+    }
+}
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \
