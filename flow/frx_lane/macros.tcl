@@ -43,12 +43,13 @@ foreach inst $maps {
 }
 set map_right [expr {$x - $map_channel_um}]
 
-# block buffer back to back on the data path, pins facing west and east
+# block buffer back to back on the data path, pins facing west and east,
+# centred in the core east of the lane map so that the decoder surrounds it
+# and the input logic lies between it and the phy pins
 # The pair abuts, because a gap narrower than two halos leaves slivers of
 # rows that the power grid cannot repair.
 lassign [macro_size [lindex $buffers 0]] width height
-set centre [expr {$core_left + $buffer_centre * ($core_right - $core_left)}]
-set centre [expr {max($centre, $map_right + $map_channel_um + $width)}]
+set centre [expr {($map_right + $macro_halo_um + $core_right) / 2}]
 set y [expr {($core_bottom + $core_top - $height) / 2}]
 put_macro [lindex $buffers 0] [expr {$centre - $width}] $y R0
 set abutment [expr {double([[[lindex $buffers 0] getBBox] xMax]) / $dbu}]
