@@ -8,20 +8,21 @@ set abc_delay_ps 900
 set synth_blackboxes {}
 
 # floorplan
-set core_utilization 0.52
-set core_aspect 0.36
+set die_sites 2592
+set die_rows 219
 set core_margin_um 1.08
+set core_utilization 0.52
+set utilization_tolerance 0.005
 set tap_distance_um 25
 
 # macros
 set macro_halo_um 2.16
 set map_channel_um 8.64
-set buffer_centre 0.60
 
 # pins
 set pin_layers {M4 M5}
 set pin_spacing_um 0.576
-set north_pin_span {0.50 0.95}
+set north_pin_span {0.50 0.98}
 set south_pin_span {0.30 0.80}
 set scan_pin_span {0.15 0.28}
 
