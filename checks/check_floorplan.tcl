@@ -202,6 +202,51 @@ foreach bterm [$block getBTerms] {
 }
 puts "check_floorplan: $pin_count ports on their sides"
 
+# lane outline and north pin grid
+# The top gives every lane pin its own M5 track through the strip and puts
+# its straps between them, so the north pins must share one position on the
+# pin pitch and stand on the M5 tracks.
+if {$level eq "frx_lane"} {
+    set site [[lindex [$block getRows] 0] getSite]
+    set sites [expr {double([$die dx]) / [$site getWidth]}]
+    set rows [expr {double([$die dy]) / [$site getHeight]}]
+    puts [format "check_floorplan: die %.3f x %.3f um, %.2f sites by %.2f rows, %.1f um2" \
+        [um [$die dx]] [um [$die dy]] $sites $rows [expr {[um [$die dx]] * [um [$die dy]]}]]
+    if {$sites != $die_sites || $rows != $die_rows} {
+        fault [format "die is %.2f sites by %.2f rows, not %d by %d" $sites $rows $die_sites $die_rows]
+    }
+
+    set pitch [expr {round($pin_spacing_um * $dbu)}]
+    set track_pitch [expr {round(0.048 * $dbu)}]
+    set track_offset [expr {round(0.012 * $dbu)}]
+    set phases {}
+    set north_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [side $bterm] ne "north" || [$bterm getName] eq "clk_char"} continue
+        incr north_pins
+        set x [centre_x $bterm]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} {
+                    fault "port [$bterm getName] is on [[$box getTechLayer] getName], not M5"
+                }
+            }
+        }
+        if {($x - $track_offset) % $track_pitch} {
+            fault [format "port %s at x %.3f um is off the M5 tracks" [$bterm getName] [um $x]]
+        }
+        dict lappend phases [expr {$x % $pitch}] [$bterm getName]
+    }
+    set offsets {}
+    foreach phase [dict keys $phases] {
+        lappend offsets [format %.3f [um $phase]]
+    }
+    puts [format "check_floorplan: %d north pins at %s um on the %.3f um pitch" $north_pins [join $offsets ", "] $pin_spacing_um]
+    if {[dict size $phases] != 1} {
+        fault "north pins take [dict size $phases] positions on the pin pitch, not one"
+    }
+}
+
 # scan chains
 set synchronizers {}
 set handle [open $sync_file]

@@ -23,6 +23,9 @@ Rule                   Limit
 utilization            lane 47% to 57%, top 51% to 61%, cells and macros over the core
 macro keep-out         no cell and no row within ``macro_halo_um`` (2.16 um) of a macro
 lane pins              ``phy_*`` and ``scan_*`` on the south edge, every other port on the north edge
+lane outline           exactly ``die_sites`` by ``die_rows`` of the placement site
+lane north pins        every north port except ``clk_char`` on M5, on the M5 tracks (0.012 um plus a
+                       multiple of 0.048 um) and at one position on the ``pin_spacing_um`` pitch
 top pins               a lane's phy and scan ports (chains 4n to 4n+3) south under u_lane\ *n*,
                        ``clk_char`` and ``rst_char_n`` south in the middle fifth, ``cap_*`` and
                        ``trig_out`` north within ``capture_pin_span``, ``pclk``, ``preset_n``,
@@ -109,8 +112,9 @@ Input                                  Check                Seen to fail with
                                                             a pattern table in R180, cap_valid on the west edge, chains
                                                             16 and 20 with swapped first scan inputs (each holds flops of
                                                             the other clock)
-``floorplan_lane.tcl``                 floorplan, lane      a cell in the halo of both block buffers, lane_valid routed
-                                                            on M8
+``floorplan_lane.tcl``                 floorplan, lane      a cell in the halo of both block buffers, lane_valid one M5
+                                                            track east (north pins at 0.156 and 0.204 um on the pitch),
+                                                            lane_valid routed on M8
 ``floorplan_synchronizers.txt``        floorplan, top       chains 16 and 17 end on ``stage[0]`` of a listed instance
 ``four_state_lock.patch``              four-state           lane lock state without reset, lane_locked and lane_event[5]
                                                             X on all 441 samples

@@ -21,3 +21,13 @@ $encoder newPath [$tech findLayer M8] ROUTED
 $encoder addPoint [expr {10 * $dbu}] [expr {10 * $dbu}]
 $encoder addPoint [expr {20 * $dbu}] [expr {10 * $dbu}]
 $encoder end
+
+# lane_valid moved one M5 track east, off the pitch of the other north pins
+foreach bpin [[$block findBTerm lane_valid] getBPins] {
+    foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set moved [list [expr {[$box xMin] + round(0.048 * $dbu)}] [$box yMin] [expr {[$box xMax] + round(0.048 * $dbu)}] [$box yMax]]
+    }
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer {*}$moved
+}
