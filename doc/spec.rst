@@ -295,6 +295,21 @@ die area goal (um2)       8,290                76,650                           
 
 S14 is the lane's sign-off on layout R12 and S16 the top's on layout T16, both made with the scripts of commit c23d7d6. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. S14 and S16 checked their levels against these planned sizes and area goals, and both levels meet them.
 
+Release 1.1 keeps the lane's area and its 52% start and makes the lane taller and narrower, so that the top's 5:1 outline shrinks. The lane die is set on the placement grid of 0.054 um sites and 0.270 um rows. At 219 rows (59.130 um) the top's outline closes only for lanes of 2,590 to 2,596 sites, and 2,592 sites are used. At 220 rows (59.400 um) the area goal allows at most 2,584 sites, too few for the top. The core margin of 1.08 um (20 sites, 4 rows) stays as it was.
+
+==================  ===================  =================================================
+Figure              frx_lane 1.1         Source
+==================  ===================  =================================================
+die                 2,592 x 219          sites by rows
+die (um)            139.968 x 59.130     floorplan stage
+die area (um2)      8,276.3              against the goal of 8,290
+core (um)           137.808 x 56.970     floorplan stage
+cells, macros       1,949.3 + 2,126.8    scan netlist (um2)
+utilization         51.9%                start of 52%, held to within 0.5 points
+==================  ===================  =================================================
+
+The figures are those of the floorplan log of the release 1.1 lane trial. The floorplan stage stops when the die exceeds the area goal of the sign-off limits or the utilization leaves the start by more than 0.5 points.
+
 Floorplan
 =========
 
@@ -314,7 +329,7 @@ north strip      59.9 um                pipes, aligner, rebuild, reference gener
 
 Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane on its own M5 track, straight through the strip or the south row. Every lane is therefore moved west from its nominal place, by less than one pin pitch, until its pins share one position on that pitch with the other lanes' (mirrored lanes included), and the top's M5 straps stand at nine pin pitches (5.184 um) midway between pin tracks. The channels then come to 4.05, 3.80 and 4.05 um instead of 4.32 um.
 
-Inside a lane, data flows from the south pins through decode and the block buffer macros at 60% of the width to the north pins, and the lane map macros stand at the west edge away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
+Inside a lane, data flows from the south pins through input and descrambler logic to the block buffer macros and on to the north pins, which stand toward the lane's east end. The two block buffer macros stand back to back, centred in the core east of the lane map and vertically in the middle, so that the decoder surrounds them. The lane map macros stand at the west edge, flush with the north side and away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 
 Clocking
 ========
