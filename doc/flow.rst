@@ -116,23 +116,23 @@ Synthesis keeps every module of the level, so registers keep their names and equ
 Floorplan
 ---------
 
-The lane core is sized from the area of the scan netlist, standard cells and macros together, at 52% utilization and a height of 0.36 times its width, on a 1.08 um margin. The top takes its width from the row of four lanes and its height from the 5:1 outline.
+The lane die is set in the settings as ``die_sites`` by ``die_rows`` of the placement site (2,592 by 219), and its core lies inside a 1.08 um margin. The floorplan stage prints the die, the core, the utilization of the scan netlist's cells and macros and the die area against the goal of the sign-off limits, and it stops when the area exceeds the goal or the utilization leaves the 52% start by more than ``utilization_tolerance`` (0.5 points). The top takes its width from the row of four lanes and its height from the 5:1 outline.
 
 =====================  ====================================================================
 Quantity               Rule
 =====================  ====================================================================
-lane core              (cell area + 2,127 um2 of macros) / 0.52, height 0.36 x width
+lane die               2,592 sites of 0.054 um by 219 rows of 0.270 um, core 1.08 um inside
 top width              4 lane widths + 3 channels of 4.32 um + 2 x 2.16 um + 2 x 1.08 um
 top height             top width / 5
 north strip            top core height - 4.32 um south row - lane height - 2.16 um halo
 =====================  ====================================================================
 
-The strip must be at least 48 um tall, and the floorplan stage stops otherwise. With lane dies of w by h um that needs 0.8 w - h of at least 52.7 um, which sets the lane's height ratio of 0.36. The first synthesis of the lane gives 1,949 um2 of cells after the scan swap, so the sizes are as follows.
+The strip must be at least 48 um tall, and the floorplan stage stops otherwise. With lane dies of w by h um that needs 0.8 w - h of at least 52.7 um. The first synthesis of the lane gives 1,949 um2 of cells after the scan swap, so the sizes are as follows.
 
 ==========  ======================  =====================  ============
 Level       Core (um)               Die (um)               Utilization
 ==========  ======================  =====================  ============
-frx_lane    147.582 x 53.190        149.742 x 55.350       51.9%
+frx_lane    137.808 x 56.970        139.968 x 59.130       51.9%
 frx_top     616.302 x 121.770       618.462 x 123.930      56.3%
 ==========  ======================  =====================  ============
 
@@ -141,13 +141,13 @@ The top's utilization counts the lanes and SRAMs as macros. Its north strip is 5
 Macros and pins
 ---------------
 
-In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back at 60% of the core width, halfway up, on the path from the phy pins to the north pins, with their pins facing west and east. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 120 um centre region with their pins east, and the four frame map banks east of it with their pins west, all flush with the north edge in R0 or MY.
+In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back halfway up, centred in the part of the core east of the lane map and its halo, with their pins facing west and east. The decoder then surrounds them, and the input and descrambler logic lies between them and the phy pins. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 120 um centre region with their pins east, and the four frame map banks east of it with their pins west, all flush with the north edge in R0 or MY.
 
 =========  ===============================================================================
 Level      Pins
 =========  ===============================================================================
 frx_lane   clk_char at the centre of the north edge, the other register bus, aligner and lane
-           outputs between 50% and 95% of the north edge, phy_char and phy_valid in bit order
+           outputs between 50% and 98% of the north edge, phy_char and phy_valid in bit order
            between 30% and 80% of the south edge, scan ports between 15% and 28% of it
 frx_top    clk_char and rst_char_n at the centre of the south edge, each lane's phy and scan
            ports under that lane's own pins, cap_* and trig_out in the middle fifth of the
