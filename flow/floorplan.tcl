@@ -44,9 +44,16 @@ if {[info exists outline_aspect]} {
     set count [llength $blocks]
     set core_width [expr {$count * $block_width + ($count - 1) * $lane_channel_um + 2 * $lane_side_um}]
     set core_height [expr {($core_width + 2 * $core_margin_um) / $outline_aspect - 2 * $core_margin_um}]
+
+    # The outline leaves only a fraction of a row above the strip's minimum,
+    # so the slack is taken on the row grid, as the core will be cut.
     set needed [expr {$south_row_um + $block_height + $macro_halo_um + $strip_min_um}]
-    if {$core_height < $needed} {
-        error [format "floorplan: a %.1f um core is too low for the south row, the blocks and the strip (%.1f um)" $core_height $needed]
+    set grid_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+    set height_slack [expr {$grid_height - $needed}]
+    puts [format "floorplan: core height %.3f um on the row grid, %.3f um needed for the south row, the blocks, the halo and the strip, slack %.3f um" \
+        $grid_height $needed $height_slack]
+    if {$height_slack < 0} {
+        error [format "floorplan: a %.3f um core is too low for the south row, the blocks and the strip (%.3f um)" $grid_height $needed]
     }
 } else {
     set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
@@ -56,8 +63,10 @@ if {[info exists outline_aspect]} {
     # the tallest macro needs its halo and a few rows of taps above or below it
     set core_height [expr {max($core_height, $macro_height + 2 * $macro_halo_um + 5 * $row_height)}]
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# A width that is a whole number of sites divides to a hair above it in
+# floating point, so the rounding allows for that and adds no extra site.
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_um}]
 set die_height [expr {$core_height + 2 * $core_margin_um}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
