@@ -35,344 +35,312 @@ report = "build/signoff/frx_lane/report.json"
 # Each lane counts with the power of its own sign-off run.
 [power]
 sources.VDD = [
-    ["M9", 10.880, 10.965],
-    ["M9", 10.880, 14.965],
-    ["M9", 10.880, 18.965],
-    ["M9", 10.880, 22.965],
-    ["M9", 70.280, 10.965],
-    ["M9", 70.280, 14.965],
-    ["M9", 70.280, 18.965],
-    ["M9", 70.280, 22.965],
-    ["M9", 129.680, 10.965],
-    ["M9", 129.680, 14.965],
-    ["M9", 129.680, 18.965],
-    ["M9", 129.680, 22.965],
-    ["M9", 189.080, 10.965],
-    ["M9", 189.080, 14.965],
-    ["M9", 189.080, 18.965],
-    ["M9", 189.080, 22.965],
-    ["M9", 248.480, 10.965],
-    ["M9", 248.480, 14.965],
-    ["M9", 248.480, 18.965],
-    ["M9", 248.480, 22.965],
-    ["M9", 307.880, 10.965],
-    ["M9", 307.880, 14.965],
-    ["M9", 307.880, 18.965],
-    ["M9", 307.880, 22.965],
-    ["M9", 367.280, 10.965],
-    ["M9", 367.280, 14.965],
-    ["M9", 367.280, 18.965],
-    ["M9", 367.280, 22.965],
-    ["M9", 426.680, 10.965],
-    ["M9", 426.680, 14.965],
-    ["M9", 426.680, 18.965],
-    ["M9", 426.680, 22.965],
-    ["M9", 491.480, 10.965],
-    ["M9", 491.480, 14.965],
-    ["M9", 491.480, 18.965],
-    ["M9", 491.480, 22.965],
-    ["M9", 550.880, 10.965],
-    ["M9", 550.880, 14.965],
-    ["M9", 550.880, 18.965],
-    ["M9", 550.880, 22.965],
-    ["M9", 610.280, 10.965],
-    ["M9", 610.280, 14.965],
-    ["M9", 610.280, 18.965],
-    ["M9", 610.280, 22.965],
-    ["M9", 37.880, 40.965],
-    ["M9", 37.880, 44.965],
-    ["M9", 37.880, 48.965],
-    ["M9", 37.880, 52.965],
-    ["M9", 97.280, 40.965],
-    ["M9", 97.280, 44.965],
-    ["M9", 97.280, 48.965],
-    ["M9", 97.280, 52.965],
-    ["M9", 156.680, 40.965],
-    ["M9", 156.680, 44.965],
-    ["M9", 156.680, 48.965],
-    ["M9", 156.680, 52.965],
-    ["M9", 221.480, 40.965],
-    ["M9", 221.480, 44.965],
-    ["M9", 221.480, 48.965],
-    ["M9", 221.480, 52.965],
-    ["M9", 280.880, 40.965],
-    ["M9", 280.880, 44.965],
-    ["M9", 280.880, 48.965],
-    ["M9", 280.880, 52.965],
-    ["M9", 340.280, 40.965],
-    ["M9", 340.280, 44.965],
-    ["M9", 340.280, 48.965],
-    ["M9", 340.280, 52.965],
-    ["M9", 399.680, 40.965],
-    ["M9", 399.680, 44.965],
-    ["M9", 399.680, 48.965],
-    ["M9", 399.680, 52.965],
-    ["M9", 459.080, 40.965],
-    ["M9", 459.080, 44.965],
-    ["M9", 459.080, 48.965],
-    ["M9", 459.080, 52.965],
-    ["M9", 518.480, 40.965],
-    ["M9", 518.480, 44.965],
-    ["M9", 518.480, 48.965],
-    ["M9", 518.480, 52.965],
-    ["M9", 577.880, 40.965],
-    ["M9", 577.880, 44.965],
-    ["M9", 577.880, 48.965],
-    ["M9", 577.880, 52.965],
-    ["M9", 10.880, 70.965],
-    ["M9", 10.880, 74.965],
-    ["M9", 10.880, 78.965],
-    ["M9", 10.880, 82.965],
-    ["M9", 70.280, 70.965],
-    ["M9", 70.280, 74.965],
-    ["M9", 70.280, 78.965],
-    ["M9", 70.280, 82.965],
-    ["M9", 129.680, 70.965],
-    ["M9", 129.680, 74.965],
-    ["M9", 129.680, 78.965],
-    ["M9", 129.680, 82.965],
-    ["M9", 189.080, 70.965],
-    ["M9", 189.080, 74.965],
-    ["M9", 189.080, 78.965],
-    ["M9", 189.080, 82.965],
-    ["M9", 248.480, 70.965],
-    ["M9", 248.480, 74.965],
-    ["M9", 248.480, 78.965],
-    ["M9", 248.480, 82.965],
-    ["M9", 307.880, 70.965],
-    ["M9", 307.880, 74.965],
-    ["M9", 307.880, 78.965],
-    ["M9", 307.880, 82.965],
-    ["M9", 367.280, 70.965],
-    ["M9", 367.280, 74.965],
-    ["M9", 367.280, 78.965],
-    ["M9", 367.280, 82.965],
-    ["M9", 426.680, 70.965],
-    ["M9", 426.680, 74.965],
-    ["M9", 426.680, 78.965],
-    ["M9", 426.680, 82.965],
-    ["M9", 491.480, 70.965],
-    ["M9", 491.480, 74.965],
-    ["M9", 491.480, 78.965],
-    ["M9", 491.480, 82.965],
-    ["M9", 550.880, 70.965],
-    ["M9", 550.880, 74.965],
-    ["M9", 550.880, 78.965],
-    ["M9", 550.880, 82.965],
-    ["M9", 610.280, 70.965],
-    ["M9", 610.280, 74.965],
-    ["M9", 610.280, 78.965],
-    ["M9", 610.280, 82.965],
-    ["M9", 37.880, 100.965],
-    ["M9", 37.880, 104.965],
-    ["M9", 37.880, 108.965],
-    ["M9", 37.880, 112.965],
-    ["M9", 97.280, 100.965],
-    ["M9", 97.280, 104.965],
-    ["M9", 97.280, 108.965],
-    ["M9", 97.280, 112.965],
-    ["M9", 156.680, 100.965],
-    ["M9", 156.680, 104.965],
-    ["M9", 156.680, 108.965],
-    ["M9", 156.680, 112.965],
-    ["M9", 221.480, 100.965],
-    ["M9", 221.480, 104.965],
-    ["M9", 221.480, 108.965],
-    ["M9", 221.480, 112.965],
-    ["M9", 280.880, 100.965],
-    ["M9", 280.880, 104.965],
-    ["M9", 280.880, 108.965],
-    ["M9", 280.880, 112.965],
-    ["M9", 340.280, 100.965],
-    ["M9", 340.280, 104.965],
-    ["M9", 340.280, 108.965],
-    ["M9", 340.280, 112.965],
-    ["M9", 399.680, 100.965],
-    ["M9", 399.680, 104.965],
-    ["M9", 399.680, 108.965],
-    ["M9", 399.680, 112.965],
-    ["M9", 459.080, 100.965],
-    ["M9", 459.080, 104.965],
-    ["M9", 459.080, 108.965],
-    ["M9", 459.080, 112.965],
-    ["M9", 518.480, 100.965],
-    ["M9", 518.480, 104.965],
-    ["M9", 518.480, 108.965],
-    ["M9", 518.480, 112.965],
-    ["M9", 577.880, 100.965],
-    ["M9", 577.880, 104.965],
-    ["M9", 577.880, 108.965],
-    ["M9", 577.880, 112.965]
+    ["M9", 21.680, 7.050],
+    ["M9", 21.680, 11.050],
+    ["M9", 21.680, 15.050],
+    ["M9", 21.680, 19.050],
+    ["M9", 81.080, 7.050],
+    ["M9", 81.080, 11.050],
+    ["M9", 81.080, 15.050],
+    ["M9", 81.080, 19.050],
+    ["M9", 140.480, 7.050],
+    ["M9", 140.480, 11.050],
+    ["M9", 140.480, 15.050],
+    ["M9", 140.480, 19.050],
+    ["M9", 199.880, 7.050],
+    ["M9", 199.880, 11.050],
+    ["M9", 199.880, 15.050],
+    ["M9", 199.880, 19.050],
+    ["M9", 259.280, 7.050],
+    ["M9", 259.280, 11.050],
+    ["M9", 259.280, 15.050],
+    ["M9", 259.280, 19.050],
+    ["M9", 318.680, 7.050],
+    ["M9", 318.680, 11.050],
+    ["M9", 318.680, 15.050],
+    ["M9", 318.680, 19.050],
+    ["M9", 378.080, 7.050],
+    ["M9", 378.080, 11.050],
+    ["M9", 378.080, 15.050],
+    ["M9", 378.080, 19.050],
+    ["M9", 437.480, 7.050],
+    ["M9", 437.480, 11.050],
+    ["M9", 437.480, 15.050],
+    ["M9", 437.480, 19.050],
+    ["M9", 502.280, 7.050],
+    ["M9", 502.280, 11.050],
+    ["M9", 502.280, 15.050],
+    ["M9", 502.280, 19.050],
+    ["M9", 561.680, 7.050],
+    ["M9", 561.680, 11.050],
+    ["M9", 561.680, 15.050],
+    ["M9", 561.680, 19.050],
+    ["M9", 48.680, 37.050],
+    ["M9", 48.680, 41.050],
+    ["M9", 48.680, 45.050],
+    ["M9", 48.680, 49.050],
+    ["M9", 108.080, 37.050],
+    ["M9", 108.080, 41.050],
+    ["M9", 108.080, 45.050],
+    ["M9", 108.080, 49.050],
+    ["M9", 167.480, 37.050],
+    ["M9", 167.480, 41.050],
+    ["M9", 167.480, 45.050],
+    ["M9", 167.480, 49.050],
+    ["M9", 232.280, 37.050],
+    ["M9", 232.280, 41.050],
+    ["M9", 232.280, 45.050],
+    ["M9", 232.280, 49.050],
+    ["M9", 291.680, 37.050],
+    ["M9", 291.680, 41.050],
+    ["M9", 291.680, 45.050],
+    ["M9", 291.680, 49.050],
+    ["M9", 351.080, 37.050],
+    ["M9", 351.080, 41.050],
+    ["M9", 351.080, 45.050],
+    ["M9", 351.080, 49.050],
+    ["M9", 410.480, 37.050],
+    ["M9", 410.480, 41.050],
+    ["M9", 410.480, 45.050],
+    ["M9", 410.480, 49.050],
+    ["M9", 469.880, 37.050],
+    ["M9", 469.880, 41.050],
+    ["M9", 469.880, 45.050],
+    ["M9", 469.880, 49.050],
+    ["M9", 529.280, 37.050],
+    ["M9", 529.280, 41.050],
+    ["M9", 529.280, 45.050],
+    ["M9", 529.280, 49.050],
+    ["M9", 21.680, 67.050],
+    ["M9", 21.680, 71.050],
+    ["M9", 21.680, 75.050],
+    ["M9", 21.680, 79.050],
+    ["M9", 81.080, 67.050],
+    ["M9", 81.080, 71.050],
+    ["M9", 81.080, 75.050],
+    ["M9", 81.080, 79.050],
+    ["M9", 140.480, 67.050],
+    ["M9", 140.480, 71.050],
+    ["M9", 140.480, 75.050],
+    ["M9", 140.480, 79.050],
+    ["M9", 199.880, 67.050],
+    ["M9", 199.880, 71.050],
+    ["M9", 199.880, 75.050],
+    ["M9", 199.880, 79.050],
+    ["M9", 259.280, 67.050],
+    ["M9", 259.280, 71.050],
+    ["M9", 259.280, 75.050],
+    ["M9", 259.280, 79.050],
+    ["M9", 318.680, 67.050],
+    ["M9", 318.680, 71.050],
+    ["M9", 318.680, 75.050],
+    ["M9", 318.680, 79.050],
+    ["M9", 378.080, 67.050],
+    ["M9", 378.080, 71.050],
+    ["M9", 378.080, 75.050],
+    ["M9", 378.080, 79.050],
+    ["M9", 437.480, 67.050],
+    ["M9", 437.480, 71.050],
+    ["M9", 437.480, 75.050],
+    ["M9", 437.480, 79.050],
+    ["M9", 502.280, 67.050],
+    ["M9", 502.280, 71.050],
+    ["M9", 502.280, 75.050],
+    ["M9", 502.280, 79.050],
+    ["M9", 561.680, 67.050],
+    ["M9", 561.680, 71.050],
+    ["M9", 561.680, 75.050],
+    ["M9", 561.680, 79.050],
+    ["M9", 48.680, 97.050],
+    ["M9", 48.680, 101.050],
+    ["M9", 48.680, 105.050],
+    ["M9", 48.680, 109.050],
+    ["M9", 108.080, 97.050],
+    ["M9", 108.080, 101.050],
+    ["M9", 108.080, 105.050],
+    ["M9", 108.080, 109.050],
+    ["M9", 167.480, 97.050],
+    ["M9", 167.480, 101.050],
+    ["M9", 167.480, 105.050],
+    ["M9", 167.480, 109.050],
+    ["M9", 232.280, 97.050],
+    ["M9", 232.280, 101.050],
+    ["M9", 232.280, 105.050],
+    ["M9", 232.280, 109.050],
+    ["M9", 291.680, 97.050],
+    ["M9", 291.680, 101.050],
+    ["M9", 291.680, 105.050],
+    ["M9", 291.680, 109.050],
+    ["M9", 351.080, 97.050],
+    ["M9", 351.080, 101.050],
+    ["M9", 351.080, 105.050],
+    ["M9", 351.080, 109.050],
+    ["M9", 410.480, 97.050],
+    ["M9", 410.480, 101.050],
+    ["M9", 410.480, 105.050],
+    ["M9", 410.480, 109.050],
+    ["M9", 469.880, 97.050],
+    ["M9", 469.880, 101.050],
+    ["M9", 469.880, 105.050],
+    ["M9", 469.880, 109.050],
+    ["M9", 529.280, 97.050],
+    ["M9", 529.280, 101.050],
+    ["M9", 529.280, 105.050],
+    ["M9", 529.280, 109.050]
 ]
 sources.VSS = [
-    ["M9", 40.880, 10.965],
-    ["M9", 40.880, 14.965],
-    ["M9", 40.880, 18.965],
-    ["M9", 40.880, 22.965],
-    ["M9", 100.280, 10.965],
-    ["M9", 100.280, 14.965],
-    ["M9", 100.280, 18.965],
-    ["M9", 100.280, 22.965],
-    ["M9", 159.680, 10.965],
-    ["M9", 159.680, 14.965],
-    ["M9", 159.680, 18.965],
-    ["M9", 159.680, 22.965],
-    ["M9", 219.080, 10.965],
-    ["M9", 219.080, 14.965],
-    ["M9", 219.080, 18.965],
-    ["M9", 219.080, 22.965],
-    ["M9", 278.480, 10.965],
-    ["M9", 278.480, 14.965],
-    ["M9", 278.480, 18.965],
-    ["M9", 278.480, 22.965],
-    ["M9", 337.880, 10.965],
-    ["M9", 337.880, 14.965],
-    ["M9", 337.880, 18.965],
-    ["M9", 337.880, 22.965],
-    ["M9", 397.280, 10.965],
-    ["M9", 397.280, 14.965],
-    ["M9", 397.280, 18.965],
-    ["M9", 397.280, 22.965],
-    ["M9", 456.680, 10.965],
-    ["M9", 456.680, 14.965],
-    ["M9", 456.680, 18.965],
-    ["M9", 456.680, 22.965],
-    ["M9", 521.480, 10.965],
-    ["M9", 521.480, 14.965],
-    ["M9", 521.480, 18.965],
-    ["M9", 521.480, 22.965],
-    ["M9", 580.880, 10.965],
-    ["M9", 580.880, 14.965],
-    ["M9", 580.880, 18.965],
-    ["M9", 580.880, 22.965],
-    ["M9", 8.480, 40.965],
-    ["M9", 8.480, 44.965],
-    ["M9", 8.480, 48.965],
-    ["M9", 8.480, 52.965],
-    ["M9", 67.880, 40.965],
-    ["M9", 67.880, 44.965],
-    ["M9", 67.880, 48.965],
-    ["M9", 67.880, 52.965],
-    ["M9", 127.280, 40.965],
-    ["M9", 127.280, 44.965],
-    ["M9", 127.280, 48.965],
-    ["M9", 127.280, 52.965],
-    ["M9", 186.680, 40.965],
-    ["M9", 186.680, 44.965],
-    ["M9", 186.680, 48.965],
-    ["M9", 186.680, 52.965],
-    ["M9", 251.480, 40.965],
-    ["M9", 251.480, 44.965],
-    ["M9", 251.480, 48.965],
-    ["M9", 251.480, 52.965],
-    ["M9", 310.880, 40.965],
-    ["M9", 310.880, 44.965],
-    ["M9", 310.880, 48.965],
-    ["M9", 310.880, 52.965],
-    ["M9", 370.280, 40.965],
-    ["M9", 370.280, 44.965],
-    ["M9", 370.280, 48.965],
-    ["M9", 370.280, 52.965],
-    ["M9", 429.680, 40.965],
-    ["M9", 429.680, 44.965],
-    ["M9", 429.680, 48.965],
-    ["M9", 429.680, 52.965],
-    ["M9", 489.080, 40.965],
-    ["M9", 489.080, 44.965],
-    ["M9", 489.080, 48.965],
-    ["M9", 489.080, 52.965],
-    ["M9", 548.480, 40.965],
-    ["M9", 548.480, 44.965],
-    ["M9", 548.480, 48.965],
-    ["M9", 548.480, 52.965],
-    ["M9", 607.880, 40.965],
-    ["M9", 607.880, 44.965],
-    ["M9", 607.880, 48.965],
-    ["M9", 607.880, 52.965],
-    ["M9", 40.880, 70.965],
-    ["M9", 40.880, 74.965],
-    ["M9", 40.880, 78.965],
-    ["M9", 40.880, 82.965],
-    ["M9", 100.280, 70.965],
-    ["M9", 100.280, 74.965],
-    ["M9", 100.280, 78.965],
-    ["M9", 100.280, 82.965],
-    ["M9", 159.680, 70.965],
-    ["M9", 159.680, 74.965],
-    ["M9", 159.680, 78.965],
-    ["M9", 159.680, 82.965],
-    ["M9", 219.080, 70.965],
-    ["M9", 219.080, 74.965],
-    ["M9", 219.080, 78.965],
-    ["M9", 219.080, 82.965],
-    ["M9", 278.480, 70.965],
-    ["M9", 278.480, 74.965],
-    ["M9", 278.480, 78.965],
-    ["M9", 278.480, 82.965],
-    ["M9", 337.880, 70.965],
-    ["M9", 337.880, 74.965],
-    ["M9", 337.880, 78.965],
-    ["M9", 337.880, 82.965],
-    ["M9", 397.280, 70.965],
-    ["M9", 397.280, 74.965],
-    ["M9", 397.280, 78.965],
-    ["M9", 397.280, 82.965],
-    ["M9", 456.680, 70.965],
-    ["M9", 456.680, 74.965],
-    ["M9", 456.680, 78.965],
-    ["M9", 456.680, 82.965],
-    ["M9", 521.480, 70.965],
-    ["M9", 521.480, 74.965],
-    ["M9", 521.480, 78.965],
-    ["M9", 521.480, 82.965],
-    ["M9", 580.880, 70.965],
-    ["M9", 580.880, 74.965],
-    ["M9", 580.880, 78.965],
-    ["M9", 580.880, 82.965],
-    ["M9", 8.480, 100.965],
-    ["M9", 8.480, 104.965],
-    ["M9", 8.480, 108.965],
-    ["M9", 8.480, 112.965],
-    ["M9", 67.880, 100.965],
-    ["M9", 67.880, 104.965],
-    ["M9", 67.880, 108.965],
-    ["M9", 67.880, 112.965],
-    ["M9", 127.280, 100.965],
-    ["M9", 127.280, 104.965],
-    ["M9", 127.280, 108.965],
-    ["M9", 127.280, 112.965],
-    ["M9", 186.680, 100.965],
-    ["M9", 186.680, 104.965],
-    ["M9", 186.680, 108.965],
-    ["M9", 186.680, 112.965],
-    ["M9", 251.480, 100.965],
-    ["M9", 251.480, 104.965],
-    ["M9", 251.480, 108.965],
-    ["M9", 251.480, 112.965],
-    ["M9", 310.880, 100.965],
-    ["M9", 310.880, 104.965],
-    ["M9", 310.880, 108.965],
-    ["M9", 310.880, 112.965],
-    ["M9", 370.280, 100.965],
-    ["M9", 370.280, 104.965],
-    ["M9", 370.280, 108.965],
-    ["M9", 370.280, 112.965],
-    ["M9", 429.680, 100.965],
-    ["M9", 429.680, 104.965],
-    ["M9", 429.680, 108.965],
-    ["M9", 429.680, 112.965],
-    ["M9", 489.080, 100.965],
-    ["M9", 489.080, 104.965],
-    ["M9", 489.080, 108.965],
-    ["M9", 489.080, 112.965],
-    ["M9", 548.480, 100.965],
-    ["M9", 548.480, 104.965],
-    ["M9", 548.480, 108.965],
-    ["M9", 548.480, 112.965],
-    ["M9", 607.880, 100.965],
-    ["M9", 607.880, 104.965],
-    ["M9", 607.880, 108.965],
-    ["M9", 607.880, 112.965]
+    ["M9", 51.680, 7.050],
+    ["M9", 51.680, 11.050],
+    ["M9", 51.680, 15.050],
+    ["M9", 51.680, 19.050],
+    ["M9", 111.080, 7.050],
+    ["M9", 111.080, 11.050],
+    ["M9", 111.080, 15.050],
+    ["M9", 111.080, 19.050],
+    ["M9", 170.480, 7.050],
+    ["M9", 170.480, 11.050],
+    ["M9", 170.480, 15.050],
+    ["M9", 170.480, 19.050],
+    ["M9", 229.880, 7.050],
+    ["M9", 229.880, 11.050],
+    ["M9", 229.880, 15.050],
+    ["M9", 229.880, 19.050],
+    ["M9", 289.280, 7.050],
+    ["M9", 289.280, 11.050],
+    ["M9", 289.280, 15.050],
+    ["M9", 289.280, 19.050],
+    ["M9", 348.680, 7.050],
+    ["M9", 348.680, 11.050],
+    ["M9", 348.680, 15.050],
+    ["M9", 348.680, 19.050],
+    ["M9", 408.080, 7.050],
+    ["M9", 408.080, 11.050],
+    ["M9", 408.080, 15.050],
+    ["M9", 408.080, 19.050],
+    ["M9", 467.480, 7.050],
+    ["M9", 467.480, 11.050],
+    ["M9", 467.480, 15.050],
+    ["M9", 467.480, 19.050],
+    ["M9", 532.280, 7.050],
+    ["M9", 532.280, 11.050],
+    ["M9", 532.280, 15.050],
+    ["M9", 532.280, 19.050],
+    ["M9", 19.280, 37.050],
+    ["M9", 19.280, 41.050],
+    ["M9", 19.280, 45.050],
+    ["M9", 19.280, 49.050],
+    ["M9", 78.680, 37.050],
+    ["M9", 78.680, 41.050],
+    ["M9", 78.680, 45.050],
+    ["M9", 78.680, 49.050],
+    ["M9", 138.080, 37.050],
+    ["M9", 138.080, 41.050],
+    ["M9", 138.080, 45.050],
+    ["M9", 138.080, 49.050],
+    ["M9", 197.480, 37.050],
+    ["M9", 197.480, 41.050],
+    ["M9", 197.480, 45.050],
+    ["M9", 197.480, 49.050],
+    ["M9", 262.280, 37.050],
+    ["M9", 262.280, 41.050],
+    ["M9", 262.280, 45.050],
+    ["M9", 262.280, 49.050],
+    ["M9", 321.680, 37.050],
+    ["M9", 321.680, 41.050],
+    ["M9", 321.680, 45.050],
+    ["M9", 321.680, 49.050],
+    ["M9", 381.080, 37.050],
+    ["M9", 381.080, 41.050],
+    ["M9", 381.080, 45.050],
+    ["M9", 381.080, 49.050],
+    ["M9", 440.480, 37.050],
+    ["M9", 440.480, 41.050],
+    ["M9", 440.480, 45.050],
+    ["M9", 440.480, 49.050],
+    ["M9", 499.880, 37.050],
+    ["M9", 499.880, 41.050],
+    ["M9", 499.880, 45.050],
+    ["M9", 499.880, 49.050],
+    ["M9", 559.280, 37.050],
+    ["M9", 559.280, 41.050],
+    ["M9", 559.280, 45.050],
+    ["M9", 559.280, 49.050],
+    ["M9", 51.680, 67.050],
+    ["M9", 51.680, 71.050],
+    ["M9", 51.680, 75.050],
+    ["M9", 51.680, 79.050],
+    ["M9", 111.080, 67.050],
+    ["M9", 111.080, 71.050],
+    ["M9", 111.080, 75.050],
+    ["M9", 111.080, 79.050],
+    ["M9", 170.480, 67.050],
+    ["M9", 170.480, 71.050],
+    ["M9", 170.480, 75.050],
+    ["M9", 170.480, 79.050],
+    ["M9", 229.880, 67.050],
+    ["M9", 229.880, 71.050],
+    ["M9", 229.880, 75.050],
+    ["M9", 229.880, 79.050],
+    ["M9", 289.280, 67.050],
+    ["M9", 289.280, 71.050],
+    ["M9", 289.280, 75.050],
+    ["M9", 289.280, 79.050],
+    ["M9", 348.680, 67.050],
+    ["M9", 348.680, 71.050],
+    ["M9", 348.680, 75.050],
+    ["M9", 348.680, 79.050],
+    ["M9", 408.080, 67.050],
+    ["M9", 408.080, 71.050],
+    ["M9", 408.080, 75.050],
+    ["M9", 408.080, 79.050],
+    ["M9", 467.480, 67.050],
+    ["M9", 467.480, 71.050],
+    ["M9", 467.480, 75.050],
+    ["M9", 467.480, 79.050],
+    ["M9", 532.280, 67.050],
+    ["M9", 532.280, 71.050],
+    ["M9", 532.280, 75.050],
+    ["M9", 532.280, 79.050],
+    ["M9", 19.280, 97.050],
+    ["M9", 19.280, 101.050],
+    ["M9", 19.280, 105.050],
+    ["M9", 19.280, 109.050],
+    ["M9", 78.680, 97.050],
+    ["M9", 78.680, 101.050],
+    ["M9", 78.680, 105.050],
+    ["M9", 78.680, 109.050],
+    ["M9", 138.080, 97.050],
+    ["M9", 138.080, 101.050],
+    ["M9", 138.080, 105.050],
+    ["M9", 138.080, 109.050],
+    ["M9", 197.480, 97.050],
+    ["M9", 197.480, 101.050],
+    ["M9", 197.480, 105.050],
+    ["M9", 197.480, 109.050],
+    ["M9", 262.280, 97.050],
+    ["M9", 262.280, 101.050],
+    ["M9", 262.280, 105.050],
+    ["M9", 262.280, 109.050],
+    ["M9", 321.680, 97.050],
+    ["M9", 321.680, 101.050],
+    ["M9", 321.680, 105.050],
+    ["M9", 321.680, 109.050],
+    ["M9", 381.080, 97.050],
+    ["M9", 381.080, 101.050],
+    ["M9", 381.080, 105.050],
+    ["M9", 381.080, 109.050],
+    ["M9", 440.480, 97.050],
+    ["M9", 440.480, 101.050],
+    ["M9", 440.480, 105.050],
+    ["M9", 440.480, 109.050],
+    ["M9", 499.880, 97.050],
+    ["M9", 499.880, 101.050],
+    ["M9", 499.880, 105.050],
+    ["M9", 499.880, 109.050],
+    ["M9", 559.280, 97.050],
+    ["M9", 559.280, 101.050],
+    ["M9", 559.280, 105.050],
+    ["M9", 559.280, 109.050]
 ]
 
 [[inserted]]
