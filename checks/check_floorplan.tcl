@@ -46,7 +46,7 @@ proc plain {name} {
 # Standard cells grow through repair, clock tree and timing closure, and a
 # lane that shrinks below the band leaves the top's fixed outline oversized.
 # Taps and the decap and filler cells of a routed layout are not counted.
-set bands {frx_lane {0.47 0.57} frx_top {0.51 0.61}}
+set bands {frx_lane {0.47 0.57} frx_top {0.59 0.69}}
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
