@@ -43,7 +43,7 @@ if {[info exists outline_aspect]} {
     set block_height [expr {double([$master getHeight]) / $dbu}]
     set count [llength $blocks]
     set core_width [expr {$count * $block_width + ($count - 1) * $lane_channel_um + 2 * $lane_side_um}]
-    set core_height [expr {($core_width + 2 * $core_margin_um) / $outline_aspect - 2 * $core_margin_um}]
+    set core_height [expr {($core_width + 2 * $core_margin_um) / $outline_aspect - 2 * $core_margin_um + $strip_extra_um}]
 
     # The outline leaves only a fraction of a row above the strip's minimum,
     # so the slack is taken on the row grid, as the core will be cut.

@@ -35,312 +35,312 @@ report = "build/signoff/frx_lane/report.json"
 # Each lane counts with the power of its own sign-off run.
 [power]
 sources.VDD = [
-    ["M9", 21.680, 7.050],
-    ["M9", 21.680, 11.050],
-    ["M9", 21.680, 15.050],
-    ["M9", 21.680, 19.050],
-    ["M9", 81.080, 7.050],
-    ["M9", 81.080, 11.050],
-    ["M9", 81.080, 15.050],
-    ["M9", 81.080, 19.050],
-    ["M9", 140.480, 7.050],
-    ["M9", 140.480, 11.050],
-    ["M9", 140.480, 15.050],
-    ["M9", 140.480, 19.050],
-    ["M9", 199.880, 7.050],
-    ["M9", 199.880, 11.050],
-    ["M9", 199.880, 15.050],
-    ["M9", 199.880, 19.050],
-    ["M9", 259.280, 7.050],
-    ["M9", 259.280, 11.050],
-    ["M9", 259.280, 15.050],
-    ["M9", 259.280, 19.050],
-    ["M9", 318.680, 7.050],
-    ["M9", 318.680, 11.050],
-    ["M9", 318.680, 15.050],
-    ["M9", 318.680, 19.050],
-    ["M9", 378.080, 7.050],
-    ["M9", 378.080, 11.050],
-    ["M9", 378.080, 15.050],
-    ["M9", 378.080, 19.050],
-    ["M9", 437.480, 7.050],
-    ["M9", 437.480, 11.050],
-    ["M9", 437.480, 15.050],
-    ["M9", 437.480, 19.050],
-    ["M9", 502.280, 7.050],
-    ["M9", 502.280, 11.050],
-    ["M9", 502.280, 15.050],
-    ["M9", 502.280, 19.050],
-    ["M9", 561.680, 7.050],
-    ["M9", 561.680, 11.050],
-    ["M9", 561.680, 15.050],
-    ["M9", 561.680, 19.050],
-    ["M9", 48.680, 37.050],
-    ["M9", 48.680, 41.050],
-    ["M9", 48.680, 45.050],
-    ["M9", 48.680, 49.050],
-    ["M9", 108.080, 37.050],
-    ["M9", 108.080, 41.050],
-    ["M9", 108.080, 45.050],
-    ["M9", 108.080, 49.050],
-    ["M9", 167.480, 37.050],
-    ["M9", 167.480, 41.050],
-    ["M9", 167.480, 45.050],
-    ["M9", 167.480, 49.050],
-    ["M9", 232.280, 37.050],
-    ["M9", 232.280, 41.050],
-    ["M9", 232.280, 45.050],
-    ["M9", 232.280, 49.050],
-    ["M9", 291.680, 37.050],
-    ["M9", 291.680, 41.050],
-    ["M9", 291.680, 45.050],
-    ["M9", 291.680, 49.050],
-    ["M9", 351.080, 37.050],
-    ["M9", 351.080, 41.050],
-    ["M9", 351.080, 45.050],
-    ["M9", 351.080, 49.050],
-    ["M9", 410.480, 37.050],
-    ["M9", 410.480, 41.050],
-    ["M9", 410.480, 45.050],
-    ["M9", 410.480, 49.050],
-    ["M9", 469.880, 37.050],
-    ["M9", 469.880, 41.050],
-    ["M9", 469.880, 45.050],
-    ["M9", 469.880, 49.050],
-    ["M9", 529.280, 37.050],
-    ["M9", 529.280, 41.050],
-    ["M9", 529.280, 45.050],
-    ["M9", 529.280, 49.050],
-    ["M9", 21.680, 67.050],
-    ["M9", 21.680, 71.050],
-    ["M9", 21.680, 75.050],
-    ["M9", 21.680, 79.050],
-    ["M9", 81.080, 67.050],
-    ["M9", 81.080, 71.050],
-    ["M9", 81.080, 75.050],
-    ["M9", 81.080, 79.050],
-    ["M9", 140.480, 67.050],
-    ["M9", 140.480, 71.050],
-    ["M9", 140.480, 75.050],
-    ["M9", 140.480, 79.050],
-    ["M9", 199.880, 67.050],
-    ["M9", 199.880, 71.050],
-    ["M9", 199.880, 75.050],
-    ["M9", 199.880, 79.050],
-    ["M9", 259.280, 67.050],
-    ["M9", 259.280, 71.050],
-    ["M9", 259.280, 75.050],
-    ["M9", 259.280, 79.050],
-    ["M9", 318.680, 67.050],
-    ["M9", 318.680, 71.050],
-    ["M9", 318.680, 75.050],
-    ["M9", 318.680, 79.050],
-    ["M9", 378.080, 67.050],
-    ["M9", 378.080, 71.050],
-    ["M9", 378.080, 75.050],
-    ["M9", 378.080, 79.050],
-    ["M9", 437.480, 67.050],
-    ["M9", 437.480, 71.050],
-    ["M9", 437.480, 75.050],
-    ["M9", 437.480, 79.050],
-    ["M9", 502.280, 67.050],
-    ["M9", 502.280, 71.050],
-    ["M9", 502.280, 75.050],
-    ["M9", 502.280, 79.050],
-    ["M9", 561.680, 67.050],
-    ["M9", 561.680, 71.050],
-    ["M9", 561.680, 75.050],
-    ["M9", 561.680, 79.050],
-    ["M9", 48.680, 97.050],
-    ["M9", 48.680, 101.050],
-    ["M9", 48.680, 105.050],
-    ["M9", 48.680, 109.050],
-    ["M9", 108.080, 97.050],
-    ["M9", 108.080, 101.050],
-    ["M9", 108.080, 105.050],
-    ["M9", 108.080, 109.050],
-    ["M9", 167.480, 97.050],
-    ["M9", 167.480, 101.050],
-    ["M9", 167.480, 105.050],
-    ["M9", 167.480, 109.050],
-    ["M9", 232.280, 97.050],
-    ["M9", 232.280, 101.050],
-    ["M9", 232.280, 105.050],
-    ["M9", 232.280, 109.050],
-    ["M9", 291.680, 97.050],
-    ["M9", 291.680, 101.050],
-    ["M9", 291.680, 105.050],
-    ["M9", 291.680, 109.050],
-    ["M9", 351.080, 97.050],
-    ["M9", 351.080, 101.050],
-    ["M9", 351.080, 105.050],
-    ["M9", 351.080, 109.050],
-    ["M9", 410.480, 97.050],
-    ["M9", 410.480, 101.050],
-    ["M9", 410.480, 105.050],
-    ["M9", 410.480, 109.050],
-    ["M9", 469.880, 97.050],
-    ["M9", 469.880, 101.050],
-    ["M9", 469.880, 105.050],
-    ["M9", 469.880, 109.050],
-    ["M9", 529.280, 97.050],
-    ["M9", 529.280, 101.050],
-    ["M9", 529.280, 105.050],
-    ["M9", 529.280, 109.050]
+    ["M9", 21.680, 7.185],
+    ["M9", 21.680, 11.185],
+    ["M9", 21.680, 15.185],
+    ["M9", 21.680, 19.185],
+    ["M9", 81.080, 7.185],
+    ["M9", 81.080, 11.185],
+    ["M9", 81.080, 15.185],
+    ["M9", 81.080, 19.185],
+    ["M9", 140.480, 7.185],
+    ["M9", 140.480, 11.185],
+    ["M9", 140.480, 15.185],
+    ["M9", 140.480, 19.185],
+    ["M9", 199.880, 7.185],
+    ["M9", 199.880, 11.185],
+    ["M9", 199.880, 15.185],
+    ["M9", 199.880, 19.185],
+    ["M9", 259.280, 7.185],
+    ["M9", 259.280, 11.185],
+    ["M9", 259.280, 15.185],
+    ["M9", 259.280, 19.185],
+    ["M9", 318.680, 7.185],
+    ["M9", 318.680, 11.185],
+    ["M9", 318.680, 15.185],
+    ["M9", 318.680, 19.185],
+    ["M9", 378.080, 7.185],
+    ["M9", 378.080, 11.185],
+    ["M9", 378.080, 15.185],
+    ["M9", 378.080, 19.185],
+    ["M9", 437.480, 7.185],
+    ["M9", 437.480, 11.185],
+    ["M9", 437.480, 15.185],
+    ["M9", 437.480, 19.185],
+    ["M9", 502.280, 7.185],
+    ["M9", 502.280, 11.185],
+    ["M9", 502.280, 15.185],
+    ["M9", 502.280, 19.185],
+    ["M9", 561.680, 7.185],
+    ["M9", 561.680, 11.185],
+    ["M9", 561.680, 15.185],
+    ["M9", 561.680, 19.185],
+    ["M9", 48.680, 37.185],
+    ["M9", 48.680, 41.185],
+    ["M9", 48.680, 45.185],
+    ["M9", 48.680, 49.185],
+    ["M9", 108.080, 37.185],
+    ["M9", 108.080, 41.185],
+    ["M9", 108.080, 45.185],
+    ["M9", 108.080, 49.185],
+    ["M9", 167.480, 37.185],
+    ["M9", 167.480, 41.185],
+    ["M9", 167.480, 45.185],
+    ["M9", 167.480, 49.185],
+    ["M9", 232.280, 37.185],
+    ["M9", 232.280, 41.185],
+    ["M9", 232.280, 45.185],
+    ["M9", 232.280, 49.185],
+    ["M9", 291.680, 37.185],
+    ["M9", 291.680, 41.185],
+    ["M9", 291.680, 45.185],
+    ["M9", 291.680, 49.185],
+    ["M9", 351.080, 37.185],
+    ["M9", 351.080, 41.185],
+    ["M9", 351.080, 45.185],
+    ["M9", 351.080, 49.185],
+    ["M9", 410.480, 37.185],
+    ["M9", 410.480, 41.185],
+    ["M9", 410.480, 45.185],
+    ["M9", 410.480, 49.185],
+    ["M9", 469.880, 37.185],
+    ["M9", 469.880, 41.185],
+    ["M9", 469.880, 45.185],
+    ["M9", 469.880, 49.185],
+    ["M9", 529.280, 37.185],
+    ["M9", 529.280, 41.185],
+    ["M9", 529.280, 45.185],
+    ["M9", 529.280, 49.185],
+    ["M9", 21.680, 67.185],
+    ["M9", 21.680, 71.185],
+    ["M9", 21.680, 75.185],
+    ["M9", 21.680, 79.185],
+    ["M9", 81.080, 67.185],
+    ["M9", 81.080, 71.185],
+    ["M9", 81.080, 75.185],
+    ["M9", 81.080, 79.185],
+    ["M9", 140.480, 67.185],
+    ["M9", 140.480, 71.185],
+    ["M9", 140.480, 75.185],
+    ["M9", 140.480, 79.185],
+    ["M9", 199.880, 67.185],
+    ["M9", 199.880, 71.185],
+    ["M9", 199.880, 75.185],
+    ["M9", 199.880, 79.185],
+    ["M9", 259.280, 67.185],
+    ["M9", 259.280, 71.185],
+    ["M9", 259.280, 75.185],
+    ["M9", 259.280, 79.185],
+    ["M9", 318.680, 67.185],
+    ["M9", 318.680, 71.185],
+    ["M9", 318.680, 75.185],
+    ["M9", 318.680, 79.185],
+    ["M9", 378.080, 67.185],
+    ["M9", 378.080, 71.185],
+    ["M9", 378.080, 75.185],
+    ["M9", 378.080, 79.185],
+    ["M9", 437.480, 67.185],
+    ["M9", 437.480, 71.185],
+    ["M9", 437.480, 75.185],
+    ["M9", 437.480, 79.185],
+    ["M9", 502.280, 67.185],
+    ["M9", 502.280, 71.185],
+    ["M9", 502.280, 75.185],
+    ["M9", 502.280, 79.185],
+    ["M9", 561.680, 67.185],
+    ["M9", 561.680, 71.185],
+    ["M9", 561.680, 75.185],
+    ["M9", 561.680, 79.185],
+    ["M9", 48.680, 97.185],
+    ["M9", 48.680, 101.185],
+    ["M9", 48.680, 105.185],
+    ["M9", 48.680, 109.185],
+    ["M9", 108.080, 97.185],
+    ["M9", 108.080, 101.185],
+    ["M9", 108.080, 105.185],
+    ["M9", 108.080, 109.185],
+    ["M9", 167.480, 97.185],
+    ["M9", 167.480, 101.185],
+    ["M9", 167.480, 105.185],
+    ["M9", 167.480, 109.185],
+    ["M9", 232.280, 97.185],
+    ["M9", 232.280, 101.185],
+    ["M9", 232.280, 105.185],
+    ["M9", 232.280, 109.185],
+    ["M9", 291.680, 97.185],
+    ["M9", 291.680, 101.185],
+    ["M9", 291.680, 105.185],
+    ["M9", 291.680, 109.185],
+    ["M9", 351.080, 97.185],
+    ["M9", 351.080, 101.185],
+    ["M9", 351.080, 105.185],
+    ["M9", 351.080, 109.185],
+    ["M9", 410.480, 97.185],
+    ["M9", 410.480, 101.185],
+    ["M9", 410.480, 105.185],
+    ["M9", 410.480, 109.185],
+    ["M9", 469.880, 97.185],
+    ["M9", 469.880, 101.185],
+    ["M9", 469.880, 105.185],
+    ["M9", 469.880, 109.185],
+    ["M9", 529.280, 97.185],
+    ["M9", 529.280, 101.185],
+    ["M9", 529.280, 105.185],
+    ["M9", 529.280, 109.185]
 ]
 sources.VSS = [
-    ["M9", 51.680, 7.050],
-    ["M9", 51.680, 11.050],
-    ["M9", 51.680, 15.050],
-    ["M9", 51.680, 19.050],
-    ["M9", 111.080, 7.050],
-    ["M9", 111.080, 11.050],
-    ["M9", 111.080, 15.050],
-    ["M9", 111.080, 19.050],
-    ["M9", 170.480, 7.050],
-    ["M9", 170.480, 11.050],
-    ["M9", 170.480, 15.050],
-    ["M9", 170.480, 19.050],
-    ["M9", 229.880, 7.050],
-    ["M9", 229.880, 11.050],
-    ["M9", 229.880, 15.050],
-    ["M9", 229.880, 19.050],
-    ["M9", 289.280, 7.050],
-    ["M9", 289.280, 11.050],
-    ["M9", 289.280, 15.050],
-    ["M9", 289.280, 19.050],
-    ["M9", 348.680, 7.050],
-    ["M9", 348.680, 11.050],
-    ["M9", 348.680, 15.050],
-    ["M9", 348.680, 19.050],
-    ["M9", 408.080, 7.050],
-    ["M9", 408.080, 11.050],
-    ["M9", 408.080, 15.050],
-    ["M9", 408.080, 19.050],
-    ["M9", 467.480, 7.050],
-    ["M9", 467.480, 11.050],
-    ["M9", 467.480, 15.050],
-    ["M9", 467.480, 19.050],
-    ["M9", 532.280, 7.050],
-    ["M9", 532.280, 11.050],
-    ["M9", 532.280, 15.050],
-    ["M9", 532.280, 19.050],
-    ["M9", 19.280, 37.050],
-    ["M9", 19.280, 41.050],
-    ["M9", 19.280, 45.050],
-    ["M9", 19.280, 49.050],
-    ["M9", 78.680, 37.050],
-    ["M9", 78.680, 41.050],
-    ["M9", 78.680, 45.050],
-    ["M9", 78.680, 49.050],
-    ["M9", 138.080, 37.050],
-    ["M9", 138.080, 41.050],
-    ["M9", 138.080, 45.050],
-    ["M9", 138.080, 49.050],
-    ["M9", 197.480, 37.050],
-    ["M9", 197.480, 41.050],
-    ["M9", 197.480, 45.050],
-    ["M9", 197.480, 49.050],
-    ["M9", 262.280, 37.050],
-    ["M9", 262.280, 41.050],
-    ["M9", 262.280, 45.050],
-    ["M9", 262.280, 49.050],
-    ["M9", 321.680, 37.050],
-    ["M9", 321.680, 41.050],
-    ["M9", 321.680, 45.050],
-    ["M9", 321.680, 49.050],
-    ["M9", 381.080, 37.050],
-    ["M9", 381.080, 41.050],
-    ["M9", 381.080, 45.050],
-    ["M9", 381.080, 49.050],
-    ["M9", 440.480, 37.050],
-    ["M9", 440.480, 41.050],
-    ["M9", 440.480, 45.050],
-    ["M9", 440.480, 49.050],
-    ["M9", 499.880, 37.050],
-    ["M9", 499.880, 41.050],
-    ["M9", 499.880, 45.050],
-    ["M9", 499.880, 49.050],
-    ["M9", 559.280, 37.050],
-    ["M9", 559.280, 41.050],
-    ["M9", 559.280, 45.050],
-    ["M9", 559.280, 49.050],
-    ["M9", 51.680, 67.050],
-    ["M9", 51.680, 71.050],
-    ["M9", 51.680, 75.050],
-    ["M9", 51.680, 79.050],
-    ["M9", 111.080, 67.050],
-    ["M9", 111.080, 71.050],
-    ["M9", 111.080, 75.050],
-    ["M9", 111.080, 79.050],
-    ["M9", 170.480, 67.050],
-    ["M9", 170.480, 71.050],
-    ["M9", 170.480, 75.050],
-    ["M9", 170.480, 79.050],
-    ["M9", 229.880, 67.050],
-    ["M9", 229.880, 71.050],
-    ["M9", 229.880, 75.050],
-    ["M9", 229.880, 79.050],
-    ["M9", 289.280, 67.050],
-    ["M9", 289.280, 71.050],
-    ["M9", 289.280, 75.050],
-    ["M9", 289.280, 79.050],
-    ["M9", 348.680, 67.050],
-    ["M9", 348.680, 71.050],
-    ["M9", 348.680, 75.050],
-    ["M9", 348.680, 79.050],
-    ["M9", 408.080, 67.050],
-    ["M9", 408.080, 71.050],
-    ["M9", 408.080, 75.050],
-    ["M9", 408.080, 79.050],
-    ["M9", 467.480, 67.050],
-    ["M9", 467.480, 71.050],
-    ["M9", 467.480, 75.050],
-    ["M9", 467.480, 79.050],
-    ["M9", 532.280, 67.050],
-    ["M9", 532.280, 71.050],
-    ["M9", 532.280, 75.050],
-    ["M9", 532.280, 79.050],
-    ["M9", 19.280, 97.050],
-    ["M9", 19.280, 101.050],
-    ["M9", 19.280, 105.050],
-    ["M9", 19.280, 109.050],
-    ["M9", 78.680, 97.050],
-    ["M9", 78.680, 101.050],
-    ["M9", 78.680, 105.050],
-    ["M9", 78.680, 109.050],
-    ["M9", 138.080, 97.050],
-    ["M9", 138.080, 101.050],
-    ["M9", 138.080, 105.050],
-    ["M9", 138.080, 109.050],
-    ["M9", 197.480, 97.050],
-    ["M9", 197.480, 101.050],
-    ["M9", 197.480, 105.050],
-    ["M9", 197.480, 109.050],
-    ["M9", 262.280, 97.050],
-    ["M9", 262.280, 101.050],
-    ["M9", 262.280, 105.050],
-    ["M9", 262.280, 109.050],
-    ["M9", 321.680, 97.050],
-    ["M9", 321.680, 101.050],
-    ["M9", 321.680, 105.050],
-    ["M9", 321.680, 109.050],
-    ["M9", 381.080, 97.050],
-    ["M9", 381.080, 101.050],
-    ["M9", 381.080, 105.050],
-    ["M9", 381.080, 109.050],
-    ["M9", 440.480, 97.050],
-    ["M9", 440.480, 101.050],
-    ["M9", 440.480, 105.050],
-    ["M9", 440.480, 109.050],
-    ["M9", 499.880, 97.050],
-    ["M9", 499.880, 101.050],
-    ["M9", 499.880, 105.050],
-    ["M9", 499.880, 109.050],
-    ["M9", 559.280, 97.050],
-    ["M9", 559.280, 101.050],
-    ["M9", 559.280, 105.050],
-    ["M9", 559.280, 109.050]
+    ["M9", 51.680, 7.185],
+    ["M9", 51.680, 11.185],
+    ["M9", 51.680, 15.185],
+    ["M9", 51.680, 19.185],
+    ["M9", 111.080, 7.185],
+    ["M9", 111.080, 11.185],
+    ["M9", 111.080, 15.185],
+    ["M9", 111.080, 19.185],
+    ["M9", 170.480, 7.185],
+    ["M9", 170.480, 11.185],
+    ["M9", 170.480, 15.185],
+    ["M9", 170.480, 19.185],
+    ["M9", 229.880, 7.185],
+    ["M9", 229.880, 11.185],
+    ["M9", 229.880, 15.185],
+    ["M9", 229.880, 19.185],
+    ["M9", 289.280, 7.185],
+    ["M9", 289.280, 11.185],
+    ["M9", 289.280, 15.185],
+    ["M9", 289.280, 19.185],
+    ["M9", 348.680, 7.185],
+    ["M9", 348.680, 11.185],
+    ["M9", 348.680, 15.185],
+    ["M9", 348.680, 19.185],
+    ["M9", 408.080, 7.185],
+    ["M9", 408.080, 11.185],
+    ["M9", 408.080, 15.185],
+    ["M9", 408.080, 19.185],
+    ["M9", 467.480, 7.185],
+    ["M9", 467.480, 11.185],
+    ["M9", 467.480, 15.185],
+    ["M9", 467.480, 19.185],
+    ["M9", 532.280, 7.185],
+    ["M9", 532.280, 11.185],
+    ["M9", 532.280, 15.185],
+    ["M9", 532.280, 19.185],
+    ["M9", 19.280, 37.185],
+    ["M9", 19.280, 41.185],
+    ["M9", 19.280, 45.185],
+    ["M9", 19.280, 49.185],
+    ["M9", 78.680, 37.185],
+    ["M9", 78.680, 41.185],
+    ["M9", 78.680, 45.185],
+    ["M9", 78.680, 49.185],
+    ["M9", 138.080, 37.185],
+    ["M9", 138.080, 41.185],
+    ["M9", 138.080, 45.185],
+    ["M9", 138.080, 49.185],
+    ["M9", 197.480, 37.185],
+    ["M9", 197.480, 41.185],
+    ["M9", 197.480, 45.185],
+    ["M9", 197.480, 49.185],
+    ["M9", 262.280, 37.185],
+    ["M9", 262.280, 41.185],
+    ["M9", 262.280, 45.185],
+    ["M9", 262.280, 49.185],
+    ["M9", 321.680, 37.185],
+    ["M9", 321.680, 41.185],
+    ["M9", 321.680, 45.185],
+    ["M9", 321.680, 49.185],
+    ["M9", 381.080, 37.185],
+    ["M9", 381.080, 41.185],
+    ["M9", 381.080, 45.185],
+    ["M9", 381.080, 49.185],
+    ["M9", 440.480, 37.185],
+    ["M9", 440.480, 41.185],
+    ["M9", 440.480, 45.185],
+    ["M9", 440.480, 49.185],
+    ["M9", 499.880, 37.185],
+    ["M9", 499.880, 41.185],
+    ["M9", 499.880, 45.185],
+    ["M9", 499.880, 49.185],
+    ["M9", 559.280, 37.185],
+    ["M9", 559.280, 41.185],
+    ["M9", 559.280, 45.185],
+    ["M9", 559.280, 49.185],
+    ["M9", 51.680, 67.185],
+    ["M9", 51.680, 71.185],
+    ["M9", 51.680, 75.185],
+    ["M9", 51.680, 79.185],
+    ["M9", 111.080, 67.185],
+    ["M9", 111.080, 71.185],
+    ["M9", 111.080, 75.185],
+    ["M9", 111.080, 79.185],
+    ["M9", 170.480, 67.185],
+    ["M9", 170.480, 71.185],
+    ["M9", 170.480, 75.185],
+    ["M9", 170.480, 79.185],
+    ["M9", 229.880, 67.185],
+    ["M9", 229.880, 71.185],
+    ["M9", 229.880, 75.185],
+    ["M9", 229.880, 79.185],
+    ["M9", 289.280, 67.185],
+    ["M9", 289.280, 71.185],
+    ["M9", 289.280, 75.185],
+    ["M9", 289.280, 79.185],
+    ["M9", 348.680, 67.185],
+    ["M9", 348.680, 71.185],
+    ["M9", 348.680, 75.185],
+    ["M9", 348.680, 79.185],
+    ["M9", 408.080, 67.185],
+    ["M9", 408.080, 71.185],
+    ["M9", 408.080, 75.185],
+    ["M9", 408.080, 79.185],
+    ["M9", 467.480, 67.185],
+    ["M9", 467.480, 71.185],
+    ["M9", 467.480, 75.185],
+    ["M9", 467.480, 79.185],
+    ["M9", 532.280, 67.185],
+    ["M9", 532.280, 71.185],
+    ["M9", 532.280, 75.185],
+    ["M9", 532.280, 79.185],
+    ["M9", 19.280, 97.185],
+    ["M9", 19.280, 101.185],
+    ["M9", 19.280, 105.185],
+    ["M9", 19.280, 109.185],
+    ["M9", 78.680, 97.185],
+    ["M9", 78.680, 101.185],
+    ["M9", 78.680, 105.185],
+    ["M9", 78.680, 109.185],
+    ["M9", 138.080, 97.185],
+    ["M9", 138.080, 101.185],
+    ["M9", 138.080, 105.185],
+    ["M9", 138.080, 109.185],
+    ["M9", 197.480, 97.185],
+    ["M9", 197.480, 101.185],
+    ["M9", 197.480, 105.185],
+    ["M9", 197.480, 109.185],
+    ["M9", 262.280, 97.185],
+    ["M9", 262.280, 101.185],
+    ["M9", 262.280, 105.185],
+    ["M9", 262.280, 109.185],
+    ["M9", 321.680, 97.185],
+    ["M9", 321.680, 101.185],
+    ["M9", 321.680, 105.185],
+    ["M9", 321.680, 109.185],
+    ["M9", 381.080, 97.185],
+    ["M9", 381.080, 101.185],
+    ["M9", 381.080, 105.185],
+    ["M9", 381.080, 109.185],
+    ["M9", 440.480, 97.185],
+    ["M9", 440.480, 101.185],
+    ["M9", 440.480, 105.185],
+    ["M9", 440.480, 109.185],
+    ["M9", 499.880, 97.185],
+    ["M9", 499.880, 101.185],
+    ["M9", 499.880, 105.185],
+    ["M9", 499.880, 109.185],
+    ["M9", 559.280, 97.185],
+    ["M9", 559.280, 101.185],
+    ["M9", 559.280, 105.185],
+    ["M9", 559.280, 109.185]
 ]
 
 [[inserted]]

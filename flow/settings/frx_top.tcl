@@ -13,6 +13,7 @@ set lane_channel_um 4.32
 set lane_side_um 2.16
 set south_row_um 4.32
 set strip_min_um 48.0
+set strip_extra_um 0.27
 set core_margin_um 1.08
 set tap_distance_um 25
 
