@@ -41,13 +41,23 @@ if {[info exists outline_aspect]} {
     set block_height [expr {double([$master getHeight]) / $dbu}]
     set count [llength $blocks]
     set core_width [expr {$count * $block_width + ($count - 1) * $lane_channel_um + 2 * $lane_side_um}]
-    set core_height [expr {($core_width + 2 * $core_margin_um) / $outline_aspect - 2 * $core_margin_um}]
+    set core_height [expr {($core_width + 2 * $core_margin_um) / $outline_aspect - 2 * $core_margin_um + $strip_extra_um}]
+
+    # The outline leaves only a fraction of a row above the strip's minimum,
+    # so the slack is taken on the row grid, as the core will be cut.
     set needed [expr {$south_row_um + $block_height + $macro_halo_um + $strip_min_um}]
-    if {$core_height < $needed} {
-        error [format "floorplan: a %.1f um core is too low for the south row, the blocks and the strip (%.1f um)" $core_height $needed]
+    set grid_height [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
+    set height_slack [expr {$grid_height - $needed}]
+    puts [format "floorplan: core height %.3f um on the row grid, %.3f um needed for the south row, the blocks, the halo and the strip, slack %.3f um" \
+        $grid_height $needed $height_slack]
+    if {$height_slack < 0} {
+        error [format "floorplan: a %.3f um core is too low for the south row, the blocks and the strip (%.3f um)" $grid_height $needed]
     }
-    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+    # A width that is a whole number of sites divides to a hair above it in
+    # floating point, so the rounding allows for that and adds no extra site.
+    set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+    set core_height $grid_height
 } else {
     # die on the site and row grid, core inside the margin
     set margin_sites [expr {round($core_margin_um / $site_width)}]
