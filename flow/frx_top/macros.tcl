@@ -74,7 +74,8 @@ foreach inst $lanes {
 }
 
 # SRAMs in the north strip, flush with the north edge, on either side of
-# the aligner: pattern tables west with pins east, frame map east with pins west
+# the aligner: pattern tables west with pins east, toward the reference
+# generator, and frame map banks east, also with pins east
 set tables {}
 set maps {}
 foreach inst [macro_instances fakeram_256x64] {
@@ -96,9 +97,15 @@ foreach inst [lreverse $tables] {
     put_macro $inst $x $y MY
     set x [expr {$x - $sram_width - $sram_channel_um}]
 }
+
+# The frame map's own logic stands east of its banks, where the strip is
+# free, because its bank ports are 64 bits wide and its link to the
+# comparator and the register bus is narrow. Facing west, the banks split
+# that logic on both sides of their column in the compact strip, and about
+# 560 nets crossed the innermost bank in the band below the macros.
 set x [expr {$centre + $centre_width_um / 2}]
 foreach inst $maps {
-    put_macro $inst $x $y R0
+    put_macro $inst $x $y MY
     set x [expr {$x + $sram_width + $sram_channel_um}]
 }
 
