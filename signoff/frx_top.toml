@@ -343,6 +343,11 @@ sources.VSS = [
     ["M9", 559.280, 109.185]
 ]
 
+# The compact outline's area goal, tighter than the locked one
+[[goal]]
+figure = "die_area_um2"
+max = 67500.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
