@@ -123,6 +123,15 @@ run_stage() {
     esac
 }
 
+# A layout, netlist or view is never empty, but a list may be: the lane
+# has no synchronizer, so its synchronizers.txt is empty.
+present() {
+    case $1 in
+        *.txt) [ -f "$1" ] ;;
+        *) [ -s "$1" ] ;;
+    esac
+}
+
 # one stage, RUNS times; prints PASS or FAIL and returns 0 on PASS
 check_stage() {
     local level=$1 stage=$2
@@ -140,7 +149,7 @@ check_stage() {
         [ $stage = gds ] && needed="$needed ../frx_lane/final.gds"
     fi
     for file in $needed; do
-        if [ ! -s $build/$level/$file ]; then
+        if ! present $build/$level/$file; then
             echo "FAIL $level $stage: $build/$level/$file is missing"
             return 1
         fi
@@ -167,7 +176,7 @@ check_stage() {
         fi
         local differ=""
         for file in $outputs; do
-            if [ ! -s $work/$level/$file ]; then
+            if ! present $work/$level/$file; then
                 differ="$differ $file(missing)"
             elif ! same_file $build/$level/$file $work/$level/$file; then
                 differ="$differ $file"
