@@ -2,6 +2,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lanes [macro_instances frx_lane]
 
+# lane scan enables
+# The lanes take scan_en on their south edge. Repair had buffered them with
+# the strip's scan flops, so each enable net left the strip across a lane,
+# where M7 is the only free layer, and the compact top's global route ran
+# a column of overflowing gcells over u_lane2 and u_lane3. They are fed
+# from the port's input buffer along the south row instead.
+set port_buffer [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
+set enable_net [[$port_buffer findITerm Y] getNet]
+set enable_pins {}
+foreach inst $lanes {
+    set pin [$inst findITerm scan_en]
+    $pin disconnect
+    $pin connect $enable_net
+    lappend enable_pins [$inst getName]/scan_en
+}
+set core [$block getCoreArea]
+insert_buffer -buffer_cell [primary_cell BUFx12] -load_pins [get_pins $enable_pins] \
+    -location [list [expr {double([$core xMin]) / $dbu + 1.0}] [expr {double([$core yMin]) / $dbu + 1.0}]] \
+    -buffer_name lane_scan_enable -net_name lane_scan_enable
+puts "cts: scan_en of [llength $enable_pins] lanes fed along the south row from [$port_buffer getName]"
+
 # register tree
 # The lanes' clock pins are held off like the SRAMs', because the tree
 # builder would put them on one macro tree with the clock gates and delay
@@ -424,3 +445,10 @@ for {set round 0} {$round < 4} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# hold cells
+# The SRAM inputs need about 50 ps of hold at every corner behind their
+# clock gates, and the repair strung three or four buffers on each into the
+# macro channels (3,230 on the compact top). The kit's delay cells give
+# that delay in one cell each.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
