@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 13 to 17. Each row gives the failing case, its severity, the fix in this design, and the test or run that covers it. Runs are testbench runs (``+test=NAME``) unless a flow stage or sign-off check is named.
+The plan was reviewed against the requirements before design work, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 13 to 17, and a reading of the compact outline of release 1.1 added cases 18 and 19. Each row gives the failing case, its severity, the fix in this design, and the test or run that covers it. Runs are testbench runs (``+test=NAME``) unless a flow stage or sign-off check is named.
 
 =====  =========================================================  ========  ============================================================  =======================================
 Case   Failing case                                               Severity  Fix                                                           Covered by
@@ -46,4 +46,12 @@ Case   Failing case                                               Severity  Fix 
                                                                             the lane's own sign-off run, with its SRAM allowance          the lane's run (run S17: 0.67% on VDD)
 17     The last frame map word of a frame stays in the            medium    Write-back on every re-aim and when comparison stops, and     tables_maps (mismatches in the last
        coalescing register when video stops                                 register-bus reads forwarded from the coalescing register     word, read after the stream stops)
+18     The compact outline takes three quarters of its area from  medium    The frame map banks face east with their logic beside them,   congestion check at placement on T16
+       the strip's height, so the band under the 42 um macros                the centre region widens to 150 um, the strip is one row      and T17 to T21, global routes of
+       falls from 20.1 to 8.5 um while about 540 nets cross the              above the 5:1 minimum, hold repair uses delay cells and the   T20 to T24 after the clock tree, the
+       innermost table column                                                lanes' scan enables run along the south row                   release build's global and detailed
+                                                                                                                                           route (runs/)
+19     The 5:1 outline has a fraction of a row of height slack:   low       The lane is 2,592 sites by 219 rows, derived on the grid,     the floorplan stage's slack line,
+       at 220 rows the area goal leaves the lane 0.52 um short,             and the floorplan stage prints its height slack and stops     die_area_um2 goals of both levels in
+       and at 219 rows only seven widths close                              on a negative one                                             the release build's sign-off runs
 =====  =========================================================  ========  ============================================================  =======================================
