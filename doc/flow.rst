@@ -123,25 +123,25 @@ Quantity               Rule
 =====================  ====================================================================
 lane die               2,592 sites of 0.054 um by 219 rows of 0.270 um, core 1.08 um inside
 top width              4 lane widths + 3 channels of 4.32 um + 2 x 2.16 um + 2 x 1.08 um
-top height             top width / 5
+top height             top width / 5, on the row grid, plus ``strip_extra_um`` (one row)
 north strip            top core height - 4.32 um south row - lane height - 2.16 um halo
 =====================  ====================================================================
 
-The strip must be at least 48 um tall, and the floorplan stage stops otherwise. With lane dies of w by h um that needs 0.8 w - h of at least 52.7 um. The first synthesis of the lane gives 1,949 um2 of cells after the scan swap, so the sizes are as follows.
+The strip must be at least 48 um tall. The floorplan stage prints the height slack of the core on the row grid against the south row, the lane, the halo and that strip, and it stops on a negative slack. The core is rounded to whole sites and rows with an allowance for floating point, since a width that is a whole number of sites divided to a hair above it and gained a site in release 1.0 (616.302 um for 616.248 um). The first synthesis of the lane gives 1,949 um2 of cells after the scan swap, so the sizes are as follows.
 
 ==========  ======================  =====================  ============
 Level       Core (um)               Die (um)               Utilization
 ==========  ======================  =====================  ============
 frx_lane    137.808 x 56.970        139.968 x 59.130       51.9%
-frx_top     616.302 x 121.770       618.462 x 123.930      56.3%
+frx_top     577.152 x 114.210       579.312 x 116.370      64.0%
 ==========  ======================  =====================  ============
 
-The top's utilization counts the lanes and SRAMs as macros. Its north strip is 59.9 um tall. The outline is fixed at RTL freeze from the lane's synthesized area.
+The top's utilization counts the lanes and SRAMs as macros. Its height slack is 0.60 um, of which one row (0.27 um) is ``strip_extra_um``, and its north strip is 48.6 um tall, against 59.9 um in release 1.0. The outline is fixed from the lane's synthesized area at RTL freeze, and the strip's extra row from the global route of the placed top (run record "The compact outline").
 
 Macros and pins
 ---------------
 
-In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back halfway up, centred in the part of the core east of the lane map and its halo, with their pins facing west and east. The decoder then surrounds them, and the input and descrambler logic lies between them and the phy pins. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 120 um centre region with their pins east, and the four frame map banks east of it with their pins west, all flush with the north edge in R0 or MY.
+In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back halfway up, centred in the part of the core east of the lane map and its halo, with their pins facing west and east. The decoder then surrounds them, and the input and descrambler logic lies between them and the phy pins. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 150 um centre region with their pins east, and the four frame map banks east of it, also with their pins east, all flush with the north edge and mirrored (MY). The frame map's logic then stands east of its banks, so that the 64-bit bank ports stay off the band under the macros, which is 8.7 um tall.
 
 =========  ===============================================================================
 Level      Pins
@@ -261,7 +261,7 @@ gds            ``final.gds``                                bytes, with the date
 views          the lane's LEF and SS, TT and FF Liberty     bytes
 =============  ===========================================  ==========================================
 
-OpenROAD databases and DEF carry no time stamp, so they are compared byte for byte. KLayout writes the time of writing into every library and structure header of a stream, and only those dates are set aside. When a database differs, both are written as DEF and the first differing lines are printed. A stage fails when one of its inputs or the build's files is missing or empty, when it stops with an error, or when it writes a file that is missing or differs.
+OpenROAD databases and DEF carry no time stamp, so they are compared byte for byte. A database that has been extracted keeps the path of the extraction rules, so the check must be run with the same ``BUILD`` as the build itself (``build``, not its target under ``/var/cache``): with the absolute path the lane's eco database of R15 differed from the build's in those 17 bytes alone, and its DEF agreed. KLayout writes the time of writing into every library and structure header of a stream, and only those dates are set aside. When a database differs, both are written as DEF and the first differing lines are printed. A stage fails when one of its inputs or the build's files is missing, or empty where it is a layout, netlist or view (a list may be empty, as the lane's ``synchronizers.txt`` is), when it stops with an error, or when it writes a file that is missing or differs.
 
 The checks below ran at eight threads on the databases of R12 and T16, each rerun compared with the database that the same scripts had written in the build folder.
 

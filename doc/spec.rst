@@ -313,28 +313,33 @@ The figures are those of the floorplan log of the release 1.1 lane trial. The fl
 Floorplan
 =========
 
-The outline is 5:1, with the PHY to the south and the capture-memory controller to the north. The four lanes stand in one row along the south edge in PHY lane order, lane 0 westmost, u_lane2 and u_lane3 mirrored so that their north pins face the die centre, above a thin row that holds the input buffers between the PHY ports and the lanes. A strip of the top runs along the north edge over the full width. The lanes route on M1 to M6, so a top-level net crosses a lane only on M7, and every east-west top-level route runs in the strip.
+The outline is 5:1, with the PHY to the south and the capture-memory controller to the north. The four lanes stand in one row along the south edge in PHY lane order, lane 0 westmost, u_lane2 and u_lane3 mirrored so that their north pins face the die centre, above a thin row that holds the input buffers between the PHY ports and the lanes. A strip of the top runs along the north edge over the full width. The lanes route on M1 to M6, so a top-level net crosses a lane only on M7, and every east-west top-level route runs in the strip or in the south row.
 
-The lane's size follows from its synthesized area. With the scan netlist's 1,949 um2 of cells and 2,127 um2 of macros at the 52% start, the lane core is 147.6 x 53.2 um (0.36 of its width in height). Four lanes with three channels of 4.32 um and the margins make the die 618.5 um wide, and the 5:1 outline then makes it 123.9 um tall. The strip left above the lanes is 59.9 um tall, which holds the top's 42 um macros with their halos (at least 48 um). A lane taller than 0.8 of its width less 52.7 um would leave the strip too thin, which is why the lane is wide and low.
+The lane keeps the area of release 1.0 and is taller and narrower (section Size). The top's width is four lanes, three channels of 4.32 um, two side gaps of 2.16 um and two margins of 1.08 um, which is 579.312 um. Its core must hold the south row (4.32 um), a lane (59.13 um), a halo (2.16 um) and the strip (at least 48 um, the 42 um macros and their halos), 113.61 um in all. The 5:1 outline gives a core of 113.70 um, 421 rows and a fraction, so the core is 422 rows and the height slack is 0.33 um. The strip is raised by one row above that, to 48.6 um, because the global route of the placed top detoured through the south row at the 5:1 minimum (run record "The compact outline"). The die is 579.312 x 116.370 um (67,415 um2), 4.98:1, against 618.462 x 123.930 um (76,646 um2) in release 1.0.
 
 ===============  =====================  ====================================================
 Region           Size                   Content
 ===============  =====================  ====================================================
-die              618.5 x 123.9 um       5:1 outline
-lane             149.7 x 55.4 um die    one lane, four in a row, channels of 3.8 to 4.1 um
-south row        4.3 um                 input buffers between the phy ports and the lanes
-north strip      59.9 um                pipes, aligner, rebuild, reference generator,
+die              579.3 x 116.4 um       outline, one row above 5:1
+lane             140.0 x 59.1 um die    one lane, four in a row, channels of 3.8 to 4.0 um
+south row        4.3 um                 input buffers between the phy ports and the lanes,
+                                        the lanes' scan enables
+north strip      48.6 um                pipes, aligner, rebuild, reference generator,
                                         comparator, frame map, capture, trigger, APB
 ===============  =====================  ====================================================
 
-Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane on its own M5 track, straight through the strip or the south row. Every lane is therefore moved west from its nominal place, by less than one pin pitch, until its pins share one position on that pitch with the other lanes' (mirrored lanes included), and the top's M5 straps stand at nine pin pitches (5.184 um) midway between pin tracks. The channels then come to 4.05, 3.80 and 4.05 um instead of 4.32 um.
+Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane on its own M5 track, straight through the strip or the south row. Every lane is therefore moved west from its nominal place, by less than one pin pitch, until its pins share one position on that pitch with the other lanes' (mirrored lanes included), and the top's M5 straps stand at nine pin pitches (5.184 um) midway between pin tracks. The channels then come to 4.03, 3.77 and 4.03 um instead of 4.32 um.
 
-Inside a lane, data flows from the south pins through input and descrambler logic to the block buffer macros and on to the north pins, which stand toward the lane's east end. The two block buffer macros stand back to back, centred in the core east of the lane map and vertically in the middle, so that the decoder surrounds them. The lane map macros stand at the west edge, flush with the north side and away from the data path. In the strip, the aligner sits at the centre where the four lane pipes meet, the four pattern-table macros stand west of it with their pins facing east, and the four frame-map banks east of it with their pins facing west. The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
+Inside a lane, data flows from the south pins through input and descrambler logic to the block buffer macros and on to the north pins, which stand toward the lane's east end. The two block buffer macros stand back to back, centred in the core east of the lane map and vertically in the middle, so that the decoder surrounds them. The lane map macros stand at the west edge, flush with the north side and away from the data path.
+
+In the strip, the aligner sits at the centre where the four lane pipes meet, in a region of 150 um between the macro columns that also holds the rebuild stage, the reference generator, the comparator and the capture path. The four pattern-table macros stand west of it with their pins facing east, toward the reference generator. The four frame map banks stand east of it, also with their pins facing east, and the frame map's own logic stands east of the banks, where the strip is free. The banks' ports are 64 bits wide and the frame map's link to the comparator and the register bus is narrow, so only that link crosses the bank column. The band under the macros is 8.7 um tall, against 20.1 um in release 1.0, and the east-west routes across the innermost table column share it with the tables' own nets.
+
+The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 
 Clocking
 ========
 
-The top's clock tree starts at the strip's centre, drives each lane's clk_char pin and balances the top registers that face a lane against that lane's insertion delay, which the lane's timing model gives. The SRAM clock pins are taken off the macro tree while the tree is built and hang on the register tree through their wrappers' clock gates, so a macro is never clocked well ahead of its registers. Clock wires are planned on M5. Flat timing across both levels, with each level's extracted parasitics, is the proof that the boundary holds.
+The top's clock tree starts at the strip's centre, drives each lane's clk_char pin and balances the top registers that face a lane against that lane's insertion delay, which the lane's timing model gives. The four lanes' branches are built alike, with the same buffers and about the same wire from the centre to every lane, so that the lanes arrive together at every corner. The SRAM clock pins are taken off the macro tree while the tree is built and hang on the register tree through their wrappers' clock gates, so a macro is never clocked well ahead of its registers. Every SRAM gate is sized to ICGx5, so that an SRAM clock pin is within the tree's 60 ps at SS. Clock wires are planned on M5. Flat timing across both levels, with each level's extracted parasitics, is the proof that the boundary holds.
 
 Power
 =====
