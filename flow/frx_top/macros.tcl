@@ -75,7 +75,7 @@ foreach inst $lanes {
 
 # SRAMs in the north strip, flush with the north edge, on either side of
 # the aligner: pattern tables west with pins east, toward the reference
-# generator, and frame map banks east, also with pins east
+# generator, and frame map banks east, in two pairs facing each other
 set tables {}
 set maps {}
 foreach inst [macro_instances fakeram_256x64] {
@@ -98,15 +98,28 @@ foreach inst [lreverse $tables] {
     set x [expr {$x - $sram_width - $sram_channel_um}]
 }
 
-# The frame map's own logic stands east of its banks, where the strip is
-# free, because its bank ports are 64 bits wide and its link to the
-# comparator and the register bus is narrow. Facing west, the banks split
-# that logic on both sides of their column in the compact strip, and about
-# 560 nets crossed the innermost bank in the band below the macros.
+# The frame map's own logic stands between its second and third banks,
+# which face it, because its bank ports are 64 bits wide and its link to
+# the comparator and the register bus is narrow. Each bank column then
+# carries the ports of one other bank at most. With every bank facing west
+# the logic split on both sides of the column, and about 560 nets crossed
+# the innermost bank in the band under the macros; with every bank facing
+# east the easternmost column carried three banks' ports, and the global
+# route after the tree overflowed there.
+# The east pair stands a whole number of M5 strap pitches from the west
+# pair, so that the straps cut at its halos keep clear of the lane pins
+# below, as they do at the west pair.
 set x [expr {$centre + $centre_width_um / 2}]
+set first_x $x
+set index 0
 foreach inst $maps {
-    put_macro $inst $x $y MY
+    if {$index == 2} {
+        set gap [expr {$x - $sram_channel_um + $map_logic_width_um - $first_x}]
+        set x [expr {$first_x + ceil($gap / $strap_pitch_um) * $strap_pitch_um}]
+    }
+    put_macro $inst $x $y [expr {$index < 2 ? "MY" : "R0"}]
     set x [expr {$x + $sram_width + $sram_channel_um}]
+    incr index
 }
 
 # rows and taps

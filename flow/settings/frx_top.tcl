@@ -21,6 +21,7 @@ set tap_distance_um 25
 set macro_halo_um 2.16
 set sram_channel_um 8.64
 set centre_width_um 150.0
+set map_logic_width_um 48.0
 set table_pattern *table*
 set map_pattern *map*
 
