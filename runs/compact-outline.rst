@@ -67,9 +67,28 @@ The clock tree then decided the route. T20's tree stage closed at +0.4 ps at SS 
 - The SRAM inputs need about 50 ps of hold at every corner behind their gates, and the hold repair strings three or four buffers on each. With the kit's HB delay cells allowed in the top's tree stage (T23, six threads), the same repair used 406 cells, with setup unchanged at +0.4 ps and hold at FF +9.5 ps.
 - A global route of T23's tree stage that was stopped after five congestion iterations left 240 overflowing gcells, 208 of them in two vertical columns over u_lane2 and u_lane3. Each column was one net, the lane's scan_en, which repair had buffered together with the strip's scan flops, so it left the strip across the lane, where M7 is the only free layer, to reach the lane's pin on its south edge. With the lanes' scan enables fed along the south row from the port's buffer (T24), the same route left 56 overflowing gcells, all of them horizontal, around the frame map banks at x 400 to 460 um.
 
-The outline was fixed at one row above the 5:1 minimum (die 579.312 x 116.370 um, 67,415 um2), with the banks facing east, HB cells for hold and the lanes' scan enables along the south row. The table column stays a few points fuller than release 1.0's, and a taller strip did not change that. The release build (record "Release 1.1 build") is the run that routes this outline.
+The release build's first start (T25, eight threads, commit 8891ddb, on the lane views of R15) took these fixes to global route. Its tree stage read -3.2 ps at SS and +9.9 ps of hold at FF with 325 hold cells, but left the capture FIFO register at the end of chain 16 57.8 ps after the clk_char mean, behind its gate's padded branch and two levels of the gated tree. Its global route needed 201 extra iterations and 343,183 um of wire, read -2,203 ps at SS before repair and -404.9 ps (TNS -69,325 ps) after it, and the worst path ran through a frame map net that the router had taken round the banks, with wire buffers of 90 to 160 ps each::
+
+     1   20.2   28.1  161.1 1114.6 v u_frame_map/wire5233/Y (BUFx16f_ASAP7_75t_L)
+     1   23.9   21.8   90.0 1204.6 v u_frame_map/wire5232/Y (BUFx16f_ASAP7_75t_L)
+     1   25.6   22.6  109.3 1313.9 v u_frame_map/wire5231/Y (BUFx16f_ASAP7_75t_L)
+
+With every bank facing east, the easternmost bank column carried the ports of the three other banks, and T24's remaining overflow lay there. The banks now stand in two pairs that face the frame map's logic between them, 48 um wide, so that a bank column carries the ports of one other bank at most (T26, eight threads, on T25's synthesis and R15's views):
+
+=============================  =================  =================
+Figure at the clock tree       T25, banks east    T26, banks paired
+=============================  =================  =================
+setup at SS                    -3.2 ps            -0.3 ps
+hold at FF                     +9.9 ps            +9.2 ps
+hold cells                     325                702
+port registers from the mean   at most 57.8 ps    at most 32.0 ps
+register clock pins over 60    21                 1
+five-iteration global route    56 gcells over     no overflow
+=============================  =================  =================
+
+T25 was stopped in its detailed route. The outline was fixed at one row above the 5:1 minimum (die 579.312 x 116.370 um, 67,415 um2), with the banks in facing pairs, HB cells for hold and the lanes' scan enables along the south row. The table column stays a few points fuller than release 1.0's, and a taller strip did not change that. The release build (record "Release 1.1 build") is the run that routes this outline.
 
 Not run
 =======
 
-No top trial was routed in detail or signed off, and the top's IR drop was not measured before the release build. T21 and T22 were stopped before their global route ended, so whether a taller strip routes faster is not known.
+No top trial was routed in detail or signed off, T26 was not taken past its clock tree stage and a route of five congestion iterations, and the top's IR drop was not measured before the release build. T21 and T22 were stopped before their global route ended, so whether a taller strip routes faster is not known.
