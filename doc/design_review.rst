@@ -46,8 +46,8 @@ Case   Failing case                                               Severity  Fix 
                                                                             the lane's own sign-off run, with its SRAM allowance          the lane's run (run S17: 0.67% on VDD)
 17     The last frame map word of a frame stays in the            medium    Write-back on every re-aim and when comparison stops, and     tables_maps (mismatches in the last
        coalescing register when video stops                                 register-bus reads forwarded from the coalescing register     word, read after the stream stops)
-18     The compact outline takes three quarters of its area from  medium    The frame map banks face east with their logic beside them,   congestion check at placement on T16
-       the strip's height, so the band under the 42 um macros                the centre region widens to 150 um, the strip is one row      and T17 to T21, global routes of
+18     The compact outline takes three quarters of its area from  medium    The frame map banks stand in pairs facing their logic, the    congestion check at placement on T16
+       the strip's height, so the band under the 42 um macros                centre region widens to 150 um, the strip is one row          and T17 to T21, global routes of
        falls from 20.1 to 8.5 um while about 540 nets cross the              above the 5:1 minimum, hold repair uses delay cells and the   T20 to T24 after the clock tree, the
        innermost table column                                                lanes' scan enables run along the south row                   release build's global and detailed
                                                                                                                                            route (runs/)

@@ -141,7 +141,7 @@ The top's utilization counts the lanes and SRAMs as macros. Its height slack is 
 Macros and pins
 ---------------
 
-In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back halfway up, centred in the part of the core east of the lane map and its halo, with their pins facing west and east. The decoder then surrounds them, and the input and descrambler logic lies between them and the phy pins. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 150 um centre region with their pins east, and the four frame map banks east of it, also with their pins east, all flush with the north edge and mirrored (MY). The frame map's logic then stands east of its banks, so that the 64-bit bank ports stay off the band under the macros, which is 8.7 um tall.
+In the lane, the two lane map macros stand against the west edge, flush with the north side where the register bus enters, mirrored so that their pins face east into a channel of 8.64 um. The two block buffer macros stand back to back halfway up, centred in the part of the core east of the lane map and its halo, with their pins facing west and east. The decoder then surrounds them, and the input and descrambler logic lies between them and the phy pins. In the top the lanes stand in phy order along the south edge above a 4.32 um row for the input buffers, u_lane2 and u_lane3 mirrored, with 4.32 um channels that hold no rows. The four pattern table macros are west of a 150 um centre region with their pins east, and the four frame map banks east of it in two pairs that face a region of ``map_logic_width_um`` (48 um) between them, banks 0 and 1 mirrored (MY) with their pins east and banks 2 and 3 in R0 with their pins west, all flush with the north edge. The frame map's logic stands between the pairs, so that each bank column carries the 64-bit ports of one other bank at most through the band under the macros, which is 8.7 um tall. The east pair stands a whole number of M5 strap pitches from the west pair, because pdngen cuts the M5 straps at a macro's halo and a strap cut elsewhere fell on a lane pin's track (``pdn: VDD M5 strap at 475.632 um stands over a lane pin at 475.776 um``).
 
 =========  ===============================================================================
 Level      Pins

@@ -332,7 +332,7 @@ Each lane's signal pins stand on a 0.576 um pitch, and each pin leaves its lane 
 
 Inside a lane, data flows from the south pins through input and descrambler logic to the block buffer macros and on to the north pins, which stand toward the lane's east end. The two block buffer macros stand back to back, centred in the core east of the lane map and vertically in the middle, so that the decoder surrounds them. The lane map macros stand at the west edge, flush with the north side and away from the data path.
 
-In the strip, the aligner sits at the centre where the four lane pipes meet, in a region of 150 um between the macro columns that also holds the rebuild stage, the reference generator, the comparator and the capture path. The four pattern-table macros stand west of it with their pins facing east, toward the reference generator. The four frame map banks stand east of it, also with their pins facing east, and the frame map's own logic stands east of the banks, where the strip is free. The banks' ports are 64 bits wide and the frame map's link to the comparator and the register bus is narrow, so only that link crosses the bank column. The band under the macros is 8.7 um tall, against 20.1 um in release 1.0, and the east-west routes across the innermost table column share it with the tables' own nets.
+In the strip, the aligner sits at the centre where the four lane pipes meet, in a region of 150 um between the macro columns that also holds the rebuild stage, the reference generator, the comparator and the capture path. The four pattern-table macros stand west of it with their pins facing east, toward the reference generator. The four frame map banks stand east of it in two pairs, banks 0 and 1 with their pins facing east and banks 2 and 3 with their pins facing west, and the frame map's own logic stands in a region of 48 um between the pairs. The banks' ports are 64 bits wide and the frame map's link to the comparator and the register bus is narrow, so a bank column carries the ports of one other bank at most. The band under the macros is 8.7 um tall, against 20.1 um in release 1.0, and the east-west routes across the innermost table column share it with the tables' own nets.
 
 The RTL is frozen at commit d0d5263, on which the lane was signed off, and the outline is fixed from that RTL's synthesized lane, with the dies given in section Size. From the freeze on, a change of the RTL needs a reason from a report, a review finding or a failing test, written in its commit.
 
