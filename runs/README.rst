@@ -56,8 +56,22 @@ S16  frx_top   sign-off FAIL    +11.2 ps   0          +4.1        0         0   
 S17  frx_top   release PASS     +11.2 ps   0          +4.1        0         0           4,039 + 38,771  c820103   release-build
 S18  frx_lane  sign-off PASS    +22.7 ps   0          +10.8       0         0           4,466 (all)     162e02b   release-build
 S19  frx_top   sign-off PASS    +11.2 ps   0          +4.1        0         0           4,039 + 38,771  162e02b   release-build
+R13  frx_lane  eco, views       +24.9 ps   0          +10.3       0         0           -               see rec.  compact-outline
+R14  frx_lane  eco, views       +27.2 ps   0          +11.2       0         0           -               a9c9463   compact-outline
+T17  frx_top   global (stop)    -14.5 ps   -395.7     +7.8        -         -           -               2498f05   compact-outline
+T18  frx_top   global (stop)    -21.8 ps   -          +6.7        -         -           -               b1a97e1   compact-outline
+T19  frx_top   global (stop)    -11.8 ps   -          +6.2        -         -           -               see rec.  compact-outline
+T20  frx_top   global (stop)    +0.4 ps    0          +8.1        -         -           -               b1c37b9   compact-outline
+T21  frx_top   global (stop)    -6.6 ps    -27.6      +7.6        -         -           -               see rec.  compact-outline
+T22  frx_top   global (stop)    -28.3 ps   -647.0     +7.0        -         -           -               see rec.  compact-outline
+T23  frx_top   clock tree       +0.4 ps    0          +9.5        -         -           -               see rec.  compact-outline
+T24  frx_top   clock tree       +0.4 ps    0          +9.5        -         -           -               see rec.  compact-outline
+T25  frx_top   route (stop)     -404.9 ps  -69,325    +6.9        0         -           -               8891ddb   compact-outline
+T26  frx_top   clock tree       -0.3 ps    -0.3       +9.2        -         -           -               67c1121   compact-outline
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S14 for the lane, equal to those of S4 and S11, and S16 for the top, against which later runs are compared. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it.
+
+Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24 and the global route's repair for T25. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.
