@@ -5,6 +5,9 @@ source flow/routing.tcl
 load_stage routed $repair_corners
 read_mode_sdc func 1
 set_dont_use [concat $dont_use $resize_dont_use]
+if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
+    source flow/$::env(DESIGN)/eco.tcl
+}
 set block [ord::get_db_block]
 set reports $::env(OUT)/reports
 file mkdir $reports
@@ -249,24 +252,6 @@ proc repair_slew {round} {
     puts "eco: [llength $slow_clocks] clock leaves brought to their registers, [dict size $moved] by moving their buffer, [llength $slow_nets] nets split"
 }
 
-# The resizer stops with RSZ-0074 on a net whose global route reaches fewer
-# pins than the net has. On T27 it stopped so on u_frame_map/_00241_, whose
-# route reached one of its four pins. Such a net is held as it is, and the
-# repair starts again.
-proc repair_holding_broken_nets {command} {
-    for {set attempt 0} {$attempt < 20} {incr attempt} {
-        if {![catch {uplevel #0 $command} message]} {
-            return
-        }
-        if {![regexp {Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $message -> name]} {
-            error $message
-        }
-        puts "eco: net $name has a broken global route and is held as it is"
-        set_dont_touch [get_nets $name]
-    }
-    error "eco: more than 20 nets with broken global routes"
-}
-
 # A round repairs on the extracted parasitics, legalizes the new cells and
 # routes every signal net again from its guide.
 proc eco_round {round} {
@@ -285,8 +270,11 @@ proc eco_round {round} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
-    repair_holding_broken_nets [list repair_timing -setup -setup_margin $eco_setup_margin_ps]
-    repair_holding_broken_nets [list repair_timing -hold -hold_margin $eco_hold_margin_ps]
+    if {[llength [info procs level_before_repair]]} {
+        level_before_repair
+    }
+    repair_timing -setup -setup_margin $eco_setup_margin_ps
+    repair_timing -hold -hold_margin $eco_hold_margin_ps
 
     # Slew buffers go in after the timing repair, which the next round
     # extends to their effect. Once insert_buffer has changed a net, the
