@@ -267,12 +267,12 @@ proc eco_round {round} {
     }
 
     # repair on the extracted parasitics
+    if {[llength [info procs level_before_round]]} {
+        level_before_round
+    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
-    if {[llength [info procs level_before_repair]]} {
-        level_before_repair
-    }
     repair_timing -setup -setup_margin $eco_setup_margin_ps
     repair_timing -hold -hold_margin $eco_hold_margin_ps
 
