@@ -1,13 +1,11 @@
-# fresh global route
-# Once the incremental global route has started, the resizer estimates the
-# nets that it changes from their global routes, and on T27 it stopped on a
-# net whose route from the route stage reached one of its four pins (RSZ-0074
-# on u_frame_map/_00241_). Every net is therefore routed globally again
-# before a round, which costs nothing in wires, since the round routes
-# every net again in detail.
-proc level_before_round {} {
-    global signal_layers clock_layers route_adjustment
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $route_adjustment
-    global_route
-}
+# no repair
+# On the compact top the resizer stops every repair of this stage with
+# RSZ-0074 ("Failed to build tree from global routes for pin
+# u_frame_map/g_bank[1].index[5]/QN and net u_frame_map/_00241_: found route
+# to 1 pins, expected 4"): with the routed wires kept, with every wire
+# removed and every net routed globally again, and with the net and its
+# cells held dont_touch (T27). The tool then exits, so the stage takes the
+# routed layout over unchanged and its setup and hold misses stay open.
+puts "eco: no repair on this level, the resizer stops with RSZ-0074; layout unchanged"
+file copy -force $::env(OUT)/routed.odb $::env(OUT)/eco.odb
+exit
