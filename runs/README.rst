@@ -68,9 +68,16 @@ T23  frx_top   clock tree       +0.4 ps    0          +9.5        -         -   
 T24  frx_top   clock tree       +0.4 ps    0          +9.5        -         -           -               see rec.  compact-outline
 T25  frx_top   route (stop)     -404.9 ps  -69,325    +6.9        0         -           -               8891ddb   compact-outline
 T26  frx_top   clock tree       -0.3 ps    -0.3       +9.2        -         -           -               67c1121   compact-outline
+R15  frx_lane  eco, GDS, views  +27.2 ps   0          +11.2       0         0           4,391 (all)     be5619c   release-1.1
+S20  frx_lane  sign-off PASS    +27.2 ps   0          +11.2       0         0           2,265 + 2,127   be5619c   release-1.1
+S22  frx_lane  release PASS     +27.2 ps   0          +11.2       0         0           2,265 + 2,127   be5619c   release-1.1
+S24  frx_lane  sign-off PASS    +27.2 ps   0          +11.2       0         0           2,265 + 2,127   67c1121   release-1.1
+T27  frx_top   route, GDS       -12.1 ps   -16.7      -9.9        0         0           3,903 + 38,723  45dc9d4   release-1.1
+S25  frx_top   sign-off FAIL    -12.1 ps   -16.7      -4.4        0         0           3,903 + 38,723  45dc9d4   release-1.1
+S26  frx_lane  sign-off PASS    +27.2 ps   0          +11.2       0         0           2,265 + 2,127   45dc9d4   release-1.1
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S14 for the lane, equal to those of S4 and S11, and S16 for the top, against which later runs are compared. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S26 for the lane, equal to those of S20 and S24, and S25 for the top, against which later runs are compared. It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it.
 
 Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24 and the global route's repair for T25. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 

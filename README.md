@@ -4,47 +4,65 @@ Ketchum-FRX is the FRL receive-and-compare core of an HDMI analyzer, implemented
 
 The design has two levels: the partition `frx_lane`, hardened once and placed four times along the south edge, and the top `frx_top`, whose north strip holds the aligner, rebuild, reference generator, comparator, frame map, capture, trigger and register bus.
 
-![frx_top after routing, with the four lanes as their abstracts (run T16)](runs/frx_top_routed.png)
+![frx_top after routing, with the four lanes as their abstracts (run T27)](runs/frx_top_routed.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of commit c820103, whose RTL, constraints and flow scripts are those of commit c23d7d6. It was made by `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` and then `make handoff THREADS=4` on a machine of 15 cores and 47 GiB, in the clone of the clean build of 937e9b1, where make rebuilt every stage whose inputs had changed (the lane from its eco stage, the top from its scan stage). The run record "Release build of both levels" in `runs/` gives the runs, their stage times and what was reused. The release holds the RTL and bench, the constraints by mode, the flow scripts of both levels, the sign-off configuration, the documents in `doc/` and the runs in `runs/`, and `make handoff` builds the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both levels) from the layouts and reads each one back.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built at commit 45dc9d4 in a fresh clone that started with an empty build folder, in five starts of make of which each later one changed only the top's scripts or left the lane's output unchanged (run record "Release 1.1 build"), on a machine of 15 cores and 47 GiB with every stage on eight threads. Every stage of both levels ran a second time from its saved input through `make repeat` and wrote the same files.
 
-**Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in its record run S14 and its release run S15 (`--release`), and the top `frx_top` in its release run S17, with `signoff/pending` empty. The top's record run S16 failed only on the pending row that the previous build's port skew had left, which sign-off asks to remove once nothing fails under it. A second `make signoff` in the same folder at commit 162e02b rebuilt nothing and gave SIGNOFF PASS at both levels (S18, S19), with every own check passing. `make handoff` passed on the same layouts.
+**The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record runs S20, S24 and S26 and in its release run S22 (`--release`). The top `frx_top` gives SIGNOFF FAIL in S25 on seven items, each listed in `tb/pending`: setup at SS (-12.1 ps on 6 frame map endpoints), hold at FF (-4.4 ps on one scan input), 7 data pins over their 320 ps slew limit at SS (worst 351.1 ps) and one register clock pin at 70.3 ps at TT. These are the misses that the eco stage repairs on every other layout, but on the compact top the resizer stops that stage with RSZ-0074 and the tool exits (flow manual, eco stage), so the top is signed off from its routed layout unrepaired. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on the unrepaired top as the best routed database, and its views are not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +22.7 ps; top +11.2 ps; flat +11.2 ps | S15 (c23d7d6), S17 (c820103), flat check on T16 (c23d7d6, again at 162e02b) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +10.8 ps; top +4.1 ps; flat +2.0 ps | S15 (c23d7d6), S17 (c820103), flat check on T16 (c23d7d6, again at 162e02b) |
-| clk_char port skew at SS | <= 45 ps | lane 20.2 ps; top 20.4 ps (18.4 ps at TT, 19.3 ps at FF) | S15 (c23d7d6), S17 (c820103) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S15 (c23d7d6), S17 (c820103) |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S15 (c23d7d6), S17 (c820103), bench and gatesim |
-| die area | lane <= 8,290 um2, top <= 76,650 um2 | 8,288.2 um2, 76,646.0 um2 | S15 (c23d7d6), S17 (c820103) |
-| lane cells | planned 24,000 | 12,015 synthesized, 15,701 placed and routed, CHIEN_WIDTH 16 | S15 (c23d7d6) |
-| top cells | planned 32,000 | 22,504 synthesized, 27,699 placed and routed | S17 (c820103) |
-| partition utilization | 52% start | 52.0% placed, 56.4% routed (decap and filler cells left out) | CI (28a42e6), own floorplan check on R12 (c23d7d6) |
-| channels between partitions | <= 10 um | 3.80 to 4.05 um | own floorplan check on T16 (c23d7d6) |
-| SLVT share | <= 35% of cells | 0 of 90,499 cells | flat check on T16 (c23d7d6, again at 162e02b) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.27%; top 0.67% on VDD, 0.65% on VSS | S15 (c23d7d6), S17 (c820103) |
-| register clock pin slew at TT | <= 60 ps | lane 26.2 ps; top 46.8 ps | S15 (c23d7d6), S17 (c820103) |
-| data pin slew | <= 320 ps | lane 312 ps; top 290 ps at SS | S15 (c23d7d6), S17 (c820103) |
-| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S15 (c23d7d6), S17 (c820103) |
-| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S15 (c23d7d6), S17 (c820103) |
-| skew at the lane boundary (own check) | <= 45 ps | at most 31.5 ps at SS, 31.9 ps at FF (u_lane3) | flat check on T16 (c23d7d6, again at 162e02b) |
-| power on the workload at TT | none | lane 11.64 mW, top 68.86 mW with its lanes | S15 (c23d7d6), S17 (c820103) |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +27.2 ps; top -12.1 ps (fails) | S20, S25 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.2 ps; top -4.4 ps (fails) | S20, S25 |
+| clk_char port skew at SS | <= 45 ps | lane 17.2 ps; top 23.9 ps (21.4 ps at TT, 19.9 ps at FF) | S20, S25 |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S20, S25 |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S20, S25 |
+| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S20, S25 |
+| lane cells | planned 24,000 | 12,015 synthesized, 15,179 placed and routed | S20 |
+| top cells | planned 32,000 | 22,504 synthesized, 25,210 placed and routed | S25 |
+| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S20 of R15 |
+| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | macro stage of T27 |
+| SLVT share | <= 35% of cells | 0 (SLVT is read for repair and never used) | flat check on T27 and R15 |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.25%; top 0.62% on VDD, 0.77% on VSS | S20, S25 |
+| register clock pin slew at TT | <= 60 ps | lane 36.2 ps; top 70.3 ps (fails, one pin) | S20, S25 |
+| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.3 ps, gates 44.9 ps; top: SRAMs 54.5 ps, gates 62.7 ps (one over), one register leaf at 115.2 ps | eco stage logs of R15 and T27 |
+| data pin slew | <= 320 ps | lane 219 ps; top 351 ps at SS (fails, 7 pins) | S20, S25 |
+| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S20, S25 |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S20, S25 |
+| power on the workload at TT | none | lane 11.58 mW, top 68.59 mW with its lanes | S20, S25 |
+| flat timing across both levels (own check) | slack >= 0 | setup -12.1 ps at SS (fails), hold +1.3 ps at FF, against an aim of +5 ps | flat check on T27 and R15 |
+| lane pins' clock arrival at FF (own check) | alike | 121.8, 123.0, 124.4 and 115.6 ps (92.2 to 109.9 ps in release 1.0), boundary skew at most 30.8 ps against 45 ps | flat check on T27 and R15 |
 
-Run names refer to the run table "Runs" and the run record "Release build of both levels", both in `runs/`. R12 (lane) and T16 (top) are the layouts, both built with the scripts of commit c23d7d6; R12's database is bit for bit that of R11. S15 ran at c23d7d6 and S17 at c820103, which changes only `signoff/pending` and `runs/signoff.csv`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates. The lane is half the planned size with CHIEN_WIDTH at its widest allowed value of 16, and the planned sizes are corrected to 24,000 cells for the lane and 32,000 for the top (about 90,500 placed in all, against 112,000 first planned). Neither level is padded or cut.
+Run names refer to the run table "Runs" and the run records "Release 1.1 build" and "The compact outline", all in `runs/`. R15 (lane) and T27 (top) are the layouts. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
 
-Closed in this release: the corrected planned sizes and die area goals; the lane balance and the port-register balance in the top's clock tree stage, the port registers found as sign-off counts them and held to the mean of all clk_char registers (port skew 20.4 ps at SS, where T14 read 45.2 ps); leaves of at most 20 registers, so that the eco stage made no clock change on T16 or R12; the eco stage's clock slew judged at register clock pins against the tree's own 60 ps at SS; the bench's trigger, format error, overrun and scan_en runs and a better test or a written argument for every surviving mutant; the own checks; the hand-off views and their read-back; CI (`.ci/run` from a clean clone with an empty HOME, last at commit 28a42e6 in 14.5 minutes).
+| Outline | Release 1.0 | Release 1.1 |
+|---|---|---|
+| lane die | 149.742 x 55.350 um, 8,288.2 um2 | 139.968 x 59.130 um (2,592 sites by 219 rows), 8,276.3 um2 |
+| top die | 618.462 x 123.930 um, 76,646.0 um2 | 579.312 x 116.370 um, 67,414.5 um2 (12.0% less) |
+| north strip | 59.9 um | 48.6 um, one row above the 5:1 minimum |
+| band under the strip's macros | 20.1 um | 8.7 um |
 
-Open, each with its figure in the run record "Release build of both levels":
+Closed in release 1.1:
 
-- The smallest margins are flat hold at FF (+2.0 ps), the top's hold at the lane inputs (+4.1 ps) and setup at SS (+11.2 ps). T16's setup is 15 ps under T14's, as trial T15 with the same leaves of 20 registers showed before routing.
-- Every eco round routes the whole layout again, because the router does not keep untouched wires (flow manual, eco stage, with the tool's lines).
-- Lane boundary skew up to 31.9 ps at FF (u_lane3) against the own check's 45 ps, the top's facing registers arriving early at the mirrored east lane.
-- Two clock gate clock pins of the top read 84.0 ps at SS, and the lane's SRAM clock pins 234 ps at SS behind ICGx1 gates. Sign-off judges register clock pins only, and the data limit of 320 ps holds.
-- The top's clock tree stage does not repeat exactly. Two runs of it at eight threads on the same placed database, with unchanged scripts, gave the same log lines but three cells of the frame map in other orientations (run record, section Repeatability). Any change to the stage's inputs therefore rebuilds a top that was not signed off, which is why the clock tree script keeps a facing-register mean written out beside its mean_arrival procedure and the eco script keeps its clock slew target as a second name for the tree's limit: both were left as they are, since tidying either reruns the signed-off top from that stage.
-- The release build reused, by content hash, the stages of the clean build of 937e9b1 whose inputs had not changed. No build of c23d7d6 from an empty build folder was made.
+- The compact outline, 67,414.5 um2 against the goal of 67,500 um2 and release 1.0's 76,646.0 um2, with the lane redrawn on its new grid (run record "The compact outline"). The frame map banks stand in two pairs that face the frame map's logic, so that no bank column carries more than one other bank's ports through the thin band under the macros.
+- The flow repeats exactly. The top's clock tree stage of release 1.0 differed run to run because `optimize_mirroring` visits nets of equal length in the order of their memory addresses, so mirroring now runs only in the placed stage. `make repeat` fails on release 1.0's clock tree stage and passes on every stage of both levels of this build (record, section Repeat check).
+- The two held-back tidy-ups: the top's clock tree stage takes the facing registers' mean from its mean_arrival procedure, and the eco stage keeps one name for the tree's slew limit.
+- SRAM clock gates are sized to ICGx5 at both levels, so the lane's SRAM clock pins read 56.3 ps at SS where they read 234 ps behind ICGx1 gates. The four lanes' clock branches are built alike.
+- Hold repair at the top's clock tree stage uses the kit's HB delay cells (702 cells where 3,230 buffers filled the macro channels), and the lanes' scan enables run along the south row.
+
+Open:
+
+- The top is not signed off (above). Its eco stage stops with RSZ-0074 on u_frame_map/_00241_, whose route reaches one of its four pins, with the wires kept, with every net routed globally again and with the net held. The worst setup path carries about 190 ps of hold cells (record, section Worst paths).
+- The innermost table column is a few points fuller than release 1.0's (76.3% of the horizontal tracks over the strip height against 72.7%), and a strip four rows taller did not change that.
+- No build of the final commit from an empty folder was made; the build ran in five starts at four commits.
+- Flat hold at FF is +1.3 ps against the aim of +5 ps. The lanes now arrive within 8.8 ps of each other at FF, where they spread over 17.7 ps in release 1.0, but the smallest hold margin moved to the top's scan and register paths.
+- The one top clock gate pin at 62.7 ps at SS and the one register leaf over 60 ps remain, since the eco stage did not run on the top.
+
+## Release 1.0
+
+Release 1.0 is built from commit 980783f, whose flow scripts, constraints and RTL are those of its release build (commit c23d7d6), with `git checkout 980783f` and then `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` and `make handoff THREADS=4` in an empty build folder. Its README gives its figures, and the run record "Release build of both levels" its runs. Its outline is 618.462 x 123.930 um.
 
 ## Using the repository
 
@@ -60,10 +78,11 @@ It runs the model tests, sign-off's lock, design, bench, coverage and mutant che
 |---|---|
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make lane` | the lane to GDS with its abstract and timing views |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about three and a half hours on 15 cores) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about four hours on 15 cores) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
+| `make repeat LEVEL=frx_top STAGE=cts`, `make repeat-all` | one stage, or every stage of both levels, run again from its saved input and compared with the build's files |
 
-`build/` is a link to a folder under `/var/cache` on a development machine and a plain folder in CI. It is never committed.
+`build/` is a link to a folder under `/var/cache` on a development machine and a plain folder in CI. It is never committed. The repeat check must be given the same `BUILD` as the build.
 
 ## Documents
 
