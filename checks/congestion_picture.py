@@ -1,6 +1,6 @@
-import struct
 import sys
-import zlib
+
+from png import write_png
 
 SCALE = 2.0
 GAP = 12
@@ -98,18 +98,6 @@ def draw(pixels, width, top, layout):
         fill(to_x(x0), max(0, top - GAP // 2), to_x(x1) + 1, top, COLUMN)
         fill(to_x(x0), top + height, to_x(x1) + 1, top + height + GAP // 2, COLUMN)
     return height
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
 def main():
