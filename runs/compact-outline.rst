@@ -35,7 +35,7 @@ R13's row of placement figures is R14's too, since the two share every stage up 
 The top
 =======
 
-Runs T17 to T19 placed the compact top with the strip at the 5:1 minimum (48.35 um) and one and six rows above it, with the frame map banks facing west as in release 1.0. The congestion check (``checks/congestion.tcl``) routed each placed database globally and counted the horizontal tracks used across the innermost table and frame map columns. The picture ``frx_top_congestion.png`` shows the free horizontal layers per gcell of release 1.0 and of T17 to T19, top to bottom.
+Runs T17 to T19 placed the compact top with the strip at the 5:1 minimum (48.35 um) and one and six rows above it, with the frame map banks facing west as in release 1.0. The congestion check (``checks/congestion.tcl``) routed each placed database globally and counted the horizontal tracks used across the innermost table and frame map columns. The picture ``frx_top_congestion.png`` shows the free horizontal layers per gcell at placement of release 1.0, T17, T18 and the release build's T27, top to bottom.
 
 =================  ==========================  ==========================  ==============  ============
 Layout             Innermost table, below      Innermost bank, below       Route length    Extra
@@ -45,6 +45,7 @@ release 1.0 (T16)  961 of 1,213 tracks (79%)   971 of 1,213 tracks (80%)   293,4
 T17, 5:1           432 of 495 (87%)            476 of 495 (96%)            363,545 um      21
 T18, +0.27 um      436 of 504 (87%)            493 of 504 (98%)            316,388 um      10
 T19, +1.62 um      496 of 575 (86%)            560 of 575 (97%)            318,736 um      12
+T27, release 1.1   435 of 504 (86%)            350 of 504 (69%)            272,356 um      8
 =================  ==========================  ==========================  ==============  ============
 
 The band under the 42 um macros is 8.5 um tall at the 5:1 minimum, against 20.1 um in release 1.0. With the banks facing west the frame map's logic spread to both sides of the bank column (x 345 to 475 um, against 355 to 449 um in release 1.0), so 512 nets crossed the innermost bank (352 in release 1.0). In T17 the global route also detoured through the south row under u_lane2, which one more row of strip removed. Raising the strip did not free the band, because routes took whatever room it gained. After the clock tree, all three needed 59 to 197 extra iterations, dropped the wide-wire rule of lane clock nets (``GRT-0273 Disabled NDR (to reduce congestion)``) and read -11.8 to -21.8 ps at SS after the tree's repair.
@@ -86,7 +87,7 @@ register clock pins over 60    21                 1
 five-iteration global route    56 gcells over     no overflow
 =============================  =================  =================
 
-T25 was stopped in its detailed route. The outline was fixed at one row above the 5:1 minimum (die 579.312 x 116.370 um, 67,415 um2), with the banks in facing pairs, HB cells for hold and the lanes' scan enables along the south row. The table column stays a few points fuller than release 1.0's, and a taller strip did not change that. The release build (record "Release 1.1 build") is the run that routes this outline.
+T25 was stopped in its detailed route. At placement the release build's T27 has 133 nets across its innermost bank (352 in release 1.0) with 69.4% of the band under it used (80.0%), and 257 across the innermost table with 86.3% used (79.2%), over 75.1% of the strip's height (72.7%). The outline was fixed at one row above the 5:1 minimum (die 579.312 x 116.370 um, 67,415 um2), with the banks in facing pairs, HB cells for hold and the lanes' scan enables along the south row. The table column stays a few points fuller than release 1.0's, and a taller strip did not change that. The release build (record "Release 1.1 build") is the run that routes this outline.
 
 Not run
 =======

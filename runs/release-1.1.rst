@@ -150,7 +150,12 @@ final, GDS, views           1 min         2 min
 sign-off                    17 min (S26)  20 min (S25)
 ==========================  ============  ============
 
+Hand-off
+========
+
+``make handoff THREADS=4`` on R15 and T27, the unrepaired top, wrote every view and read each back in about 4 minutes (``handoff: PASS, views in build/handoff``). The views are those of a top that is not signed off.
+
 Not run
 =======
 
-The top's release run was not made. The flat check's mode shift was not run. ``make repeat-all`` was not run as one command; its stages were run one at a time as listed above.
+The top's release run was not made, since it cannot pass. The flat check's mode shift was not run. ``make repeat-all`` was not run as one command; its stages were run one at a time as listed above.
