@@ -10,7 +10,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built at commit 45dc9d4 in a fresh clone that started with an empty build folder, in five starts of make of which each later one changed only the top's scripts or left the lane's output unchanged (run record "Release 1.1 build"), on a machine of 15 cores and 47 GiB with every stage on eight threads. Every stage of both levels ran a second time from its saved input through `make repeat` and wrote the same files.
 
-**The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record runs S20, S24 and S26 and in its release run S22 (`--release`). The top `frx_top` gives SIGNOFF FAIL in S25 on seven items, each listed in `tb/pending`: setup at SS (-12.1 ps on 6 frame map endpoints), hold at FF (-4.4 ps on one scan input), 7 data pins over their 320 ps slew limit at SS (worst 351.1 ps) and one register clock pin at 70.3 ps at TT. These are the misses that the eco stage repairs on every other layout, but on the compact top the resizer stops that stage with RSZ-0074 and the tool exits (flow manual, eco stage), so the top is signed off from its routed layout unrepaired. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on the unrepaired top as the best routed database and read every view back (`handoff: PASS`), and its views are not signed off.
+**The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record runs S20, S24 and S26 and in its release run S22 (`--release`). The top `frx_top` gives SIGNOFF FAIL in S25 on seven items, each listed in `tb/pending`: setup at SS (-12.1 ps on 6 frame map endpoints), hold at FF (-4.4 ps on one scan input), 7 data pins over their 320 ps slew limit at SS (worst 351.1 ps) and one register clock pin at 70.3 ps at TT. These are the misses that the eco stage repairs on every other layout, but on the compact top the resizer stops that stage with RSZ-0074 and the tool exits (flow manual, eco stage), so the top's sign-off runs on its routed layout, unrepaired. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on the unrepaired top as the best routed database and read every view back (`handoff: PASS`), and its views are not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,14 +50,14 @@ Closed in release 1.1:
 - The flow repeats exactly. The top's clock tree stage of release 1.0 differed run to run because `optimize_mirroring` visits nets of equal length in the order of their memory addresses, so mirroring now runs only in the placed stage. `make repeat` fails on release 1.0's clock tree stage and passes on every stage of both levels of this build (record, section Repeat check).
 - The two held-back tidy-ups: the top's clock tree stage takes the facing registers' mean from its mean_arrival procedure, and the eco stage keeps one name for the tree's slew limit.
 - SRAM clock gates are sized to ICGx5 at both levels, so the lane's SRAM clock pins read 56.3 ps at SS where they read 234 ps behind ICGx1 gates. The four lanes' clock branches are built alike.
-- Hold repair at the top's clock tree stage uses the kit's HB delay cells (702 cells where 3,230 buffers filled the macro channels), and the lanes' scan enables run along the south row.
+- Hold repair at the top's clock tree stage uses the kit's HB delay cells (406 cells where 3,230 buffers went into the macro channels on the same placement, T23 against T20), and the lanes' scan enables run along the south row.
 
 Open:
 
 - The top is not signed off (above). Its eco stage stops with RSZ-0074 on u_frame_map/_00241_, whose route reaches one of its four pins, with the wires kept, with every net routed globally again and with the net held. The worst setup path carries about 190 ps of hold cells (record, section Worst paths).
 - At placement the innermost table column is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7%, 86.3% of the band under the macros against 79.2%), while the innermost frame map column is emptier (59.2% against 72.4%). A strip four rows taller did not change the table column (run record "The compact outline").
 - The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl). Joining them would change the inputs of the signed-off lane's stages, so it was left for the next build of both levels.
-- No build of the final commit from an empty folder was made; the build ran in five starts at four commits.
+- No build of the final commit from an empty folder was made; the build ran in five starts at five commits.
 - Flat hold at FF is +1.3 ps against the aim of +5 ps. The lanes now arrive within 8.8 ps of each other at FF, where they spread over 17.7 ps in release 1.0, but the smallest hold margin moved to the top's scan and register paths.
 - The one top clock gate pin at 62.7 ps at SS and the one register leaf over 60 ps remain, since the eco stage did not run on the top.
 
@@ -79,7 +79,7 @@ It runs the model tests, sign-off's lock, design, bench, coverage and mutant che
 |---|---|
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make lane` | the lane to GDS with its abstract and timing views |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about four hours on 15 cores) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (two to three hours on 15 cores when no stage fails) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make repeat LEVEL=frx_top STAGE=cts`, `make repeat-all` | one stage, or every stage of both levels, run again from its saved input and compared with the build's files |
 
