@@ -186,7 +186,7 @@ The tree builder pads a gate whose SRAM is held off with delay buffers, about 45
 
 Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (160.4 and 216.9 ps, so 188.7 ps at SS). The branches of T27 needed no BUFx2, since its four lanes' registers stood within 2.0 ps of each other after the tree (442.4 ps for u_lane3 to 444.4 ps for u_lane0 at SS), and after one round of root delay the 420 facing registers stood at 419.3 ps against 424.7 ps for the lanes. The eco stage makes no lane correction.
 
-The project's flat timing of the routed T27 puts the facing registers 34.7 to 48.2 ps before the lanes' registers at SS, so u_lane0, u_lane1 and u_lane2 exceed the 45 ps of the boundary check. In flat timing the lanes' registers stand about 198 ps after their pins, against the 188.7 ps that the tree stage balanced to. The check stopped on these faults after mode func at SS, so FF and mode shift were not measured on T27.
+The project's flat timing of the routed T27 puts the facing registers 34.7 to 48.2 ps before the lanes' registers at SS, so u_lane0, u_lane1 and u_lane2 exceed the 45 ps of the boundary check. In flat timing the lanes' registers stand about 198 ps after their pins, against the 188.7 ps that the tree stage balanced to. ``make check-flat`` stopped on these faults after mode func at SS. Mode func at FF was then run on its own (worst hold +1.3 ps, boundary skew 17.9 to 30.8 ps), and mode shift was not measured on T27.
 
 =======  ======  ========  ===================  =========================  =========
 Lane     Corner  Pin (ps)  Lane registers (ps)  Facing top registers (ps)  Skew (ps)

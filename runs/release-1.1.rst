@@ -120,6 +120,7 @@ Check                                       Result on R15 and T27
 flat timing func SS                         setup -12.1 ps (FAIL), hold +19.4 ps
 flat timing func FF                         setup +223.4 ps, hold +1.3 ps
 lane pins' clock at FF                      121.8, 123.0, 124.4, 115.6 ps (u_lane0 to u_lane3)
+lane boundary skew at SS                    48.2, 47.7, 47.3, 34.7 ps (FAIL over 45 ps)
 lane boundary skew at FF                    25.8, 30.8, 26.3, 17.9 ps
 SLVT share                                  0 of 85,922 cells
 floorplan                                   PASS at both levels

@@ -33,7 +33,8 @@ Release 1.1 recovers area on a compact outline with the RTL, the bench and every
 | mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S20, S25 |
 | power on the workload at TT | none | lane 11.58 mW, top 68.59 mW with its lanes | S20, S25 |
 | flat timing across both levels (own check) | slack >= 0 | setup -12.1 ps at SS (fails), hold +1.3 ps at FF, against an aim of +5 ps | flat check on T27 and R15 |
-| lane pins' clock arrival at FF (own check) | alike | 121.8, 123.0, 124.4 and 115.6 ps (92.2 to 109.9 ps in release 1.0), boundary skew at most 30.8 ps against 45 ps | flat check on T27 and R15 |
+| lane pins' clock arrival at FF (own check) | alike | 121.8, 123.0, 124.4 and 115.6 ps (92.2 to 109.9 ps in release 1.0) | flat check on T27 and R15 |
+| skew at the lane boundary (own check) | <= 45 ps | 34.7 to 48.2 ps at SS (fails at u_lane0 to u_lane2), 17.9 to 30.8 ps at FF | flat check on T27 and R15 |
 
 Run names refer to the run table "Runs" and the run records "Release 1.1 build" and "The compact outline", all in `runs/`. R15 (lane) and T27 (top) are the layouts. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
 
@@ -59,6 +60,7 @@ Open:
 - The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl). Joining them would change the inputs of the signed-off lane's stages, so it was left for the next build of both levels.
 - No build of the final commit from an empty folder was made; the build ran in five starts at five commits.
 - Flat hold at FF is +1.3 ps against the aim of +5 ps. The lanes now arrive within 8.8 ps of each other at FF, where they spread over 17.7 ps in release 1.0, but the smallest hold margin moved to the top's scan and register paths.
+- Lane boundary skew in flat timing is 48.2, 47.7 and 47.3 ps at SS for u_lane0 to u_lane2 against 45 ps. The tree stage balances the facing registers against the middle of the lane view's clock tree paths (188.7 ps after the pin), while in flat timing the lanes' registers stand about 198 ps after it, so the facing registers arrive early.
 - The one top clock gate pin at 62.7 ps at SS and the one register leaf over 60 ps remain, since the eco stage did not run on the top.
 
 ## Release 1.0
