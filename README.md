@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.1
 
-Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built at commit 45dc9d4 in a fresh clone that started with an empty build folder, in five starts of make of which each later one changed only the top's scripts or left the lane's output unchanged (run record "Release 1.1 build"), on a machine of 15 cores and 47 GiB with every stage on eight threads. Every stage of both levels ran a second time from its saved input through `make repeat` and wrote the same files.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built at commit 45dc9d4 in a fresh clone that started with an empty build folder, in five starts of make of which each later one changed only the top's scripts or left the lane's output unchanged (run record "Release 1.1 build"), on a machine of 15 cores and 47 GiB with every stage on eight threads. Every stage of both levels ran a second time from its saved input through `make repeat` and wrote the same files. CI (`.ci/run`) passed from a clean clone with an empty HOME at commit 62c474d in about 14 minutes.
 
 **The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record runs S20, S24 and S26 and in its release run S22 (`--release`). The top `frx_top` gives SIGNOFF FAIL in S25 on seven items, each listed in `tb/pending`: setup at SS (-12.1 ps on 6 frame map endpoints), hold at FF (-4.4 ps on one scan input), 7 data pins over their 320 ps slew limit at SS (worst 351.1 ps) and one register clock pin at 70.3 ps at TT. These are the misses that the eco stage repairs on every other layout, but on the compact top the resizer stops that stage with RSZ-0074 and the tool exits (flow manual, eco stage), so the top's sign-off runs on its routed layout, unrepaired. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on the unrepaired top as the best routed database and read every view back (`handoff: PASS`), and its views are not signed off.
 
