@@ -4,7 +4,7 @@ Integration
 
 The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S25). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
-The figures below are those of release 1.1. They come from the top's sign-off run S25 on layout T27 and the lane's sign-off run S20 on layout R15, as each table states, and positions are read from the final DEF of each layout. The lane's release run S22 and its later record run S24 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below are those of release 1.1. They come from the top's sign-off run S25 on layout T27 and the lane's sign-off run S20 on layout R15, as each table states, and positions are read from the final DEF of each layout. The lane's release run S22 and its later record runs S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
 The top of release 1.1 is not signed off. Its eco stage takes the routed layout over unchanged, because the resizer stops every repair of T27 with RSZ-0074, so S25 judges the routed layout and fails it on slack, clock slew and data pin slew. Setup at SS misses by 12.1 ps and hold at FF by 4.4 ps, one register clock pin exceeds the 60 ps slew limit at TT, and seven data pins exceed 320 ps at SS. The project's flat timing of T27 also finds three lanes more than 45 ps from their facing registers. Section Margins gives each miss. The lane is signed off in S20.
 
@@ -296,7 +296,7 @@ View                                    Content
 ``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R15
 ``frx_lane.lef``                        the lane's abstract, supply pins on M6, written in the SS session
 ``frx_lane_SS.lib``, ``_TT``, ``_FF``   the lane's timing models, one corner a session
-``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S24, which repeats S20 on R15
+``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S26, which repeats S20 on R15
 ``frx_top_func.sdc``, ``_shift``        modes func and shift, which read the sign-off command's SDC procedures for the mean-arrival reference
 ``frx_lane_func.sdc``, ``_shift``       the lane's modes func and shift
 ======================================  =====================================================================================================
@@ -344,7 +344,7 @@ Figure                             Limit              Measured             Run  
 setup slack, SS                    >= 0               -12.1 ps             S25                   missed
 flat setup slack, SS               >= 0               -12.1 ps             flat timing on T27    missed
 hold slack, FF                     >= 0               -4.4 ps              S25                   missed
-flat hold slack, FF                >= 0               not measured         flat timing on T27    not known
+flat hold slack, FF                >= 0               +1.3 ps              flat timing on T27    met
 cap_ready to capture, SS           >= 0               +48.9 ps             S25                   met
 lane setup, SS, and hold, FF       >= 0               +27.2 ps, +11.2 ps   S20                   met
 port skew, clk_char, SS            45 ps              23.9 ps              S25                   met
@@ -356,4 +356,4 @@ die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S25, 
 lane throughput (bench_lane_gbps)  >= 20.0            20.000               S25, S20              met
 =================================  =================  ===================  ====================  ===========
 
-The throughput is the link's own rate, so it sits exactly at its limit by construction. S20 and S25 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF was not measured on T27, because the flat timing check stopped after its first corner. Among the targets that the top meets, hold at the SRAM inputs (+7.1 ps at the row table, FF) and hold at the APB inputs (+16.2 ps) leave the least room, and any repair of the misses above must keep them.
+The throughput is the link's own rate, so it sits exactly at its limit by construction. S20 and S25 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +1.3 ps on T27, from the flat check's FF corner run on its own after ``make check-flat`` stopped at SS, against an aim of +5 ps. Among the targets that the top meets, hold at the SRAM inputs (+7.1 ps at the row table, FF) and hold at the APB inputs (+16.2 ps) leave the least room, and any repair of the misses above must keep them.
