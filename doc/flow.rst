@@ -61,7 +61,7 @@ cell without layout     gds         a kit copy without the standard cells' GDS (
 
 The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
-A level may add its own steps to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database, and a procedure ``level_before_round`` there runs ahead of every round. The compact top's file takes the routed layout over unchanged. On T27 the resizer stopped the stage's first repair with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. With every signal wire removed before that global route, the repairs ran, and the tool then ended without a message in the first clock slew repair. The top therefore has no eco repair in release 1.1, and its routed setup and hold misses stand open (README).
+A level may add its own steps to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file takes the routed layout over unchanged. On T27 the resizer stopped the stage's first repair with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. With every signal wire removed before that global route, the repairs ran, and the tool then ended without a message in the first clock slew repair. The top therefore has no eco repair in release 1.1, and its routed setup and hold misses stand open (README).
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 

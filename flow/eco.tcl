@@ -267,9 +267,6 @@ proc eco_round {round} {
     }
 
     # repair on the extracted parasitics
-    if {[llength [info procs level_before_round]]} {
-        level_before_round
-    }
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
