@@ -14,29 +14,29 @@ Release 1.1 recovers area on a compact outline with the RTL, the bench and every
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +27.2 ps; top -12.1 ps (fails) | S20, S25 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.2 ps; top -4.4 ps (fails) | S20, S25 |
-| clk_char port skew at SS | <= 45 ps | lane 17.2 ps; top 23.9 ps (21.4 ps at TT, 19.9 ps at FF) | S20, S25 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S20, S25 |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S20, S25 |
-| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S20, S25 |
-| lane cells | planned 24,000 | 12,015 synthesized, 15,179 placed and routed | S20 |
-| top cells | planned 32,000 | 22,504 synthesized, 25,210 placed and routed | S25 |
-| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S20 of R15 |
-| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | macro stage of T27 |
-| SLVT share | <= 35% of cells | 0 (SLVT is read for repair and never used) | flat check on T27 and R15 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.25%; top 0.62% on VDD, 0.77% on VSS | S20, S25 |
-| register clock pin slew at TT | <= 60 ps | lane 36.2 ps; top 70.3 ps (fails, one pin) | S20, S25 |
-| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.3 ps, gates 44.9 ps; top: SRAMs 54.5 ps, gates 62.7 ps (one over), one register leaf at 115.2 ps | eco stage logs of R15 and T27 |
-| data pin slew | <= 320 ps | lane 219 ps; top 351 ps at SS (fails, 7 pins) | S20, S25 |
-| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S20, S25 |
-| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S20, S25 |
-| power on the workload at TT | none | lane 11.58 mW, top 68.59 mW with its lanes | S20, S25 |
-| flat timing across both levels (own check) | slack >= 0 | setup -12.1 ps at SS (fails), hold +1.3 ps at FF, against an aim of +5 ps | flat check on T27 and R15 |
-| lane pins' clock arrival at FF (own check) | alike | 121.8, 123.0, 124.4 and 115.6 ps (92.2 to 109.9 ps in release 1.0) | flat check on T27 and R15 |
-| skew at the lane boundary (own check) | <= 45 ps | 34.7 to 48.2 ps at SS (fails at u_lane0 to u_lane2), 17.9 to 30.8 ps at FF | flat check on T27 and R15 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +27.2 ps; top -12.1 ps (fails) | S20 (be5619c), S25 (45dc9d4) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.2 ps; top -4.4 ps (fails) | S20 (be5619c), S25 (45dc9d4) |
+| clk_char port skew at SS | <= 45 ps | lane 17.2 ps; top 23.9 ps (21.4 ps at TT, 19.9 ps at FF) | S20 (be5619c), S25 (45dc9d4) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S20 (be5619c), S25 (45dc9d4) |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S20 (be5619c), S25 (45dc9d4) |
+| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S20 (be5619c), S25 (45dc9d4) |
+| lane cells | planned 24,000 | 12,015 synthesized, 15,179 placed and routed | S20 (be5619c) |
+| top cells | planned 32,000 | 22,504 synthesized, 25,210 placed and routed | S25 (45dc9d4) |
+| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S20 of R15 (be5619c) |
+| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | macro stage of T27 (67c1121) |
+| SLVT share | <= 35% of cells | 0 (SLVT is read for repair and never used) | flat check on T27 and R15 (45dc9d4) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.25%; top 0.62% on VDD, 0.77% on VSS | S20 (be5619c), S25 (45dc9d4) |
+| register clock pin slew at TT | <= 60 ps | lane 36.2 ps; top 70.3 ps (fails, one pin) | S20 (be5619c), S25 (45dc9d4) |
+| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.3 ps, gates 44.9 ps; top: SRAMs 54.5 ps, gates 62.7 ps (one over), one register leaf at 115.2 ps | eco stage logs of R15 (13c62d8) and T27 (67c1121) |
+| data pin slew | <= 320 ps | lane 219 ps; top 351 ps at SS (fails, 7 pins) | S20 (be5619c), S25 (45dc9d4) |
+| coverage, lines and branches | >= 90% | lane 99.63% and 98.97%; top 99.67% and 99.15% | S20 (be5619c), S25 (45dc9d4) |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S20 (be5619c), S25 (45dc9d4) |
+| power on the workload at TT | none | lane 11.58 mW, top 68.59 mW with its lanes | S20 (be5619c), S25 (45dc9d4) |
+| flat timing across both levels (own check) | slack >= 0 | setup -12.1 ps at SS (fails), hold +1.3 ps at FF, against an aim of +5 ps | flat check on T27 and R15 (45dc9d4) |
+| lane pins' clock arrival at FF (own check) | alike | 121.8, 123.0, 124.4 and 115.6 ps (92.2 to 109.9 ps in release 1.0) | flat check on T27 and R15 (45dc9d4) |
+| skew at the lane boundary (own check) | <= 45 ps | 34.7 to 48.2 ps at SS (fails at u_lane0 to u_lane2), 17.9 to 30.8 ps at FF | flat check on T27 and R15 (45dc9d4) |
 
-Run names refer to the run table "Runs" and the run records "Release 1.1 build" and "The compact outline", all in `runs/`. R15 (lane) and T27 (top) are the layouts. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
+The lane's scripts were those of be5619c in every start, apart from eco stage changes that left its database unchanged, and S20, S24 and S26 agree. Commit 5b18b7c, after the build, removes an unused call from the eco stage, so a `make` at a later commit runs the eco stages of both levels again. Run names refer to the run table "Runs" and the run records "Release 1.1 build" and "The compact outline", all in `runs/`. R15 (lane) and T27 (top) are the layouts. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
 
 | Outline | Release 1.0 | Release 1.1 |
 |---|---|---|
