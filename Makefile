@@ -44,7 +44,7 @@ $(1)_COMMON := flow/common.tcl $$($(1)_SETTINGS)
 $(1)_SDC := constraints/$(1)_func.sdc
 
 $(1)_BLOCKS := $(2)
-$(1)_VIEWS := $$(foreach block,$(2),$$(addprefix $(BUILD)/$$(block)/views/$$(block),.lef _SS.lib _TT.lib _FF.lib))
+$(1)_VIEWS := $$(foreach block,$(2),$$(addprefix $(BUILD)/$$(block)/views/$$(block),.lef _SS.lib _TT.lib _FF.lib _SS_clock.txt _TT_clock.txt _FF_clock.txt))
 $(1)_BLOCK_GDS := $$(foreach block,$(2),$(BUILD)/$$(block)/final.gds)
 
 $$($(1)_OUT)/synth.hash: FORCE $(KIT)/withdrawn.txt $(BUILD)/kit/withdrawn.pass
@@ -109,11 +109,11 @@ top: route-top $(BUILD)/frx_top/final.gds
 
 # lane abstract and timing views for the top, one corner a session
 LANE_VIEW_STAGE ?= final
-LANE_VIEWS := $(addprefix $(BUILD)/frx_lane/views/frx_lane,.lef _SS.lib _TT.lib _FF.lib)
+LANE_VIEWS := $(addprefix $(BUILD)/frx_lane/views/frx_lane,.lef _SS.lib _TT.lib _FF.lib _SS_clock.txt _TT_clock.txt _FF_clock.txt)
 views-lane: $(LANE_VIEWS)
 $(BUILD)/frx_lane/views.hash: FORCE $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb
 	@flow/hash.sh $@ flow/views.tcl flow/common.tcl $(frx_lane_SETTINGS) constraints/frx_lane_view.sdc constraints/frx_lane_func.sdc $(BUILD)/frx_lane/$(LANE_VIEW_STAGE).odb
-$(wordlist 2,4,$(LANE_VIEWS)): $(BUILD)/frx_lane/views/frx_lane.lef
+$(filter-out %.lef,$(LANE_VIEWS)): $(BUILD)/frx_lane/views/frx_lane.lef
 $(BUILD)/frx_lane/views/frx_lane.lef: $(BUILD)/frx_lane/views.hash
 	mkdir -p $(BUILD)/frx_lane/views
 	for corner in FF TT SS; do \

@@ -5,6 +5,7 @@ source flow/routing.tcl
 load_stage routed $repair_corners
 read_mode_sdc func 1
 set_dont_use [concat $dont_use $resize_dont_use]
+set eco_setup_options {}
 if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
     source flow/$::env(DESIGN)/eco.tcl
 }
@@ -256,7 +257,7 @@ proc repair_slew {round} {
 # routes every signal net again from its guide.
 proc eco_round {round} {
     global block signal_layers clock_layers route_adjustment reports
-    global eco_setup_margin_ps eco_hold_margin_ps moved
+    global eco_setup_margin_ps eco_hold_margin_ps eco_setup_options moved
     set moved [dict create]
     remove_fillers
     set masters [dict create]
@@ -270,7 +271,7 @@ proc eco_round {round} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment $signal_layers $route_adjustment
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin_ps
+    repair_timing -setup -setup_margin $eco_setup_margin_ps {*}$eco_setup_options
     repair_timing -hold -hold_margin $eco_hold_margin_ps
 
     # Slew buffers go in after the timing repair, which the next round

@@ -43,7 +43,7 @@ describe() {
         gds) script=flow/gds.py; inputs=final.def; outputs=final.gds ;;
         views)
             script=flow/views.tcl; inputs=$lane_view_stage.odb
-            outputs="views/$level.lef views/${level}_SS.lib views/${level}_TT.lib views/${level}_FF.lib"
+            outputs="views/$level.lef views/${level}_SS.lib views/${level}_TT.lib views/${level}_FF.lib views/${level}_SS_clock.txt views/${level}_TT_clock.txt views/${level}_FF_clock.txt"
             ;;
         *) return 1 ;;
     esac
@@ -145,7 +145,7 @@ check_stage() {
     fi
     local needed="$inputs $outputs"
     if [ $level = frx_top ]; then
-        needed="$needed ../frx_lane/views/frx_lane.lef ../frx_lane/views/frx_lane_SS.lib ../frx_lane/views/frx_lane_TT.lib ../frx_lane/views/frx_lane_FF.lib"
+        needed="$needed ../frx_lane/views/frx_lane.lef ../frx_lane/views/frx_lane_SS.lib ../frx_lane/views/frx_lane_TT.lib ../frx_lane/views/frx_lane_FF.lib ../frx_lane/views/frx_lane_SS_clock.txt"
         [ $stage = gds ] && needed="$needed ../frx_lane/final.gds"
     fi
     for file in $needed; do
@@ -164,7 +164,7 @@ check_stage() {
             cp $build/$level/$file $work/$level/$file
         done
         if [ $level = frx_top ]; then
-            cp $build/frx_lane/views/frx_lane.lef $build/frx_lane/views/frx_lane_??.lib $work/frx_lane/views/
+            cp $build/frx_lane/views/frx_lane.lef $build/frx_lane/views/frx_lane_??.lib $build/frx_lane/views/frx_lane_??_clock.txt $work/frx_lane/views/
             [ $stage = gds ] && cp $build/frx_lane/final.gds $work/frx_lane/
         fi
 

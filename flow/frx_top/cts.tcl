@@ -199,23 +199,18 @@ repair_clock_nets
 repair_clock_pins cts $gate_slew_target_ps {gate SRAM}
 
 # lane insertion delay at the slow corner
-# The lane's registers sit between its view's shortest and longest clock
-# tree paths, about 208 ps after the pin at SS against 271 ps for the
-# latest, so the top registers that face a lane are balanced against the
-# middle of the two. Against the longest they ended 22 to 46 ps late.
-set handle [open [block_views frx_lane]/frx_lane_SS.lib]
-set liberty [read $handle]
+# The lane's registers are balanced against their mean clock latency, which
+# the lane's views stage writes beside the SS view. The middle of the view's
+# shortest and longest clock tree paths (188.7 ps on R15) lies 21 ps ahead
+# of that mean (209.9 ps), and the facing registers balanced to it ended
+# 47 to 48 ps ahead of the lanes' registers in flat timing on T27.
+set handle [open [block_views frx_lane]/frx_lane_SS_clock.txt]
+set latency [read $handle]
 close $handle
-set paths {}
-foreach kind {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
-    if {![regexp $pattern $liberty -> value]} {
-        error "cts: the lane's SS view gives no ${kind}_clock_tree_path on clk_char"
-    }
-    lappend paths $value
+if {![regexp {^clk_char (\d+) registers mean ([0-9.]+) min ([0-9.]+) max ([0-9.]+) ps} $latency -> count insertion shortest longest]} {
+    error "cts: cannot read the lane's clock latency from '[string trim $latency]'"
 }
-set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-puts [format "cts: lane clock tree paths %.1f to %.1f ps, balanced at %.1f ps" {*}$paths $insertion]
+puts [format "cts: lane clock latency %.1f to %.1f ps over %d registers, balanced at the mean %.1f ps" $shortest $longest $count $insertion]
 
 # top registers that face each lane
 proc clock_arrival {pin} {
