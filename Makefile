@@ -67,7 +67,7 @@ $$(eval $$(call stage,$(1),cts,flow/cts.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/c
 $$(eval $$(call stage,$(1),grouted,flow/groute.tcl $$($(1)_SDC),cts.odb))
 $$(eval $$(call stage,$(1),routed,flow/route.tcl flow/routing.tcl,grouted.odb))
 $$(eval $$(call stage,$(1),eco,flow/eco.tcl flow/routing.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/eco.tcl),routed.odb))
-$$(eval $$(call stage,$(1),final,flow/finish.tcl flow/checks.tcl,eco.odb))
+$$(eval $$(call stage,$(1),final,flow/finish.tcl flow/checks.tcl flow/swaps.tcl,eco.odb))
 
 $$($(1)_OUT)/final.v $$($(1)_OUT)/final.def: $$($(1)_OUT)/final.odb
 
