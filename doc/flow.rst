@@ -40,7 +40,7 @@ cts        ``flow/cts.tcl``                  clock tree, port budgets against th
 grouted    ``flow/groute.tcl``               global route, repair with its parasitics, antenna check
 routed     ``flow/route.tcl``                decap and filler cells, detailed route, router markers counted
 eco        ``flow/eco.tcl``                  timing and slew repair on the extracted routed layout, detailed route again
-final      ``flow/finish.tcl``               supplies connected, ``final.odb``, ``final.def`` and ``final.v``
+final      ``flow/finish.tcl``               SLVT swaps, supplies connected, ``final.odb``, ``final.def`` and ``final.v``
 gds        ``flow/gds.py``                   ``final.gds`` streamed by KLayout from ``final.def``
 report     ``flow/report.tcl``               setup at SS and hold at FF in mode func, area, cells
 =========  ================================  =================================================================
@@ -61,7 +61,7 @@ cell without layout     gds         a kit copy without the standard cells' GDS (
 
 The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
-A level may add its own steps to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file takes the routed layout over unchanged. On T27 the resizer stopped the stage's first repair with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. With every signal wire removed before that global route, the repairs ran, and the tool then ended without a message in the first clock slew repair. The top therefore has no eco repair in release 1.1, and its routed setup and hold misses stand open (README).
+A level may add its own settings to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file leaves the buffering and buffer-removal moves out of the setup repair (``repair_timing -skip_buffering -skip_buffer_removal``). With them the resizer stopped the first repair of T27 with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. Single-move runs on T27's routed database showed that the buffer-removal move builds that tree, while sizing, pin swaps and cloning run. Sizing alone took T27 from -12.1 to +5.4 ps at SS, so the top's setup repair needs no new buffers. Hold repair and the slew repairs are unchanged.
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 
@@ -221,7 +221,7 @@ The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
 2. The register tree is built with leaf clusters at most 20 um across and of at most 20 registers (``clock_cluster_diameter_um``, ``clock_cluster_size``), and the clock gates' own tree with clusters at most 60 um across (``gate_cluster_diameter_um``). With the diameter bound alone the tree builder chose leaves of 30 registers, and in T14 seven of them reached 55 to 62 ps of slew at SS once routed. The gates' tree, left at the tree builder's default of 300 um, clocked u_frame_map/u_current_gate at 113.6 ps. The delay buffers that the tree builder puts in front of the SRAM gates are bypassed again.
 3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
 4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Below it every lane's branch has the same three BUFx12 cells and about the same wire (one halfway to its pair of lanes, one midway between the pair's clock pins, one at its own pin, at most about 78 um apart), so that the lanes arrive together at every corner. Lanes that still arrive more than 10 ps before the latest get BUFx2 cells on their clock pins. With one buffer for all four lanes, as in T16, repair_clock_nets gave the outer lanes wire buffers and the balance gave the inner ones BUFx2 cells. At the clock tree stage of T16 the lanes' pins then spread over 7.0 ps at SS but 19.7 ps at FF, while the branches built alike spread over 2.0 ps at SS and 1.7 ps at FF.
-5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (159.3 and 270.8 ps at SS, so 215.1 ps). The lane's registers average about 208 ps after the pin. Balanced against the maximum path, as before, the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing on every routed top.
+5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency at SS. The lane's views stage writes that mean, with the shortest and longest latency and the register count, in ``frx_lane_CORNER_clock.txt`` beside each Liberty view (late arrivals with the view's constraints, 209.9 ps at SS for R15's 2,557 registers). The Liberty view gives only the shortest and longest clock tree path. Balanced against the longest path (release 1.0 before T13), the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing, and balanced against the middle of the two (188.7 ps on R15), they stood 34.7 to 48.2 ps earlier on T27.
 6. The clk_char registers on port paths are balanced for sign-off's port skew, which holds each of them within 45 ps of the mean arrival over all the clock's registers. They are found by tracing every port's net through any logic to the registers that its paths start or end at (147 in T16: the capture registers behind cap_data, cap_valid and cap_ready, trig_out, the reset synchronizer's first stage and the ends of the top's scan chains), with scan_en left out because it is constant in each mode. A port register more than 15 ps ahead of the mean of all clk_char registers gets a BUFx2 on its own clock pin, and the late ones are counted in the log. Up to T14 the stage balanced only the 77 registers reached through buffers against their own mean, while sign-off's mean over all 4,923 registers lay 15 to 20 ps earlier.
 
 The registers that face a lane are found by following the lane pin's net through buffers and inverters only to the registers that drive or capture it.
@@ -238,7 +238,7 @@ Decap and filler cells fill every row ahead of detailed routing, because the dec
 Final database and stream
 -------------------------
 
-The final stage connects the supplies of every added cell, checks them and the placement, and writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without taps, decap and filler cells. ``flow/gds.py`` streams ``final.def`` with the kit's ``.lyt`` and layer map, pins on datatype 251 and labels on datatype 2. The LEF files are handed to KLayout by absolute path, because the ``.lyt`` names them relative to the DEF's folder, and a DEF read from anywhere else loses its vias with only a warning. Standard cells keep their names and take their layout from the kit's GDS as instances. The SRAMs have no GDS and stay empty black boxes. A hardened block is copied in from its own ``final.gds``. The stream stops if any other cell has no layout or if a cell is placed nowhere.
+The final stage first swaps cells to SLVT where the eco layout needs it. ``flow/swaps.tcl`` times the eco layout at SS, TT and FF in an OpenROAD session of its own, because extraction drops the router's patches from the database that it reads, and lists the LVT cells that drive a pin on any path within 3 ps of setup at SS, then the drivers of pins over their slew limit. Registers, clock gates, clock buffers and hold cells are left out, and the session stops with an error if hold at any corner is then violated. The final stage swaps each listed cell for its SLVT twin, which has the same footprint and pins, so no wire moves. The lane needed no swap. On T30 the eco stage's third round had left -1.0 ps of setup at SS, and 19 swaps gave +7.2 ps. The 3 ps are the margin between the flow's own extracted timing and sign-off's, which agreed to 0.1 ps on T27 and T30. A slew that the driver's own strength does not set, such as that of a long net, is not repaired here. The stage then connects the supplies of every added cell, checks them and the placement, and writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without taps, decap and filler cells. ``flow/gds.py`` streams ``final.def`` with the kit's ``.lyt`` and layer map, pins on datatype 251 and labels on datatype 2. The LEF files are handed to KLayout by absolute path, because the ``.lyt`` names them relative to the DEF's folder, and a DEF read from anywhere else loses its vias with only a warning. Standard cells keep their names and take their layout from the kit's GDS as instances. The SRAMs have no GDS and stay empty black boxes. A hardened block is copied in from its own ``final.gds``. The stream stops if any other cell has no layout or if a cell is placed nowhere.
 
 Views
 -----
@@ -260,7 +260,8 @@ scan to eco    ``STAGE.odb`` (pdn of the top with           bytes
 final          ``final.odb``, ``final.def``, ``final.v``    bytes
 gds            ``final.gds``                                bytes, with the dates of BGNLIB and BGNSTR
                                                             blanked
-views          the lane's LEF and SS, TT and FF Liberty     bytes
+views          the lane's LEF, Liberty and clock latency    bytes
+               files at SS, TT and FF
 =============  ===========================================  ==========================================
 
 OpenROAD databases and DEF carry no time stamp, so they are compared byte for byte. A database that has been extracted keeps the path of the extraction rules, so the check must be run with the same ``BUILD`` as the build itself (``build``, not its target under ``/var/cache``): with the absolute path the lane's eco database of R15 differed from the build's in those 17 bytes alone, and its DEF agreed. KLayout writes the time of writing into every library and structure header of a stream, and only those dates are set aside. When a database differs, both are written as DEF and the first differing lines are printed. A stage fails when one of its inputs or the build's files is missing, or empty where it is a layout, netlist or view (a list may be empty, as the lane's ``synchronizers.txt`` is), when it stops with an error, or when it writes a file that is missing or differs.

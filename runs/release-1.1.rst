@@ -2,42 +2,31 @@
 Release 1.1 build
 =================
 
-Runs R15 (lane) and T27 (top) are the release 1.1 build of the compact outline. It was made in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads, and it did not run through in one start:
+Runs R16 (lane) and T30 (top) are the release 1.1 build of the compact outline. It was made in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads, in two starts:
 
 =====  =======  ==============================================================================
 Start  Commit   What it did
 =====  =======  ==============================================================================
-1      be5619c  ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` from the empty
-                folder: kit, both syntheses, the lane R15 and its record sign-off S20, and the top
-                to its detailed route (T25, from 8891ddb's clock tree stage, to which the clone
-                moved while the lane was built). T25 was stopped in its route.
-2      67c1121  the same command: the lane up to date by content, the top rebuilt from its scan
-                stage (T27) through its route, and its eco stage stopped with RSZ-0074.
-3, 4   436b571  two changes of the eco stage, each stopped when the top's eco stopped again with
-       13c62d8  RSZ-0074. The lane's eco stage ran again in both and wrote R15's database again,
-                byte for byte.
-5      45dc9d4  ``make top THREADS=8``: the top's eco stage takes T27's routed layout over, then
-                the final stage and the GDS. The lane's record sign-off ran again by hand (S26),
-                and the top's by hand with ``--record`` (S25).
+1      48f7eeb  ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` from the empty
+                folder, in 3 hours 25 minutes: kit, both syntheses, the lane R16 and its record
+                sign-off S27, the top T30 to GDS, the top's record sign-off S29 and the own
+                checks, which stopped at flat setup at SS (-1.0 ps).
+2      67a778b  ``make top THREADS=8``: the final stage of both levels again, now with the SLVT
+                swap of setup-critical cells. The lane's final database came out unchanged byte
+                for byte, so its views, stream and sign-off stand, and the top's final stage
+                swapped 19 cells. The top's record sign-off S30 and the own checks were then run
+                by hand with the commands that ``make signoff`` uses.
 =====  =======  ==============================================================================
 
-Every start after the first changed only the top's scripts, or the eco stage in a way that leaves the lane's output unchanged, and make rebuilt only the stages whose inputs' contents had changed. No build of the final commit from an empty folder was made.
+The lane's release run S28 (``--release``) was run by hand after S27, on R16.
 
 The lane
 ========
 
-R15 took 34 minutes from synthesis to its views on eight threads. Its global route closed with no overflow at +10.5 ps at SS and +10.0 ps of hold at FF, the route left no marker, and the eco stage made one round for hold at FF, with no clock or slew change::
-
-    eco: clock gate clock pins, worst 44.9 ps, 0 of 48 over 60 ps, not repaired
-    eco: SRAM clock pins, worst 56.3 ps, 0 of 4 over 60 ps, not repaired
-    eco: 0 clock nets with a pin over 60 ps, 0 nets with a pin over its slew limit
-    eco round 1: SS setup wns 27.2 tns 0.0 hold wns 30.0 ps
-    eco round 1: FF setup wns 373.0 tns 0.0 hold wns 11.2 ps
-
-S20, S24 and S26 (record runs) gave SIGNOFF PASS with 28 checks passed, and S22 (``--release``) SIGNOFF PASS with 29, all on R15.
+R16 took 38 minutes from the kit to its views. Every stage's database, netlist and view of R16 equals that of R15 (commit be5619c) byte for byte, so the lane of release 1.1 is the layout that S20 to S26 signed off. S27 (record) gave SIGNOFF PASS with 28 checks passed and S28 (``--release``) SIGNOFF PASS with 29, with S20's figures:
 
 ====================================  ==============  ==============
-Figure                                S14 on R12      S20 on R15
+Figure                                S14 on R12      S27 on R16
 ====================================  ==============  ==============
 die                                   149.742 x       139.968 x
                                       55.350 um       59.130 um
@@ -54,8 +43,136 @@ power at TT on the workload           11.64 mW        11.58 mW
 IR drop VDD, VSS                      0.24%, 0.27%    0.25%, 0.17%
 ====================================  ==============  ==============
 
+The views stage now also writes the lane's mean register clock latency at each corner (``frx_lane_SS_clock.txt``: 2,557 registers, mean 209.9 ps, 177.2 to 227.7 ps at SS), and its Liberty views and abstract are those of R15.
+
 The top
 =======
+
+T30's databases equal T27's through the placed stage. From the clock tree on, T30 differs from T27 in two changes of commit 48f7eeb: the clock tree stage balances the facing registers against the lane's mean register latency, and the eco stage repairs setup without the moves that stopped T27's eco stage. The clock tree stage read::
+
+    cts: lane clock latency 177.2 to 227.7 ps over 2557 registers, balanced at the mean 209.9 ps
+    cts: roots round 0, lane registers at 464.7 ps, 420 facing registers at 390.7 ps
+    cts: roots round 1, lane registers at 445.9 ps, 420 facing registers at 419.3 ps
+    cts: roots round 2, lane registers at 445.9 ps, 420 facing registers at 438.2 ps
+    [INFO RSZ-0032] Inserted 711 hold buffers.
+    cts: SS setup wns -0.3 tns -0.3 hold wns 26.2 ps
+    cts: FF setup wns 255.3 tns 0.0 hold wns 9.2 ps
+
+The global route ended with no overflow after 198 extra iterations (291,655 um), at -1.1 ps at SS and +9.5 ps of hold at FF after repair, and the detailed route converged to no marker in 29 minutes. The routed layout read -7.6 ps at SS and +0.3 ps of hold at FF. The eco stage then ran its three rounds, each routed to no marker:
+
+=====  =================================================  ===========  ===========
+Round  Repairs                                            SS setup     FF hold
+=====  =================================================  ===========  ===========
+1      5 cells sized up, 658 hold buffers, 2 clock         +4.8 ps      +6.5 ps
+       leaves, 4 data nets split
+2      75 hold buffers, clock leaf clkbuf_leaf_84 moved    +8.1 ps      +13.0 ps
+       again (61.2 ps)
+3      31 hold buffers, clkbuf_leaf_84 moved again         -1.0 ps      +12.9 ps
+       (62.1 ps), net1848 split (329.8 ps)
+=====  =================================================  ===========  ===========
+
+Each round's route leaves another data net just over the 320 ps limit, because the placed design carries high-fanout nets close to it. After the third round one net stood over it, and the stage stopped at its round limit::
+
+    eco: slow net u_frame_map/net1790, 332.7 ps
+    eco: 0 clock nets with a pin over 60 ps, 1 nets with a pin over its slew limit
+    eco: slack or slew still violated after 3 rounds
+
+S29 (record, start 1) gave SIGNOFF FAIL with 26 checks passed: setup at SS -1.0 ps at one endpoint (u_frame_map/g_bank[1].index[8] to u_frame_map/read_pending[14]), data slew at FF on 14 pins of u_frame_map/net1790 (worst 332.7 ps), and the rows in ``tb/pending`` under which nothing failed any more. Hold, clock slew, port skew, DRC, LVS and IR drop passed.
+
+The final stage of commit 67a778b times the eco layout in a session of its own at SS, TT and FF, and swaps the LVT cells on every path within 3 ps of setup at SS, and the drivers of pins over their slew limit, for their SLVT twins. Registers, clock gates, clock buffers and hold cells are left out. The SLVT cells keep the LVT cells' footprints and pins, so the routed wires stay as they are. On T30::
+
+    swaps: eco layout: SS setup wns -1.0 tns -1.0 hold wns 28.3 ps
+    swaps: setup pass 1, 18 cells to SLVT, SS setup 7.2 ps
+    swaps: slew pass 1, 14 pins over their limit, 1 drivers to SLVT
+    swaps: slew pass 2, 11 pins over their limit, 0 drivers to SLVT
+    swaps: after: FF setup wns 253.3 tns 0.0 hold wns 12.9 ps
+    swaps: 19 cells to SLVT, 11 pins over their slew limit
+
+The driver of net1790, place1790, was already a BUFx10 and became its SLVT twin. Its own output slew is 18 ps at FF, so the 330 ps at its 67 loads comes from the net's wire, which only a split of the net repairs.
+
+S30 (record, start 2) gave SIGNOFF FAIL with 26 checks passed. Its one failing target is data slew at FF (11 pins of u_frame_map/net1790, worst 330.4 ps at u_frame_map/_11713_/B, in both modes), and the other failures are the rows of ``tb/pending`` under which nothing failed any more, which were then removed. A run of the checks slack, clocks and electrical with the new list gave SIGNOFF PARTIAL with slack and clocks passed and electrical open.
+
+=================================  ==============  ==============  ==============
+Figure                             S16 on T16      S25 on T27      S30 on T30
+=================================  ==============  ==============  ==============
+die                                618.462 x       579.312 x       579.312 x
+                                   123.930 um      116.370 um      116.370 um
+die area                           76,646.0 um2    67,414.5 um2    67,414.5 um2
+setup slack at SS                  +11.2 ps        -12.1 ps        +7.2 ps
+hold slack at FF                   +4.1 ps         -4.4 ps         +12.9 ps
+port skew at SS, clk_char          20.4 ps         23.9 ps         22.9 ps
+port skew at TT, FF                18.4, 19.3 ps   21.4, 19.9 ps   20.8, 20.0 ps
+clock pin slew at TT               46.8 ps         70.3 ps         48.5 ps
+insertion delay at SS              330.0 ps        331.3 ps        349.1 ps
+data pin slew at SS                290.4 ps        351.1 ps        315.1 ps
+data pin slew at FF                -               318.7 ps        330.4 ps
+placed cells                       27,699          25,210          26,483
+standard cell area                 4,039.3 um2     3,903.4 um2     3,997.2 um2
+utilization                        57.3%           64.9%           65.0%
+power at TT on the workload        68.86 mW        68.59 mW        68.64 mW
+IR drop VDD, VSS                   0.67%, 0.65%    0.62%, 0.77%    0.62%, 0.77%
+DRC and LVS                        pass            pass            pass
+coverage, lines and branches       99.67%, 99.15%  99.67%, 99.15%  99.67%, 99.15%
+mutants, all and control           90%, 95%        90%, 95%        90%, 95%
+=================================  ==============  ==============  ==============
+
+The insertion delay rose by 18 ps because the clock tree stage added one more root delay buffer for the lane balance.
+
+Eco stage on the compact top (T28)
+==================================
+
+On T27's routed layout the eco stage's setup repair stopped at its first iteration, and the tool exited::
+
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' at grid (413535, 110865): found route to 1 pins, expected 4
+
+With ``-skip_buffering`` the sequence still began with UnbufferMove and stopped on the same line. Four sessions on T27's routed database, with S25's SPEF read at SS and FF and the incremental global route open as in the eco stage, each ran one move alone (``repair_timing -setup -setup_margin 5 -sequence MOVE``):
+
+==========  =====================================  ===============
+Move        Result                                 Setup at SS
+==========  =====================================  ===============
+unbuffer    RSZ-0074 on u_frame_map/_00241_        -
+sizeup      6 cells sized up                       -12.1 to +5.4 ps
+swap        pins swapped on 13 cells               -12.1 to +5.4 ps
+clone       5 cells sized up, 1 pin swap           -12.1 to +5.7 ps
+==========  =====================================  ===============
+
+So the buffer-removal move builds the tree that fails, and the path needs no new buffer. The top's ``flow/frx_top/eco.tcl`` now gives the setup repair ``-skip_buffering -skip_buffer_removal``, and the lane's repair is unchanged (commit 48f7eeb). T28 ran the stage so on T27's routed layout. Its first round sized 5 cells up, inserted 667 hold buffers for 1,185 endpoints under the 15 ps margin at FF, moved one clock leaf buffer and gave another leaf a buffer of its own, and split two data nets. The route converged to no marker (8,395, 926, 553, 10, 3 and 3 violations, then 0), and the round read::
+
+    eco round 1: SS setup wns 3.2 tns 0.0 hold wns 27.5 ps
+    eco round 1: FF setup wns 258.1 tns 0.0 hold wns 7.5 ps
+
+A second round started for one clock leaf at 60.9 ps and one data net at 325.0 ps, and T28 was stopped in its route to free the cores for the release build.
+
+Lane boundary balance (T29)
+===========================
+
+In T27 the clock tree stage balanced the facing registers against the lanes' pins plus the middle of the lane view's shortest and longest clock tree paths, 160.4 and 216.9 ps at SS, so 188.7 ps. The mean late arrival over the lane's 2,557 registers is 209.9 ps at SS with the view's constraints (177.2 to 227.7 ps). The views stage now writes that mean beside each Liberty view, and the top's clock tree stage balances against it, which took one more root delay buffer (roots round 2: lanes at 445.9 ps, facing registers at 438.2 ps). T29 ran the top from T27's placed database through its clock tree, global route and route with these scripts, on six threads. Its global route read -1.1 ps at SS and +9.5 ps of hold at FF after repair (T27: -0.6 and +10.0 ps), and its routed layout -7.6 ps at SS and +0.3 ps of hold at FF (T27: -12.1 and -9.9 ps). The databases of its clock tree, global route and route stages equal T30's byte for byte, on six threads against T30's eight.
+
+A session on each routed database, extracted at SS, reads the gap between each lane's pin plus 209.9 ps and the mean late arrival at its 105 facing registers:
+
+=======  ===============  ===============
+Lane     T27              T29
+=======  ===============  ===============
+u_lane0  46.2 ps          26.1 ps
+u_lane1  46.0 ps          25.7 ps
+u_lane2  44.8 ps          30.5 ps
+u_lane3  31.9 ps          13.5 ps
+=======  ===============  ===============
+
+The flat check's boundary skew on T27 (48.2, 47.7, 47.3 and 34.7 ps) follows the T27 column within 2.8 ps. The remaining gap comes from the clock tree stage's placement estimates, by which the facing registers arrive 46 to 49 ps later and the lanes' pins about 30 ps later than after routing (late arrivals at SS in T27 and T29), so the stage's 10 ps balance becomes about 19 ps more once routed.
+
+T29's eco stage made one round (1,155 cells new, resized or moved, routed to no marker) and read::
+
+    eco round 1: SS setup wns 4.8 tns 0.0 hold wns 28.7 ps
+    eco round 1: FF setup wns 257.0 tns 0.0 hold wns 6.5 ps
+
+Its second round started for the one clock leaf clkbuf_leaf_84_clk_char_regs at 61.2 ps at SS, which the first round had already moved to the centre of its 20 registers, and T29 was stopped there.
+
+First build (T27)
+=================
+
+The first release 1.1 build ran in five starts at commits be5619c to 45dc9d4 in one folder that started empty. Its lane R15 is R16. Its top T27 has T30's databases through the placed stage, and its clock tree stage balanced the facing registers against 188.7 ps.
 
 T27 took 40 minutes from its scan stage to the end of its route on eight threads (placement 3 minutes, clock tree 1, global route 9, detailed route 27). Its clock tree stage read::
 
@@ -77,86 +194,75 @@ The eco stage's first repair then stopped, and the tool exited::
 
     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' at grid (413535, 110865): found route to 1 pins, expected 4
 
-Five attempts were made on T27's routed database, each in a scratch folder. Four stopped on the same line: a catch of the error (the tool exits rather than return it), the extracted parasitics read again over placement estimates before the repair, a full global route of every net with the wires kept, and the net with its five cells held dont_touch. The fifth removed every signal wire before a full global route. Its setup repair found no violation on the global route's estimates, its hold repair inserted 2,944 buffers, and the tool then ended without a message in the first clock slew repair. The top's eco stage therefore takes the routed layout over unchanged (commit 45dc9d4), and its misses stand open. A repair that works on this database would need the resizer to estimate a changed net from its placement while the incremental global route is open, or the net's route mended before the round, and neither was found in the installed tool.
+Five attempts were made on T27's routed database, each in a scratch folder. Four stopped on the same line: a catch of the error (the tool exits rather than return it), the extracted parasitics read again over placement estimates before the repair, a full global route of every net with the wires kept, and the net with its five cells held dont_touch. The fifth removed every signal wire before a full global route. Its setup repair found no violation on the global route's estimates, its hold repair inserted 2,944 buffers, and the tool then ended without a message in the first clock slew repair. The top's eco stage was then set to take the routed layout over unchanged (commit 45dc9d4), and T28 below found the move that stops it.
 
 S25 (record) gave SIGNOFF FAIL with 26 checks passed, failing slack, clocks and electrical. A run of those three checks with the misses in ``tb/pending`` gave SIGNOFF PARTIAL with all three open.
-
-=================================  ==============  ==============
-Figure                             S16 on T16      S25 on T27
-=================================  ==============  ==============
-die                                618.462 x       579.312 x
-                                   123.930 um      116.370 um
-die area                           76,646.0 um2    67,414.5 um2
-setup slack at SS                  +11.2 ps        -12.1 ps
-hold slack at FF                   +4.1 ps         -4.4 ps
-port skew at SS, clk_char          20.4 ps         23.9 ps
-port skew at TT, FF                18.4, 19.3 ps   21.4, 19.9 ps
-clock pin slew at TT               46.8 ps         70.3 ps
-insertion delay at SS              330.0 ps        331.3 ps
-data pin slew at SS                290.4 ps        351.1 ps
-placed cells                       27,699          25,210
-standard cell area                 4,039.3 um2     3,903.4 um2
-utilization                        57.3%           64.9%
-power at TT on the workload        68.86 mW        68.59 mW
-IR drop VDD, VSS                   0.67%, 0.65%    0.62%, 0.77%
-DRC and LVS                        pass            pass
-coverage, lines and branches       99.67%, 99.15%  99.67%, 99.15%
-mutants, all and control           90%, 95%        90%, 95%
-=================================  ==============  ==============
 
 Worst paths
 ===========
 
-The lane's worst setup path (S20, +27.2 ps at SS) starts at u_regs/g_total[3].value[3] and ends at the enable of the same counter's clock gate, u_regs/g_total[3].u_gate/u_icg. The counter's saturation test is an OR chain of nine OR5 and OR3 cells (about 560 ps of its 719 ps of logic). The launching register sits behind the gate and its two buffer levels, 102 ps after the gate's own clock pin, so the gated branch costs that much. A balanced tree for the test, four OR levels instead of nine, would give back about 250 ps. That is a synthesis mapping change and was not made.
+The lane's worst setup path (S27, +27.2 ps at SS) starts at u_regs/g_total[3].value[3] and ends at the enable of the same counter's clock gate, u_regs/g_total[3].u_gate/u_icg. The counter's saturation test is an OR chain of nine OR5 and OR3 cells (about 560 ps of its 719 ps of logic). The launching register sits behind the gate and its two buffer levels, 102 ps after the gate's own clock pin, so the gated branch costs that much. A balanced tree for the test, four OR levels instead of nine, would give back about 250 ps. That is a synthesis mapping change and was not made.
 
-The top's worst setup path (S25, -12.1 ps at SS) starts at u_frame_map/g_bank[1].index[5], behind the bank's data gate (launch at 327.4 ps), and ends at u_frame_map/read_pending[14] on clkbuf_leaf_85 (capture at 1,249.8 ps) through 25 cells and 894 ps of logic. Five hold cells lie on it (hold3857, an HB4xp67 of 71 ps, and four BUFx2 of 21 to 38 ps), about 190 ps in all, inserted for the hold of other paths that share these nets. The eco stage's setup repair would normally take that back, and a hold repair that kept off setup-critical nets would avoid it.
+The top's worst setup path (S30, +7.2 ps at SS) starts at u_frame_map/read_bank[0] (launch at 398.2 ps on clkbuf_leaf_71) and ends at u_frame_map/read_pending[6] (capture at 366.7 ps on clkbuf_leaf_85, behind the eco stage's clock_leaf_1_1 buffer) through 19 cells and 854 ps. The bank select fans out through place2340, place1799 and place1797 (34 loads) to the read-pending logic, about 240 ps, and two hold buffers (hold4748 and hold4739, 45 ps) and one repair buffer (40 ps) sit on the path. The launching register stands 31.5 ps after the capturing one. Moving read_bank[0] onto the capturing leaf, or a copy of the bank select for the read-pending logic, would give back about 30 to 60 ps. T27's worst path, from u_frame_map/g_bank[1].index[5] to read_pending[14], carried about 190 ps of hold cells and reads +7.2 ps or more in S30 after sizing.
 
 Own checks
 ==========
 
 ==========================================  ===================================================
-Check                                       Result on R15 and T27
+Check                                       Result on R16 and T30
 ==========================================  ===================================================
-flat timing func SS                         setup -12.1 ps (FAIL), hold +19.4 ps
-flat timing func FF                         setup +223.4 ps, hold +1.3 ps
-lane pins' clock at FF                      121.8, 123.0, 124.4, 115.6 ps (u_lane0 to u_lane3)
-lane boundary skew at SS                    48.2, 47.7, 47.3, 34.7 ps (FAIL over 45 ps)
-lane boundary skew at FF                    25.8, 30.8, 26.3, 17.9 ps
-SLVT share                                  0 of 85,922 cells
+flat timing func SS                         setup +7.2 ps, hold +28.3 ps
+flat timing func FF                         setup +228.4 ps, hold +10.6 ps
+flat timing shift SS, FF                    setup +436.2 ps and +619.7 ps, hold +28.3 ps and
+                                            +10.6 ps
+lane pins' clock at FF                      120.8, 121.4, 127.6, 117.7 ps (u_lane0 to u_lane3)
+lane boundary skew at SS                    28.4, 29.4, 33.5, 17.3 ps (at most 45 ps)
+lane boundary skew at FF                    14.0, 20.2, 22.7, 9.5 ps
+SLVT share                                  19 of 87,195 cells (the final stage's swaps)
 floorplan                                   PASS at both levels
 scan shift                                  PASS, 4 lane chains over 740 edges, 21 top chains
                                             over 1,331 edges
 four-state after reset                      PASS, lane 444, top 550 and 52 samples
 ==========================================  ===================================================
 
-The flat check stops at its first failing corner in ``make check-flat``, so the FF corner was run on its own (``CORNER=FF MODE=func``). Mode shift was not run in the flat check.
+Every own check passed, in both modes and at both corners of the flat check. Flat hold at FF is +10.6 ps against the aim of +5 ps (T27: +1.3 ps), and the lanes' pins at FF spread over 9.9 ps. Start 1 ran the same checks on T30 before the swaps, where the flat check stopped at SS on setup (-1.0 ps) with the same boundary skew.
 
 Repeat check
 ============
 
-Every stage of both levels was run a second time on eight threads from the build's saved input with ``make repeat LEVEL=... STAGE=...``, as soon as the build had written it, and every one wrote the build's files: the lane's synth, scan, floorplan, macros, pins, pdn, global, stitch, repair, placed, cts, grouted, routed, eco, final, gds and views stages, and the top's synth to routed, eco, final and gds stages (the top's eco stage of commit 45dc9d4). The lane's eco stage also ran three times in the build itself, at commits 67c1121, 436b571 and 13c62d8, and wrote the same database each time (md5 7f37eaf7). The first repeat of the lane's eco stage was run with ``BUILD`` given as the absolute path and differed from the build's database in the 17 bytes that hold the extraction rules' path, while the DEFs agreed; with ``BUILD=build`` it passed. On release 1.0's scripts the top's clock tree stage failed the check (flow manual, section Repeat check).
+The repeat check was run on eight threads with ``make repeat LEVEL=... STAGE=...`` on the stages of this build whose scripts changed after the last full repeat (run on the first build at commit 45dc9d4, every stage of both levels): the lane's eco and views stages and the top's cts, grouted and routed stages, all PASS::
+
+    PASS frx_lane views run 1: views/frx_lane.lef views/frx_lane_SS.lib ... views/frx_lane_FF_clock.txt as in the build (1 min)
+    PASS frx_lane eco run 1: eco.odb as in the build (15 min)
+    PASS frx_top cts run 1: cts.odb as in the build (1 min)
+    PASS frx_top grouted run 1: grouted.odb as in the build (10 min)
+    PASS frx_top routed run 1: routed.odb as in the build (31 min)
+
+Every other stage up to the top's placed stage wrote the first build's files byte for byte, and those passed the check there. T29 also wrote T30's cts, grouted and routed databases on six threads. The top's eco stage (about 90 minutes) and the final stages of commit 67a778b were not repeated.
 
 Stage times
 ===========
 
 ==========================  ============  ============
-Stage                       Lane (R15)    Top (T27)
+Stage                       Lane (R16)    Top (T30)
 ==========================  ============  ============
-synthesis to placed         2 min         3 min
+synthesis to placed         3 min         4 min
 clock tree                  1 min         1 min
-global route                1 min         9 min
-detailed route              14 min        27 min
-eco                         15 min        1 min (no repair)
-final, GDS, views           1 min         2 min
-sign-off                    17 min (S26)  20 min (S25)
+global route                2 min         11 min
+detailed route              18 min        29 min
+eco                         15 min        95 min (3 rounds)
+final, GDS, views           1 min         3 min
+sign-off                    17 min (S27)  21 min (S30)
 ==========================  ============  ============
+
+The lane's sign-off ran beside the top's build, and some stages shared the cores with trial runs.
 
 Hand-off
 ========
 
-``make handoff THREADS=4`` on R15 and T27, the unrepaired top, wrote every view and read each back in about 4 minutes (``handoff: PASS, views in build/handoff``). The views are those of a top that is not signed off.
+``make handoff THREADS=4`` on R16 and T30 wrote every view and read each back, its steps taking 212 s in all (``handoff: PASS, views in build/handoff``). The views are those of a top that is not signed off, with one slew item open.
 
 Not run
 =======
 
-The top's release run was not made, since it cannot pass. The flat check's mode shift was not run. ``make repeat-all`` was not run as one command; its stages were run one at a time as listed above.
+The top's release run (``--release``) was not made, since one item stays open. The top's eco stage and final stage were not repeated. A fourth eco round, which would split u_frame_map/net1790, was not run: the stage stops at three rounds, and a rebuild of the eco stage takes about 100 minutes on eight threads.
