@@ -2,16 +2,16 @@
 Integration
 ===========
 
-The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S25). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
+The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S30). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
-The figures below are those of release 1.1. They come from the top's sign-off run S25 on layout T27 and the lane's sign-off run S20 on layout R15, as each table states, and positions are read from the final DEF of each layout. The lane's release run S22 and its later record runs S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below are those of release 1.1. They come from the top's sign-off run S30 on layout T30 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
-The top of release 1.1 is not signed off. Its eco stage takes the routed layout over unchanged, because the resizer stops every repair of T27 with RSZ-0074, so S25 judges the routed layout and fails it on slack, clock slew and data pin slew. Setup at SS misses by 12.1 ps and hold at FF by 4.4 ps, one register clock pin exceeds the 60 ps slew limit at TT, and seven data pins exceed 320 ps at SS. The project's flat timing of T27 also finds three lanes more than 45 ps from their facing registers. Section Margins gives each miss. The lane is signed off in S20.
+The top of release 1.1 is not signed off, and one item is open. S30 fails the top only on data pin slew at FF, where 11 pins of the net u_frame_map/net1790 exceed the limit of 320 ps in modes func and shift (worst 330.4 ps at u_frame_map/_11713_/B). The item is listed in ``tb/pending``. Setup, hold, clock slew, port skew, IR drop, DRC, LVS and power pass in S30, and the project's flat timing of T30 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
 
 Pins
 ====
 
-Positions are pin centres from the die's lower left corner, read from T27's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
+Positions are pin centres from the die's lower left corner, read from T30's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
 
 ====================================================================  ====  =====  =====  ====================
 Ports                                                                 Pins  Edge   Layer  Position (um)
@@ -37,12 +37,12 @@ scan_in[20:16]                                                        5     west
 VDD, VSS                                                              76    top    M9     section Supply
 ====================================================================  ====  =====  =====  ====================
 
-Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S25's routing checks found no signal above M7 and no supply above M9).
+Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S30's routing checks found no signal above M7 and no supply above M9).
 
 Inside the block
 ----------------
 
-The lanes stand as follows in T27, in a row 5.376 um above the die's south edge.
+The lanes stand as follows in T30, in a row 5.376 um above the die's south edge.
 
 ========  ========  ======  ===============  ==============================
 Instance  Master    Orient  Lower left (um)  Note
@@ -53,7 +53,7 @@ u_lane2   frx_lane  MY      290.472, 5.376   channel of 3.768 um to u_lane1
 u_lane3   frx_lane  MY      434.472, 5.376   channel of 4.032 um to u_lane2
 ========  ========  ======  ===============  ==============================
 
-Every lane pin is on M5, at the north or south edge. The lane's pins stand at 0.156 um on the 0.576 um pin pitch of R15, and each lane is placed so that they fall at 0.012 um on the same pitch in the top, which is one of the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width of 139.968 um is 243 pin pitches, but its pins do not stand symmetrically on the pitch, so the mirrored lanes take another offset (0.168 um against 0.432 um for u_lane0 and u_lane1). The top's M5 straps stand every nine pin pitches (5.184 um), midway between two pin tracks. Every lane pin and obstruction must lie inside the lane's die. A clk_char pin that stood out of the north edge (0.096 um in one build) raised the abstract's blanket obstruction on M1 to M6 with it, and the router then found no access point for the north pins (DRT-0073 on align_clear).
+Every lane pin is on M5, at the north or south edge. The lane's pins stand at 0.156 um on the 0.576 um pin pitch of R16, and each lane is placed so that they fall at 0.012 um on the same pitch in the top, which is one of the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width of 139.968 um is 243 pin pitches, but its pins do not stand symmetrically on the pitch, so the mirrored lanes take another offset (0.168 um against 0.432 um for u_lane0 and u_lane1). The top's M5 straps stand every nine pin pitches (5.184 um), midway between two pin tracks. Every lane pin and obstruction must lie inside the lane's die. A clk_char pin that stood out of the north edge (0.096 um in one build) raised the abstract's blanket obstruction on M1 to M6 with it, and the router then found no access point for the north pins (DRT-0073 on align_clear).
 
 The eight SRAMs of the top stand in one row at the north edge of the core, their lower edges at y = 73.248 um. The four pattern-table macros stand west of the strip's centre with their pins facing east, and the four frame map banks east of it in two pairs that face the frame map's logic between them.
 
@@ -96,11 +96,11 @@ Supply pins and bumps
 ========  ========  =====  ==========================================================
 Pin       Level     Layer  Shapes
 ========  ========  =====  ==========================================================
-VDD, VSS  frx_lane  M6     11 shapes each, 137.808 x 0.288 um at a 5.4 um pitch (R15)
-VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T27)
+VDD, VSS  frx_lane  M6     11 shapes each, 137.808 x 0.288 um at a 5.4 um pitch (R16)
+VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T30)
 ========  ========  =====  ==========================================================
 
-A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T27 is), so a pad never spans the two nets. The bumps of T27 are as follows.
+A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T30 is), so a pad never spans the two nets. The bumps of T30 are as follows.
 
 ================  ===========================================================================
 Quantity          Value
@@ -115,7 +115,7 @@ position          each bump moved in x onto the nearest M9 strap of its net, at 
 sign-off sources  four points a bump on its strap, 4 um apart, 152 a net
 ================  ===========================================================================
 
-The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T27 logged::
+The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T30 logged::
 
   pdn: 19 x 4 bumps at 30.0 um, 152 VDD and 152 VSS source points
 
@@ -129,22 +129,22 @@ Power is sign-off's, at TT in mode func on the testbench's workload run (31.75 u
 ===============  ========  ===============================================  ===
 Part             Power     Content                                          Run
 ===============  ========  ===============================================  ===
-one lane, cells  4.02 mW   clock 1.69, sequential 1.62, combinational 0.71  S20
-one lane, SRAMs  7.56 mW   Liberty 1.56 and 4 x 1.5 mW (estimate)           S20
-one lane         11.58 mW                                                   S20
-four lanes       46.30 mW  each at S20's figure                             S25
-top, cells       7.42 mW   clock 2.68, sequential 3.58, combinational 1.17  S25
-top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S25
-die              68.59 mW  1.02 W/mm2 over 0.0674 mm2                       S25
+one lane, cells  4.02 mW   clock 1.69, sequential 1.62, combinational 0.71  S27
+one lane, SRAMs  7.56 mW   Liberty 1.56 and 4 x 1.5 mW (estimate)           S27
+one lane         11.58 mW                                                   S27
+four lanes       46.30 mW  each at S27's figure                             S30
+top, cells       7.48 mW   clock 2.68, sequential 3.57, combinational 1.23  S30
+top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S30
+die              68.64 mW  1.02 W/mm2 over 0.0674 mm2                       S30
 ===============  ========  ===============================================  ===
 
 ========  ===  ==========================  =================================  ===
 Level     Net  Static drop                 Worst point                        Run
 ========  ===  ==========================  =================================  ===
-frx_top   VDD  0.620% (4.34 mV), max 1.9%  u_lane1 (216.7, 34.4)              S25
-frx_top   VSS  0.769% (5.38 mV), max 1.9%  clkload1 (169.9, 115.0)            S25
-frx_lane  VDD  0.249% (1.74 mV), max 0.6%  delaybuf_0_clk_char (111.6, 23.0)  S20
-frx_lane  VSS  0.170% (1.19 mV), max 0.6%  clkload0 (45.5, 57.8)              S20
+frx_top   VDD  0.620% (4.34 mV), max 1.9%  u_lane1 (216.7, 34.4)              S30
+frx_top   VSS  0.769% (5.38 mV), max 1.9%  clkload1 (169.9, 115.0)            S30
+frx_lane  VDD  0.249% (1.74 mV), max 0.6%  delaybuf_0_clk_char (111.6, 23.0)  S27
+frx_lane  VSS  0.170% (1.19 mV), max 0.6%  clkload0 (45.5, 57.8)              S27
 ========  ===  ==========================  =================================  ===
 
 The drop figures are estimates, because they rest on the SRAM power above. The lane's worst points are a clock delay buffer and a clock load cell of its tree. Sign-off draws a macro's current at the middle of each of its supply shapes, so a lane's current leaves the top's grid at eleven points on the lane's centre line, which is why the M7 pair over each lane's centre exists. The bump pitch and mesh were sized before sign-off gave any power, from an estimate about four times the lane's real figure (Top power grid and clock tree record, section Power grid). The project's own solver runs on the placed top of release 1.0 showed that with a 30 um pitch the top meets its 1.9% for lanes of up to about 35 mW each, and that a 20 um pitch would gain only 0.6 points while leaving no room for 16 um pads.
@@ -157,18 +157,18 @@ clk_char enters at the middle of the south edge, in the channel between u_lane1 
 =============  ======  =================  ==============  ==============  ===
 Clock          Corner  Mean arrival (ps)  Port skew (ps)  Port registers  Run
 =============  ======  =================  ==============  ==============  ===
-clk_char       SS      331.3              23.9 of 45      146             S25
-clk_char       TT      245.6              21.4 of 45      146             S25
-clk_char       FF      197.7              19.9 of 45      146             S25
-pclk           SS      107.3              3.4 of 500      83              S25
-pclk           TT      78.6               2.8 of 500      83              S25
-pclk           FF      62.9               2.4 of 500      83              S25
-lane clk_char  SS      214.5              17.2 of 45      136             S20
-lane clk_char  TT      157.6              15.2 of 45      136             S20
-lane clk_char  FF      125.9              14.3 of 45      136             S20
+clk_char       SS      349.1              22.9 of 45      146             S30
+clk_char       TT      258.3              20.8 of 45      146             S30
+clk_char       FF      207.3              20.0 of 45      146             S30
+pclk           SS      107.2              3.3 of 500      83              S30
+pclk           TT      78.5               2.7 of 500      83              S30
+pclk           FF      62.8               2.4 of 500      83              S30
+lane clk_char  SS      214.5              17.2 of 45      136             S27
+lane clk_char  TT      157.6              15.2 of 45      136             S27
+lane clk_char  FF      125.9              14.3 of 45      136             S27
 =============  ======  =================  ==============  ==============  ===
 
-The port register furthest from the mean at SS is u_capture/skid[54], 23.9 ps after it. The worst register clock pin slew at TT is 70.3 ps in S25, at u_frame_map/word[4], over the limit of 60 ps (the tree stage left this pin at 105.9 ps at SS for the eco stage to repair), and 36.15 ps in S20. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 331.3 = 646.3 ps after the clock edge at the pin), and likewise for pclk.
+The port register furthest from the mean at SS is u_capture/skid[27], 22.9 ps after it. The worst register clock pin slew at TT is 48.5 ps in S30, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T30 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
 
 Clock tree
 ----------
@@ -177,24 +177,24 @@ The tree is built in ``flow/frx_top/cts.tcl``, with clock wires estimated on M5.
 
 #. The lanes' scan enables are taken off the strip's scan buffers and fed along the south row from the port's input buffer, so that no enable net crosses a lane on M7.
 #. The SRAM clock pins and the lanes' clk_char pins are taken off their nets, so that the tree builder sees only the top's registers and clock gates. The eight SRAM gates, which then drive nothing, are sized up to ICGx5.
-#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T27). The trunk from the port crosses the channel as a wire.
+#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T30). The trunk from the port crosses the channel as a wire.
 #. The four lanes' clk_char pins are joined to the port's net behind a buffer of their own, so that they never load the register tree's roots. Below it the four branches are built alike, with a buffer halfway to each pair of lanes, one midway between the pair's clock pins and one at each pin, so that every lane sees the same cells and about the same wire.
 #. The SRAM clock pins return to their gates, which hang on the register tree.
 #. The kit's HB delay cells are allowed for the tree stage's hold repair.
 
-The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T27). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T27 has 54.1 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T27 added 702 hold cells.
+The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T30). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T30 has 54.1 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T30 added 711 hold cells.
 
-Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the middle of the lane view's minimum and maximum clock tree paths (160.4 and 216.9 ps, so 188.7 ps at SS). The branches of T27 needed no BUFx2, since its four lanes' registers stood within 2.0 ps of each other after the tree (442.4 ps for u_lane3 to 444.4 ps for u_lane0 at SS), and after one round of root delay the 420 facing registers stood at 419.3 ps against 424.7 ps for the lanes. The eco stage makes no lane correction.
+Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency. The lane's views stage writes that latency for each corner with the lane's timing models, and at SS it is 209.9 ps, the mean over the lane's 2,557 registers (177.2 to 227.7 ps). T27 was balanced to the middle of the lane view's clock tree paths instead (188.7 ps at SS). The branches of T30 needed no BUFx2, since its four lanes' registers stood within 2.1 ps of each other after the tree (463.6 ps for u_lane3 to 465.7 ps for u_lane0 at SS), and after two rounds of root delay the 420 facing registers stood at 438.2 ps against 445.9 ps for the lanes. The eco stage makes no lane correction.
 
-The project's flat timing of the routed T27 puts the facing registers 34.7 to 48.2 ps before the lanes' registers at SS, so u_lane0, u_lane1 and u_lane2 exceed the 45 ps of the boundary check. In flat timing the lanes' registers stand about 198 ps after their pins, against the 188.7 ps that the tree stage balanced to. ``make check-flat`` stopped on these faults after mode func at SS. Mode func at FF was then run on its own (worst hold +1.3 ps, boundary skew 17.9 to 30.8 ps), and mode shift was not measured on T27.
+The project's flat timing of T30 puts the facing registers 17.3 to 33.5 ps before the lanes' registers at SS and 9.5 to 22.7 ps at FF, within the 45 ps of the boundary check. The flat check measures the middle of early and late arrivals, by which the lanes' registers stand about 198 ps after their pins at SS, while the tree stage balances late arrivals against the lane's late mean of 209.9 ps. ``make check-flat`` passed in modes func and shift at SS and FF.
 
 =======  ======  ========  ===================  =========================  =========
 Lane     Corner  Pin (ps)  Lane registers (ps)  Facing top registers (ps)  Skew (ps)
 =======  ======  ========  ===================  =========================  =========
-u_lane0  SS      196.6     394.9                346.7                      48.2
-u_lane1  SS      197.7     396.1                348.4                      47.7
-u_lane2  SS      198.9     397.5                350.1                      47.3
-u_lane3  SS      189.9     388.1                353.4                      34.7
+u_lane0  SS      195.5     393.8                365.4                      28.4
+u_lane1  SS      196.1     394.4                365.0                      29.4
+u_lane2  SS      201.9     400.5                367.0                      33.5
+u_lane3  SS      191.5     389.8                372.5                      17.3
 =======  ======  ========  ===================  =========================  =========
 
 Each lane has 105 facing top registers.
@@ -202,34 +202,34 @@ Each lane has 105 facing top registers.
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S25 and S20, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
+Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S30 and S27, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
 
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 Ports                                                     Dir  Clock     Budget      Setup slack  Hold slack  Run
 ========================================================  ===  ========  ==========  ===========  ==========  ===
-phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +306.5 ps    +22.9 ps    S25
-cap_ready                                                 in   clk_char  405 ps      +48.9 ps     +27.9 ps    S25
-cap_data, cap_valid                                       out  clk_char  405 ps      +259.5 ps    +60.3 ps    S25
-trig_out                                                  out  clk_char  405 ps      +282.0 ps    +64.8 ps    S25
-apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,532.5 ps  +16.2 ps    S25
-apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,804.9 ps  +48.2 ps    S25
-scan_in[19:0]                                             in   clk_char  3.0 ns      +6,681.6 ps  -4.4 ps     S25
-scan_out[19:0]                                            out  clk_char  3.0 ns      +6,460.6 ps  +123.1 ps   S25
-scan_in[20]                                               in   pclk      3.0 ns      +6,825.5 ps  +27.6 ps    S25
-scan_out[20]                                              out  pclk      3.0 ns      +6,785.0 ps  +76.1 ps    S25
-rst_char_n                                                in   clk_char  900 ps max  +499.5 ps    none        S25
-preset_n                                                  in   pclk      900 ps max  +731.9 ps    none        S25
+phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +290.8 ps    +29.7 ps    S30
+cap_ready                                                 in   clk_char  405 ps      +43.8 ps     +26.9 ps    S30
+cap_data, cap_valid                                       out  clk_char  405 ps      +262.5 ps    +58.3 ps    S30
+trig_out                                                  out  clk_char  405 ps      +285.9 ps    +64.0 ps    S30
+apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,531.4 ps  +17.0 ps    S30
+apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,805.1 ps  +48.5 ps    S30
+scan_in[19:0]                                             in   clk_char  3.0 ns      +6,674.0 ps  +26.1 ps    S30
+scan_out[19:0]                                            out  clk_char  3.0 ns      +6,464.7 ps  +114.9 ps   S30
+scan_in[20]                                               in   pclk      3.0 ns      +6,825.3 ps  +27.9 ps    S30
+scan_out[20]                                              out  pclk      3.0 ns      +6,790.0 ps  +73.9 ps    S30
+rst_char_n                                                in   clk_char  900 ps max  +478.3 ps    none        S30
+preset_n                                                  in   pclk      900 ps max  +731.9 ps    none        S30
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 
-The hold miss of scan_in[19:0] is the top's worst hold path, from scan_in[16] to the first stage of the APB reset synchronizer (u_apb_bridge/u_apb_rst_sync), which S25 finds 4.4 ps short at FF in mode func as well as in mode shift. The resets are asynchronous and bounded by ``set_max_delay`` without clock latency, with no hold check. scan_en is held constant in either mode. The lane's ports face the top's pipe registers, and their budgets are derived in the Flow document, section Lane port budgets.
+The resets are asynchronous and bounded by ``set_max_delay`` without clock latency, with no hold check. scan_en is held constant in either mode. The lane's ports face the top's pipe registers, and their budgets are derived in the Flow document, section Lane port budgets.
 
 =====================================  ====  ======  ===========  ==========  ===
 Lane ports                             Dir   Budget  Setup slack  Hold slack  Run
 =====================================  ====  ======  ===========  ==========  ===
-phy_char, phy_valid                    in    405 ps  +266.9 ps    +21.5 ps    S20
-rst_n, align_read, align_clear, reg_*  in    270 ps  +391.8 ps    +20.8 ps    S20
-lane_*, reg_ready, reg_rdata           out   270 ps  +395.5 ps    +48.3 ps    S20
-scan_in, scan_out (mode shift)         both  3.0 ns  +6,743.7 ps  +19.4 ps    S20
+phy_char, phy_valid                    in    405 ps  +266.9 ps    +21.5 ps    S27
+rst_n, align_read, align_clear, reg_*  in    270 ps  +391.8 ps    +20.8 ps    S27
+lane_*, reg_ready, reg_rdata           out   270 ps  +395.5 ps    +48.3 ps    S27
+scan_in, scan_out (mode shift)         both  3.0 ns  +6,743.7 ps  +19.4 ps    S27
 =====================================  ====  ======  ===========  ==========  ===
 
 Sign-off times the top with the lanes' Liberty and does not compare the budgets of the two levels, so the project's flat timing across both levels is the proof that they agree.
@@ -252,7 +252,7 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Scan
 ====
 
-In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T27, which passed through all 21 chains.
+In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T30, which passed through all 21 chains.
 
 =====  ===============  ========  =====  ====================  ====================
 Chain  Flops in         Clock     Flops  scan_in               scan_out
@@ -280,7 +280,7 @@ Chain  Flops in         Clock     Flops  scan_in               scan_out
 20     top              pclk      158    west, M4, y 109.020   west, M4, y 51.612
 =====  ===============  ========  =====  ====================  ====================
 
-scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S25, mode shift has a worst setup slack of +499.5 ps at SS and a worst hold slack of -4.4 ps at FF, and S20 has +5,271.9 ps and +11.6 ps.
+scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S30, mode shift has a worst setup slack of +478.3 ps at SS and a worst hold slack of +12.9 ps at FF, and S27 has +5,271.9 ps and +11.6 ps.
 
 Views and corners
 =================
@@ -288,30 +288,30 @@ Views and corners
 ======================================  =====================================================================================================
 View                                    Content
 ======================================  =====================================================================================================
-``frx_top.gds``                         the block's layout from T27, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
+``frx_top.gds``                         the block's layout from T30, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
 ``frx_top.lef``                         the block's abstract, supply pins on M9, written in the SS session
 ``frx_top_SS.lib``, ``_TT``, ``_FF``    the block's timing models of mode func, one corner a session, without derates
 ``frx_top.v``                           netlist without taps, decap and filler cells, the lanes as frx_lane instances
-``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S25 (one extraction under three names)
-``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R15
+``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S30 (one extraction under three names)
+``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R16
 ``frx_lane.lef``                        the lane's abstract, supply pins on M6, written in the SS session
 ``frx_lane_SS.lib``, ``_TT``, ``_FF``   the lane's timing models, one corner a session
-``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S26, which repeats S20 on R15
+``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S27, which equals S20 on R15
 ``frx_top_func.sdc``, ``_shift``        modes func and shift, which read the sign-off command's SDC procedures for the mean-arrival reference
 ``frx_lane_func.sdc``, ``_shift``       the lane's modes func and shift
 ======================================  =====================================================================================================
 
-``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T27 and R15 it passed on four threads, its steps taking 196 s in all. The top's models lie within 17.5 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 48.0 ps at SS at the lane inputs (hold, 32.6 ps at TT and 24.7 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
+``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T30 and R16 it passed on four threads, its steps taking 212 s in all. The top's models lie within 17.5 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 48.1 ps at SS at the lane inputs (hold, 32.7 ps at TT and 24.9 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
 
 =======  ============================================  ====================================  ============================
 Corner   Standard cells                                SRAMs                                 Used for
 =======  ============================================  ====================================  ============================
-SS       ASAP7 LVT and RVT, SS NLDM                    typical view, 10% derate              setup, slew, capacitance
-TT       ASAP7 LVT and RVT, TT NLDM                    typical view, 10% derate              power, clock slew, IR drop
-FF       ASAP7 LVT and RVT, FF NLDM                    typical view, 10% derate              hold
+SS       ASAP7 LVT, RVT and SLVT, SS NLDM              typical view, 10% derate              setup, slew, capacitance
+TT       ASAP7 LVT, RVT and SLVT, TT NLDM              typical view, 10% derate              power, clock slew, IR drop
+FF       ASAP7 LVT, RVT and SLVT, FF NLDM              typical view, 10% derate              hold
 =======  ============================================  ====================================  ============================
 
-Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
+The SLVT cells are the 19 that the final stage of T30 swapped in, and R16 holds none. Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
 
 ==============================  ===========================================================================================================================
 Left out                        Effect
@@ -319,10 +319,10 @@ Left out                        Effect
 SRAM views at SS and FF         paths through an SRAM are estimates at every corner
 SRAM layout (the kit has none)  the GDS holds empty SRAM cells, which DRC and LVS take as their LEF pins, and the chip must merge the memories' real layout
 SRAM power beyond Liberty       power and IR drop are estimates (1.5 mW added a macro)
-RC corners                      one extraction serves SS, TT and FF (40.07 pF of wire in S25)
+RC corners                      one extraction serves SS, TT and FF (40.15 pF of wire in S30)
 glitch power                    activity comes from a run without cell delays
 antenna rules                   the kit has none, so no antenna check was made
-full-die DRC                    the deck ran on 140 of 696 windows in S25 and 36 of 84 in S20
+full-die DRC                    the deck ran on 140 of 696 windows in S30 and 36 of 84 in S27
 device-level LVS                ASAP7 has no LVS deck, so metal was traced to the cells' pins, and the lanes only to their pins
 flat sign-off                   sign-off times the lanes by their Liberty views, and flat timing is the project's own check
 ==============================  ===========================================================================================================================
@@ -330,30 +330,27 @@ flat sign-off                   sign-off times the lanes by their Liberty views,
 Margins
 =======
 
-The lane meets every target in S20. The top misses five targets on T27. The eco stage repairs the first four kinds of miss below, and they stand because that stage took the routed layout over unchanged (RSZ-0074). The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. The flow's own timing of the final layout read -12.1 ps of setup at SS and -9.9 ps of hold at FF, and S25 finds the following.
+The lane meets every target in S27. The top meets every target in S30 except data pin slew at FF. The eco stage repaired the top in three rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the third round the flow's own timing read -1.0 ps of setup at SS and +12.9 ps of hold at FF. The final stage then swapped 18 setup-critical cells and one slow driver to their SLVT twins, which keep the footprint and pins, so the routed wires are unchanged, and its timing read +7.2 ps of setup at SS.
 
-- Setup at SS misses by 12.1 ps, from u_frame_map/g_bank[1].index[5] to u_frame_map/read_pending[14], and 6 of 11,087 endpoints miss by 16.7 ps in all. Flat timing of T27 reads the same -12.1 ps.
-- Hold at FF misses by 4.4 ps, from scan_in[16] to u_apb_bridge/u_apb_rst_sync/stage[0][0], at one endpoint in each mode.
-- The register clock pin slew at TT is 70.3 ps at u_frame_map/word[4], against 60 ps, at one of 5,081 pins.
-- The data pin slew at SS is 351.1 ps at place1924/A, against 320 ps, and seven pins are over.
-- The lane boundary skew at SS is 48.2, 47.7 and 47.3 ps for u_lane0, u_lane1 and u_lane2, against 45 ps (flat timing on T27).
+The one miss of S30 is data pin slew at FF, in modes func and shift. The worst pin is u_frame_map/_11713_/B at 330.4 ps against 320 ps, and all 11 pins over the limit are loads of u_frame_map/net1790. The eco stage's third and last round left this net at 332.7 ps, and the final stage's slew passes left the 11 pins over the limit, so the item stays open. At SS and TT every data pin is within the limit (worst 315.1 ps at SS, at u_regbus/_1992_/A1). The other failures in the report of S30, under the slack, clocks and electrical checks, are rows of ``tb/pending`` whose items no longer fail (setup at SS, hold at FF, clock slew at TT and data pin slew at SS), and those rows have been removed.
 
 =================================  =================  ===================  ====================  ===========
 Figure                             Limit              Measured             Run                   Result
 =================================  =================  ===================  ====================  ===========
-setup slack, SS                    >= 0               -12.1 ps             S25                   missed
-flat setup slack, SS               >= 0               -12.1 ps             flat timing on T27    missed
-hold slack, FF                     >= 0               -4.4 ps              S25                   missed
-flat hold slack, FF                >= 0               +1.3 ps              flat timing on T27    met
-cap_ready to capture, SS           >= 0               +48.9 ps             S25                   met
-lane setup, SS, and hold, FF       >= 0               +27.2 ps, +11.2 ps   S20                   met
-port skew, clk_char, SS            45 ps              23.9 ps              S25                   met
-lane boundary skew, SS             45 ps              48.2 ps (u_lane0)    flat timing on T27    missed
-register clock pin slew, TT        60 ps              70.3 ps, 36.15 ps    S25, S20              missed, met
-data pin slew, SS                  320 ps             351.1 ps, 219.1 ps   S25, S20              missed, met
-static IR drop                     1.9%, 0.6%         0.77%, 0.25%         S25, S20 (estimates)  met, met
-die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S25, S20              met, met
-lane throughput (bench_lane_gbps)  >= 20.0            20.000               S25, S20              met
+setup slack, SS                    >= 0               +7.2 ps              S30                   met
+flat setup slack, SS               >= 0               +7.2 ps              flat timing on T30    met
+hold slack, FF                     >= 0               +12.9 ps             S30                   met
+flat hold slack, FF                >= 0               +10.6 ps             flat timing on T30    met
+cap_ready to capture, SS           >= 0               +43.8 ps             S30                   met
+lane setup, SS, and hold, FF       >= 0               +27.2 ps, +11.2 ps   S27                   met
+port skew, clk_char, SS            45 ps              22.9 ps              S30                   met
+lane boundary skew, SS             45 ps              33.5 ps (u_lane2)    flat timing on T30    met
+register clock pin slew, TT        60 ps              48.5 ps, 36.15 ps    S30, S27              met, met
+data pin slew, SS                  320 ps             315.1 ps, 219.1 ps   S30, S27              met, met
+data pin slew, FF                  320 ps             330.4 ps, 202.6 ps   S30, S27              missed, met
+static IR drop                     1.9%, 0.6%         0.77%, 0.25%         S30, S27 (estimates)  met, met
+die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S30, S27              met, met
+lane throughput (bench_lane_gbps)  >= 20.0            20.000               S30, S27              met
 =================================  =================  ===================  ====================  ===========
 
-The throughput is the link's own rate, so it sits exactly at its limit by construction. S20 and S25 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +1.3 ps on T27, from the flat check's FF corner run on its own after ``make check-flat`` stopped at SS, against an aim of +5 ps. Among the targets that the top meets, hold at the SRAM inputs (+7.1 ps at the row table, FF) and hold at the APB inputs (+16.2 ps) leave the least room, and any repair of the misses above must keep them.
+The throughput is the link's own rate, so it sits exactly at its limit by construction. S27 and S30 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +10.6 ps on T30 in both modes, against an aim of +5 ps. The top's worst hold path in S30 is +12.9 ps at FF, from u_apb_bridge/u_transfer_sync/q[15] to the scan input of u_apb_bridge/u_transfer_sync/stage[0][22]. Hold at the SRAM inputs (+14.9 ps at the row table, FF) and at the APB inputs (+17.0 ps) leaves little more room, and any repair of the slew miss above must keep these margins.

@@ -277,23 +277,23 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Size
 ====
 
-The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,200 once placed, half the plan, and the top to about 22,500 and 25,200. The design with its four lanes therefore holds about 85,900 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
+The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,200 once placed, half the plan, and the top to about 22,500 and 26,500. The design with its four lanes therefore holds about 87,200 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
 
 =======================  ================  =================  =======  ================================================
 Figure                   frx_lane          frx_top            Design   Source
 =======================  ================  =================  =======  ================================================
 first plan, cells        24,000            16,000             112,000  trial placement record
 planned size, cells      24,000            32,000                      sign-off limits (``cells``)
-synthesized cells        12,015            22,504             70,564   S20, S25 (``synth_cells``)
-logic cells              11,265            20,672             65,732   S20, S25 (``logic_cells``, ``all_levels_cells``)
-placed and routed cells  15,179            25,210             85,926   S20, S25 (``placed_cells``)
-synthesis stage count    12,177            22,628             71,336   ``synth_cells.txt`` of the R15 and T27 netlists
-die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S20, S25
-die area (um2)           8,276.31          67,414.54                   S20, S25 (``die_area_um2``)
+synthesized cells        12,015            22,504             70,564   S27, S30 (``synth_cells``)
+logic cells              11,265            20,672             65,732   S27, S30 (``logic_cells``, ``all_levels_cells``)
+placed and routed cells  15,179            26,483             87,199   S27, S30 (``placed_cells``)
+synthesis stage count    12,177            22,628             71,336   ``synth_cells.txt`` of the R16 and T30 netlists
+die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S27, S30
+die area (um2)           8,276.31          67,414.54                   S27, S30 (``die_area_um2``)
 die area goal (um2)      8,290             67,500                      sign-off limits, the top's own goal
 =======================  ================  =================  =======  ================================================
 
-S20 is the lane's sign-off on layout R15 and S25 the top's on layout T27, both of release 1.1. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S20 and S25 checked their levels against these planned sizes and area goals, and both levels meet them. The top of release 1.1 is nonetheless not signed off, because of the timing and slew misses that the Integration document lists in section Margins.
+S27 is the lane's sign-off on layout R16 and S30 the top's on layout T30, both of release 1.1, and S27 gives the same figures as the lane's earlier sign-off S20 on R15. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S27 and S30 checked their levels against these planned sizes and area goals, and both levels meet them. The top of release 1.1 is nonetheless not signed off, because S30 fails it on data pin slew at FF (11 pins of one frame map net over 320 ps), the one open item that the Integration document gives in section Margins.
 
 Release 1.1 keeps the lane's area and its 52% start and makes the lane taller and narrower, so that the top's 5:1 outline shrinks. The lane die is set on the placement grid of 0.054 um sites and 0.270 um rows. At 219 rows (59.130 um) the top's outline closes only for lanes of 2,590 to 2,596 sites, and 2,592 sites are used. At 220 rows (59.400 um) the area goal allows at most 2,584 sites, too few for the top. The core margin of 1.08 um (20 sites, 4 rows) stays as it was.
 
@@ -308,7 +308,7 @@ cells, macros   1,949.3 + 2,126.8  scan netlist (um2)
 utilization     51.9%              start of 52%, held to within 0.5 points
 ==============  =================  =======================================
 
-The figures are those of the floorplan log of R15, and S20 measured the same die and core. The floorplan stage stops when the die exceeds the area goal of the sign-off limits or the utilization leaves the start by more than 0.5 points.
+The figures are those of the floorplan log of R16, and S27 measured the same die and core. The floorplan stage stops when the die exceeds the area goal of the sign-off limits or the utilization leaves the start by more than 0.5 points.
 
 Floorplan
 =========
@@ -339,7 +339,7 @@ The RTL is frozen at commit d0d5263, on which the lane was signed off, and the o
 Clocking
 ========
 
-The top's clock tree starts at the strip's centre, drives each lane's clk_char pin and balances the top registers that face a lane against that lane's insertion delay, which the lane's timing model gives. The four lanes' branches are built alike, with the same buffers and about the same wire from the centre to every lane, so that the lanes arrive together at every corner. The SRAM clock pins are taken off the macro tree while the tree is built and hang on the register tree through their wrappers' clock gates, so a macro is never clocked well ahead of its registers. Every SRAM gate is sized to ICGx5, so that an SRAM clock pin is within the tree's 60 ps at SS. Clock wires are planned on M5. Flat timing across both levels, with each level's extracted parasitics, is the proof that the boundary holds.
+The top's clock tree starts at the strip's centre, drives each lane's clk_char pin and balances the top registers that face a lane against that lane's insertion delay, taken as the mean clock latency of the lane's registers, which the lane's views stage writes beside its timing models. The four lanes' branches are built alike, with the same buffers and about the same wire from the centre to every lane, so that the lanes arrive together at every corner. The SRAM clock pins are taken off the macro tree while the tree is built and hang on the register tree through their wrappers' clock gates, so a macro is never clocked well ahead of its registers. Every SRAM gate is sized to ICGx5, so that an SRAM clock pin is within the tree's 60 ps at SS. Clock wires are planned on M5. Flat timing across both levels, with each level's extracted parasitics, is the proof that the boundary holds.
 
 Power
 =====
