@@ -83,10 +83,11 @@ S28  frx_lane  release PASS     +27.2 ps   0          +11.2       0         0   
 T30  frx_top   eco, GDS         +7.2 ps    0          +12.9       0         0           3,997 + 38,723  67a778b   release-1.1
 S29  frx_top   sign-off FAIL    -1.0 ps    -1.0       +12.9       0         0           3,997 + 38,723  48f7eeb   release-1.1
 S30  frx_top   sign-off FAIL    +7.2 ps    0          +12.9       0         0           3,997 + 38,723  67a778b   release-1.1
+T31  frx_top   eco (stop)       +13.5 ps   0          +12.9       0         0           -               67a778b   release-1.1
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S27 for the lane, equal to those of S20 to S26, and S30 for the top, against which later runs are compared. It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them.
 
-Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24, the global route's repair for T25, and the eco stage's first round, in the flow's own timing, for T28 and T29. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
+Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24, the global route's repair for T25, and the eco stage's first round, in the flow's own timing, for T28, T29 and T31. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 
 Area is standard cells plus macros where two figures are given, and the placed core's cells and macros together where one is. P1 to P3 were timed with ideal clocks and P1 to P3 hold at SS only. The top's runs rest on lane views made from the placed lane, so their figures are estimates.

@@ -265,4 +265,13 @@ Hand-off
 Not run
 =======
 
-The top's release run (``--release``) was not made, since one item stays open. The top's eco stage and final stage were not repeated. A fourth eco round, which would split u_frame_map/net1790, was not run: the stage stops at three rounds, and a rebuild of the eco stage takes about 100 minutes on eight threads.
+The top's release run (``--release``) was not made, since one item stays open. The top's eco stage and final stage were not repeated.
+
+A fourth eco round was tried as T31, outside make: the eco stage of commit 67a778b on six threads, with T30's eco database as its input. Its first round split u_frame_map/net1790, routed to no marker and read::
+
+    eco round 1: SS setup wns 13.5 tns 0.0 hold wns 29.3 ps
+    eco round 1: FF setup wns 254.0 tns 0.0 hold wns 12.9 ps
+    eco: slow net clknet_leaf_84_clk_char_regs, 61.6 ps
+    eco: 1 clock nets with a pin over 60 ps, 0 nets with a pin over its slew limit
+
+So a fourth round removes the slew miss, and the clock leaf kept the stage going once more. T31 was stopped in that round, and no sign-off ran on it. In make the round needs the eco stage rebuilt with four rounds (about two hours on eight threads), which was not done.

@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.1
 
-Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads, in two starts (run record "Release 1.1 build"): `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 48f7eeb (3 hours 25 minutes), then `make top THREADS=8` at commit 67a778b, which ran the final stage of both levels again with an SLVT swap of setup-critical cells. The lane's final database came out unchanged byte for byte, so the lane was not signed off again, and the top's sign-off (S30) and own checks were run by hand with the commands that `make signoff` uses. The lane R16 repeats R15 in every stage's database, and the top T30 repeats T27 up to its placement.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads, in two starts (run record "Release 1.1 build"): `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 48f7eeb (3 hours 25 minutes), then `make top THREADS=8` at commit 67a778b, which ran the final stage of both levels again with an SLVT swap of setup-critical cells. The lane's final database came out unchanged byte for byte, so the lane was not signed off again, and the top's sign-off (S30) and own checks were run by hand with the commands that `make signoff` uses. The lane R16 repeats R15 in every stage's database, and the top T30 repeats T27 up to its placement. CI (`.ci/run`) passed from a clean clone with an empty HOME at commit 4602662 in about 19 minutes, and the later commits change only documents.
 
 **The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record run S27 and its release run S28 (`--release`), on R16. The top `frx_top` gives SIGNOFF FAIL in S30 on one target, listed in `tb/pending`: 11 data pins over their 320 ps slew limit at FF (worst 330.4 ps), every one a load of u_frame_map/net1790 (67 loads). Setup, hold, clock slew, port skew, IR drop, DRC and LVS pass. The eco stage repairs such a net by splitting it, but it stops after three rounds, and the third round's route left this net over the limit (record, section The top). S30 also fails on the rows of `tb/pending` that it found no longer failing, which were then removed. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on T30 and R16 and read every view back (`handoff: PASS`), and the top's views are not signed off.
 
@@ -57,7 +57,7 @@ Closed in release 1.1:
 
 Open:
 
-- The top is not signed off (above). A fourth eco round would split u_frame_map/net1790. Each eco round routes the whole top again (about 30 minutes), and the second and third rounds each left a new data net just over 320 ps (net1848 at 329.8 ps, then net1790 at 332.7 ps), so the lasting fix is a slew margin in the repairs before routing, so that no routed net stands near the limit. Neither was made in this build.
+- The top is not signed off (above). A fourth eco round would split u_frame_map/net1790. Each eco round routes the whole top again (about 30 minutes), and the second and third rounds each left a new data net just over 320 ps (net1848 at 329.8 ps, then net1790 at 332.7 ps), so the lasting fix is a slew margin in the repairs before routing, so that no routed net stands near the limit. Neither was made in this build. A trial fourth round on T30's eco layout (T31, outside make, no sign-off) split the net and read no data pin over its limit, +13.5 ps of setup at SS and +12.9 ps of hold at FF.
 - The eco stage moved the clock leaf buffer clkbuf_leaf_84 in each of its three rounds, because at 61 to 62 ps at SS it stood over the tree's 60 ps build limit once routed, and a buffer already at the centre of its registers gains nothing from the move. Sign-off reads that leaf's pins under 60 ps at TT. The one top clock gate pin at 62.6 ps at SS remains.
 - At placement the innermost table column is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7%, 86.3% of the band under the macros against 79.2%), while the innermost frame map column is emptier (59.2% against 72.4%). A strip four rows taller did not change the table column (run record "The compact outline").
 - The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl). Joining them would change the inputs of the signed-off lane's stages, so it was left for the next build of both levels.
@@ -81,7 +81,7 @@ It runs the model tests, sign-off's lock, design, bench, coverage and mutant che
 |---|---|
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make lane` | the lane to GDS with its abstract and timing views |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (two to three hours on 15 cores when no stage fails) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about three and a half hours on 15 cores at eight threads) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make repeat LEVEL=frx_top STAGE=cts`, `make repeat-all` | one stage, or every stage of both levels, run again from its saved input and compared with the build's files |
 
