@@ -13,6 +13,7 @@ load_stage eco
 # extraction drops the router's patches from the database that it reads.
 set swaps $::env(OUT)/reports/slvt_swaps.txt
 file delete $swaps
+set ::env(SWAPS_FILE) $swaps
 exec >@stdout 2>@stderr openroad -exit -no_init -no_splash -threads $::env(THREADS) \
     -log $::env(OUT)/logs/final_swaps.log flow/swaps.tcl
 set block [ord::get_db_block]

@@ -63,13 +63,20 @@ proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
     set report [sta::redirect_string_end]
-    set pins {}
+    set pins [dict create]
     foreach line [split $report "\n"] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-            lappend pins [sta::find_pin $name]
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "swaps: slew violator $name is not a pin"
         }
+        dict set pins $name $pin
     }
-    return $pins
+    set count [sta::max_slew_violation_count]
+    if {[dict size $pins] != $count} {
+        error "swaps: [dict size $pins] slew violators read from the report, $count counted"
+    }
+    return [dict values $pins]
 }
 
 for {set pass 1} {$pass <= 5} {incr pass} {
@@ -94,7 +101,7 @@ foreach corner $corners {
     }
 }
 
-set handle [open $::env(OUT)/reports/slvt_swaps.txt w]
+set handle [open $::env(SWAPS_FILE) w]
 dict for {name master} $swapped {
     puts $handle [list $name $master]
 }
