@@ -88,6 +88,8 @@ The final stage of commit 67a778b times the eco layout in a session of its own a
     swaps: after: FF setup wns 253.3 tns 0.0 hold wns 12.9 ps
     swaps: 19 cells to SLVT, 11 pins over their slew limit
 
+Commit 08bda99 then held the swap session's list of slew violators to the timer's violation count, as the eco stage's list is. A copy of the session whose pattern matched no report line stopped with ``swaps: 0 slew violators read from the report, 14 counted`` on T30's eco layout, and ``make top`` at 08bda99 wrote the lane's and the top's final databases again byte for byte.
+
 The driver of net1790, place1790, was already a BUFx10 and became its SLVT twin. Its own output slew is 18 ps at FF, so the 330 ps at its 67 loads comes from the net's wire, which only a split of the net repairs.
 
 S30 (record, start 2) gave SIGNOFF FAIL with 26 checks passed. Its one failing target is data slew at FF (11 pins of u_frame_map/net1790, worst 330.4 ps at u_frame_map/_11713_/B, in both modes), and the other failures are the rows of ``tb/pending`` under which nothing failed any more, which were then removed. A run of the checks slack, clocks and electrical with the new list gave SIGNOFF PARTIAL with slack and clocks passed and electrical open.

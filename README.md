@@ -60,7 +60,8 @@ Open:
 - The top is not signed off (above). A fourth eco round would split u_frame_map/net1790. Each eco round routes the whole top again (about 30 minutes), and the second and third rounds each left a new data net just over 320 ps (net1848 at 329.8 ps, then net1790 at 332.7 ps), so the lasting fix is a slew margin in the repairs before routing, so that no routed net stands near the limit. Neither was made in this build. A trial fourth round on T30's eco layout (T31, outside make, no sign-off) split the net and read no data pin over its limit, +13.5 ps of setup at SS and +12.9 ps of hold at FF.
 - The eco stage moved the clock leaf buffer clkbuf_leaf_84 in each of its three rounds, because at 61 to 62 ps at SS it stood over the tree's 60 ps build limit once routed, and a buffer already at the centre of its registers gains nothing from the move. Sign-off reads that leaf's pins under 60 ps at TT. The one top clock gate pin at 62.6 ps at SS remains.
 - At placement the innermost table column is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7%, 86.3% of the band under the macros against 79.2%), while the innermost frame map column is emptier (59.2% against 72.4%). A strip four rows taller did not change the table column (run record "The compact outline").
-- The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl). Joining them would change the inputs of the signed-off lane's stages, so it was left for the next build of both levels.
+- The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl), and the eco stage and the final stage's swap session each parse the timer's slew violator report (flow/eco.tcl and flow/swaps.tcl). Joining them would change the inputs of the signed-off lane's stages and of the top's eco stage, so it was left for the next build of both levels.
+- The final stage's SLVT swap mends what the eco stage's last round leaves untimed, since that round's slew repairs follow its timing repair and the layout is not repaired again. The fix at its own depth is an eco loop that times its last round's changes, together with the slew margin above.
 - The build ran in two starts, and no single `make signoff` of the final commit from an empty folder was made.
 
 ## Release 1.0
