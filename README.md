@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.1
 
-Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads, in two starts (run record "Release 1.1 build"): `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 48f7eeb (3 hours 25 minutes), then `make top THREADS=8` at commit 67a778b, which ran the final stage of both levels again with an SLVT swap of setup-critical cells. The lane's final database came out unchanged byte for byte, so the lane was not signed off again, and the top's sign-off (S30) and own checks were run by hand with the commands that `make signoff` uses. The lane R16 repeats R15 in every stage's database, and the top T30 repeats T27 up to its placement. CI (`.ci/run`) passed from a clean clone with an empty HOME at commit 4602662 in about 19 minutes, and the later commits change only documents.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads, in two starts (run record "Release 1.1 build"): `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 48f7eeb (3 hours 25 minutes), then `make top THREADS=8` at commit 67a778b, which ran the final stage of both levels again with an SLVT swap of setup-critical cells. The lane's final database came out unchanged byte for byte, so the lane was not signed off again, and the top's sign-off (S30) and own checks were run by hand with the commands that `make signoff` uses. The lane R16 repeats R15 in every stage's database, and the top T30 repeats T27 up to its placement. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 4602662 and d8a7cc8, in about 19 minutes each.
 
 **The lane is signed off and the top is not.** The lane `frx_lane` gives SIGNOFF PASS in its record run S27 and its release run S28 (`--release`), on R16. The top `frx_top` gives SIGNOFF FAIL in S30 on one target, listed in `tb/pending`: 11 data pins over their 320 ps slew limit at FF (worst 330.4 ps), every one a load of u_frame_map/net1790 (67 loads). Setup, hold, clock slew, port skew, IR drop, DRC and LVS pass. The eco stage repairs such a net by splitting it, but it stops after three rounds, and the third round's route left this net over the limit (record, section The top). S30 also fails on the rows of `tb/pending` that it found no longer failing, which were then removed. The top's release run (`--release`) was not made, since it cannot pass. `make handoff` was run on T30 and R16 and read every view back (`handoff: PASS`), and the top's views are not signed off.
 
