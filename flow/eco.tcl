@@ -6,6 +6,8 @@ load_stage routed $repair_corners
 read_mode_sdc func 1
 set_dont_use [concat $dont_use $resize_dont_use]
 set eco_setup_options {}
+set eco_max_rounds 3
+set eco_split_slew_ps 0
 if {[file exists flow/$::env(DESIGN)/eco.tcl]} {
     source flow/$::env(DESIGN)/eco.tcl
 }
@@ -117,9 +119,18 @@ proc slow_data_nets {} {
 # A margin below it moved leaf buffers on every round of T14 and delayed
 # two trigger output registers by 37 ps against the mean.
 proc measure_slew {} {
-    global clock_max_slew_ps slow_clocks slow_nets
+    global clock_max_slew_ps slow_clocks slow_nets split_nets eco_split_slew_ps
     set slow_clocks [slow_clock_nets $clock_max_slew_ps]
     set slow_nets [slow_data_nets]
+    set split_nets $slow_nets
+    # The design-wide limit also reaches the lanes' input pins, whose views
+    # carry none, so the south-row scan enable into the lanes is split too.
+    if {$eco_split_slew_ps > 0} {
+        set_max_transition $eco_split_slew_ps [current_design]
+        set split_nets [slow_data_nets]
+        set_max_transition 1e6 [current_design]
+        puts "eco: [llength $split_nets] nets with a pin over $eco_split_slew_ps ps, split in a round"
+    }
     foreach net [concat $slow_clocks $slow_nets] {
         set worst 0
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -169,6 +180,9 @@ proc net_loads {net} {
 # buffers stays where it is, since moving it would move a whole subtree,
 # and the slow registers get a buffer of their own beside them instead, as
 # does a leaf driven by a clock gate.
+# A leaf buffer that was moved in an earlier round and is still slow is sized
+# up to the next clock buffer. On T30, clkbuf_leaf_84 read 61 to 62 ps at its
+# registers' centre after every round, and 51 ps as a BUFx12.
 proc is_leaf_net {net} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -180,7 +194,7 @@ proc is_leaf_net {net} {
 }
 
 proc move_leaf_driver {net name limit_ps} {
-    global block clock_root_buffer moved
+    global block clock_root_buffer clock_buffers moved relocated
     lassign [net_loads $net] driver_x driver_y loads
     if {![llength $loads]} {
         puts "eco: [get_full_name $net] has no single driver pin, left as it is"
@@ -196,11 +210,23 @@ proc move_leaf_driver {net name limit_ps} {
     set ys [lmap load $loads {lindex $load 2}]
     set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
     set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    if {$leaf && [string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$leaf && [dict exists $relocated [$inst getName]]} {
+        set larger [lindex $clock_buffers [expr {[lsearch -exact $clock_buffers $master] + 1}]]
+        if {$larger eq "" || [lsearch -exact $clock_buffers $master] < 0} {
+            puts "eco: clock buffer [$inst getName] ($master) already at its registers, left as it is"
+            return
+        }
+        puts "eco: clock buffer [$inst getName] already at its registers, sized up to $larger"
+        replace_cell [get_cells [$inst getName]] $larger
+        return
+    }
+    if {$leaf && [string match BUF* $master]} {
         puts "eco: clock buffer [$inst getName] moved to its registers"
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict set moved [$inst getName] 1
+        dict set relocated [$inst getName] 1
         return
     }
     set dbu [$block getDbUnitsPerMicron]
@@ -237,7 +263,7 @@ proc split_net {net name} {
 }
 
 proc repair_slew {round} {
-    global slow_clocks slow_nets moved clock_max_slew_ps
+    global slow_clocks split_nets moved clock_max_slew_ps
     set index 0
     foreach net $slow_clocks {
         move_leaf_driver $net clock_leaf_${round}_${index}_ $clock_max_slew_ps
@@ -245,12 +271,12 @@ proc repair_slew {round} {
     }
     set clock_names [lmap net $slow_clocks {get_full_name $net}]
     set index 0
-    foreach net $slow_nets {
+    foreach net $split_nets {
         if {[get_full_name $net] in $clock_names} continue
         split_net $net slew_split_${round}_${index}_
         incr index
     }
-    puts "eco: [llength $slow_clocks] clock leaves brought to their registers, [dict size $moved] by moving their buffer, [llength $slow_nets] nets split"
+    puts "eco: [llength $slow_clocks] clock leaves brought to their registers, [dict size $moved] by moving their buffer, $index nets split"
 }
 
 # A round repairs on the extracted parasitics, legalizes the new cells and
@@ -347,8 +373,8 @@ proc extract_again {} {
 # repairs hold against parasitics that are estimated for every net it
 # changes, and the router can take a changed net lower and longer than the
 # estimate, so the layout is measured again after every round.
-set max_rounds 3
-for {set round 1} {$round <= $max_rounds} {incr round} {
+set relocated [dict create]
+for {set round 1} {$round <= $eco_max_rounds} {incr round} {
     eco_round $round
     extract_again
     report_corners "eco round $round" $repair_corners
@@ -360,7 +386,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
     set slew_met [measure_slew]
     if {!$violated && $slew_met} break
-    if {$round == $max_rounds} {
+    if {$round == $eco_max_rounds} {
         puts "eco: slack or slew still violated after $round rounds"
     }
 }

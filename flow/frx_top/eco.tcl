@@ -3,3 +3,10 @@
 # reaches one of its four pins, so setup is repaired by sizing, pin swaps
 # and cloning only.
 set eco_setup_options {-skip_buffering -skip_buffer_removal}
+
+# T30's later rounds took u_frame_map/net1790 from 287 to 333 ps and net1848
+# from 256 to 330 ps, as hold buffers and reroutes lengthened them, so every
+# round splits any net over 80% of the 320 ps limit, and a fourth round is
+# allowed.
+set eco_split_slew_ps 256
+set eco_max_rounds 4
