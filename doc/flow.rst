@@ -59,9 +59,9 @@ router marker           routed      detailed routing stopped after its second pa
 cell without layout     gds         a kit copy without the standard cells' GDS (65 cells named)
 ======================  ==========  ===================================================================
 
-The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round, at most three in all, follows while a slack is negative or a slew is over. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
+The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A leaf buffer that an earlier round already moved and that is still slow is sized up to the next buffer of ``clock_buffers`` instead, since a second move gains nothing (clkbuf_leaf_84 of the top read 61 to 62 ps at its registers' centre and 51 ps as a BUFx12). A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. A level may set ``eco_split_slew_ps``, and every round that runs then splits each net with a pin over that slew as well, while the decision to run another round still rests on the limits themselves. The design-wide limit that this sets also reaches the lanes' input pins, whose views carry none. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round follows while a slack is negative or a slew is over, at most three in all unless the level sets ``eco_max_rounds``. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
-A level may add its own settings to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file leaves the buffering and buffer-removal moves out of the setup repair (``repair_timing -skip_buffering -skip_buffer_removal``). With them the resizer stopped the first repair of T27 with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. Single-move runs on T27's routed database showed that the buffer-removal move builds that tree, while sizing, pin swaps and cloning run. Sizing alone took T27 from -12.1 to +5.4 ps at SS, so the top's setup repair needs no new buffers. Hold repair and the slew repairs are unchanged.
+A level may add its own settings to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file leaves the buffering and buffer-removal moves out of the setup repair (``repair_timing -skip_buffering -skip_buffer_removal``). With them the resizer stopped the first repair of T27 with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. Single-move runs on T27's routed database showed that the buffer-removal move builds that tree, while sizing, pin swaps and cloning run. Sizing alone took T27 from -12.1 to +5.4 ps at SS, so the top's setup repair needs no new buffers. Hold repair is unchanged. The top splits every net over 256 ps (80% of the 320 ps limit) and allows four rounds, because in T30 the hold buffers and full reroutes of the later rounds took u_frame_map/net1790 from 286.7 to 332.7 ps and net1848 from 256.3 to 329.8 ps, so that a split above the limit alone always came one round late. With it, T32's eco stage ended after two rounds with no pin over its limit (run record "Release 1.1 build", section Eco stage with a split margin).
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 
@@ -238,7 +238,7 @@ Decap and filler cells fill every row ahead of detailed routing, because the dec
 Final database and stream
 -------------------------
 
-The final stage first swaps cells to SLVT where the eco layout needs it. ``flow/swaps.tcl`` times the eco layout at SS, TT and FF in an OpenROAD session of its own, because extraction drops the router's patches from the database that it reads, and lists the LVT cells that drive a pin on any path within 3 ps of setup at SS, then the drivers of pins over their slew limit. Registers, clock gates, clock buffers and hold cells are left out, and the session stops with an error if hold at any corner is then violated. The final stage swaps each listed cell for its SLVT twin, which has the same footprint and pins, so no wire moves. The lane needed no swap. On T30 the eco stage's third round had left -1.0 ps of setup at SS, and 19 swaps gave +7.2 ps. The 3 ps are the margin between the flow's own extracted timing and sign-off's, which agreed to 0.1 ps on T27 and T30. A slew that the driver's own strength does not set, such as that of a long net, is not repaired here. The stage then connects the supplies of every added cell, checks them and the placement, and writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without taps, decap and filler cells. ``flow/gds.py`` streams ``final.def`` with the kit's ``.lyt`` and layer map, pins on datatype 251 and labels on datatype 2. The LEF files are handed to KLayout by absolute path, because the ``.lyt`` names them relative to the DEF's folder, and a DEF read from anywhere else loses its vias with only a warning. Standard cells keep their names and take their layout from the kit's GDS as instances. The SRAMs have no GDS and stay empty black boxes. A hardened block is copied in from its own ``final.gds``. The stream stops if any other cell has no layout or if a cell is placed nowhere.
+The final stage first swaps cells to SLVT where the eco layout needs it. ``flow/swaps.tcl`` times the eco layout at SS, TT and FF in an OpenROAD session of its own, because extraction drops the router's patches from the database that it reads, and lists the LVT cells that drive a pin on any path within 3 ps of setup at SS, then the drivers of pins over their slew limit. Registers, clock gates, clock buffers and hold cells are left out, and the session stops with an error if hold at any corner is then violated. The final stage swaps each listed cell for its SLVT twin, which has the same footprint and pins, so no wire moves. The lane needed no swap. On T30 the eco stage's third round had left -1.0 ps of setup at SS, and 19 swaps gave +7.2 ps. T32's eco layout (+5.6 ps) needed none. The 3 ps are the margin between the flow's own extracted timing and sign-off's, which agreed to 0.1 ps on T27 and T30. A slew that the driver's own strength does not set, such as that of a long net, is not repaired here. The stage then connects the supplies of every added cell, checks them and the placement, and writes ``final.odb``, ``final.def`` and the netlist ``final.v`` without taps, decap and filler cells. ``flow/gds.py`` streams ``final.def`` with the kit's ``.lyt`` and layer map, pins on datatype 251 and labels on datatype 2. The LEF files are handed to KLayout by absolute path, because the ``.lyt`` names them relative to the DEF's folder, and a DEF read from anywhere else loses its vias with only a warning. Standard cells keep their names and take their layout from the kit's GDS as instances. The SRAMs have no GDS and stay empty black boxes. A hardened block is copied in from its own ``final.gds``. The stream stops if any other cell has no layout or if a cell is placed nowhere.
 
 Views
 -----

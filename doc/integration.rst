@@ -2,16 +2,16 @@
 Integration
 ===========
 
-The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S30). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
+The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S31). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
-The figures below are those of release 1.1. They come from the top's sign-off run S30 on layout T30 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below are those of release 1.1. They come from the top's sign-off run S31 on layout T32 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of T32 up to its routed stage are those of the top's layout T30 byte for byte, so the two layouts differ only in their eco and final stages. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
-The top of release 1.1 is not signed off, and one item is open. S30 fails the top only on data pin slew at FF, where 11 pins of the net u_frame_map/net1790 exceed the limit of 320 ps in modes func and shift (worst 330.4 ps at u_frame_map/_11713_/B). The item is listed in ``tb/pending``. Setup, hold, clock slew, port skew, IR drop, DRC, LVS and power pass in S30, and the project's flat timing of T30 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
+The top of release 1.1 is signed off in S31, which passed 29 checks and failed none, and no item is open in ``tb/pending``. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S31, and the project's flat timing of T32 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
 
 Pins
 ====
 
-Positions are pin centres from the die's lower left corner, read from T30's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
+Positions are pin centres from the die's lower left corner, read from T32's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
 
 ====================================================================  ====  =====  =====  ====================
 Ports                                                                 Pins  Edge   Layer  Position (um)
@@ -37,12 +37,12 @@ scan_in[20:16]                                                        5     west
 VDD, VSS                                                              76    top    M9     section Supply
 ====================================================================  ====  =====  =====  ====================
 
-Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S30's routing checks found no signal above M7 and no supply above M9).
+Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S31's routing checks found no signal above M7 and no supply above M9).
 
 Inside the block
 ----------------
 
-The lanes stand as follows in T30, in a row 5.376 um above the die's south edge.
+The lanes stand as follows in T32, in a row 5.376 um above the die's south edge.
 
 ========  ========  ======  ===============  ==============================
 Instance  Master    Orient  Lower left (um)  Note
@@ -97,10 +97,10 @@ Supply pins and bumps
 Pin       Level     Layer  Shapes
 ========  ========  =====  ==========================================================
 VDD, VSS  frx_lane  M6     11 shapes each, 137.808 x 0.288 um at a 5.4 um pitch (R16)
-VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T30)
+VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T32)
 ========  ========  =====  ==========================================================
 
-A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T30 is), so a pad never spans the two nets. The bumps of T30 are as follows.
+A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T32 is), so a pad never spans the two nets. The bumps of T32 are as follows.
 
 ================  ===========================================================================
 Quantity          Value
@@ -115,7 +115,7 @@ position          each bump moved in x onto the nearest M9 strap of its net, at 
 sign-off sources  four points a bump on its strap, 4 um apart, 152 a net
 ================  ===========================================================================
 
-The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T30 logged::
+The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T32 logged::
 
   pdn: 19 x 4 bumps at 30.0 um, 152 VDD and 152 VSS source points
 
@@ -132,17 +132,17 @@ Part             Power     Content                                          Run
 one lane, cells  4.02 mW   clock 1.69, sequential 1.62, combinational 0.71  S27
 one lane, SRAMs  7.56 mW   Liberty 1.56 and 4 x 1.5 mW (estimate)           S27
 one lane         11.58 mW                                                   S27
-four lanes       46.30 mW  each at S27's figure                             S30
-top, cells       7.48 mW   clock 2.68, sequential 3.57, combinational 1.23  S30
-top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S30
-die              68.64 mW  1.02 W/mm2 over 0.0674 mm2                       S30
+four lanes       46.30 mW  each at S27's figure                             S31
+top, cells       7.49 mW   clock 2.69, sequential 3.57, combinational 1.23  S31
+top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S31
+die              68.65 mW  1.02 W/mm2 over 0.0674 mm2                       S31
 ===============  ========  ===============================================  ===
 
 ========  ===  ==========================  =================================  ===
 Level     Net  Static drop                 Worst point                        Run
 ========  ===  ==========================  =================================  ===
-frx_top   VDD  0.620% (4.34 mV), max 1.9%  u_lane1 (216.7, 34.4)              S30
-frx_top   VSS  0.769% (5.38 mV), max 1.9%  clkload1 (169.9, 115.0)            S30
+frx_top   VDD  0.620% (4.34 mV), max 1.9%  u_lane1 (216.7, 34.4)              S31
+frx_top   VSS  0.770% (5.39 mV), max 1.9%  clkload1 (169.9, 115.0)            S31
 frx_lane  VDD  0.249% (1.74 mV), max 0.6%  delaybuf_0_clk_char (111.6, 23.0)  S27
 frx_lane  VSS  0.170% (1.19 mV), max 0.6%  clkload0 (45.5, 57.8)              S27
 ========  ===  ==========================  =================================  ===
@@ -157,18 +157,18 @@ clk_char enters at the middle of the south edge, in the channel between u_lane1 
 =============  ======  =================  ==============  ==============  ===
 Clock          Corner  Mean arrival (ps)  Port skew (ps)  Port registers  Run
 =============  ======  =================  ==============  ==============  ===
-clk_char       SS      349.1              22.9 of 45      146             S30
-clk_char       TT      258.3              20.8 of 45      146             S30
-clk_char       FF      207.3              20.0 of 45      146             S30
-pclk           SS      107.2              3.3 of 500      83              S30
-pclk           TT      78.5               2.7 of 500      83              S30
-pclk           FF      62.8               2.4 of 500      83              S30
+clk_char       SS      349.1              23.8 of 45      146             S31
+clk_char       TT      258.3              21.5 of 45      146             S31
+clk_char       FF      207.3              20.2 of 45      146             S31
+pclk           SS      107.2              3.3 of 500      83              S31
+pclk           TT      78.5               2.6 of 500      83              S31
+pclk           FF      62.8               2.3 of 500      83              S31
 lane clk_char  SS      214.5              17.2 of 45      136             S27
 lane clk_char  TT      157.6              15.2 of 45      136             S27
 lane clk_char  FF      125.9              14.3 of 45      136             S27
 =============  ======  =================  ==============  ==============  ===
 
-The port register furthest from the mean at SS is u_capture/skid[27], 22.9 ps after it. The worst register clock pin slew at TT is 48.5 ps in S30, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T30 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
+The port register furthest from the mean at SS is u_capture/skid[54], 23.8 ps after it. The worst register clock pin slew at TT is 47.4 ps in S31, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T32 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
 
 Clock tree
 ----------
@@ -177,24 +177,24 @@ The tree is built in ``flow/frx_top/cts.tcl``, with clock wires estimated on M5.
 
 #. The lanes' scan enables are taken off the strip's scan buffers and fed along the south row from the port's input buffer, so that no enable net crosses a lane on M7.
 #. The SRAM clock pins and the lanes' clk_char pins are taken off their nets, so that the tree builder sees only the top's registers and clock gates. The eight SRAM gates, which then drive nothing, are sized up to ICGx5.
-#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T30). The trunk from the port crosses the channel as a wire.
+#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T32). The trunk from the port crosses the channel as a wire.
 #. The four lanes' clk_char pins are joined to the port's net behind a buffer of their own, so that they never load the register tree's roots. Below it the four branches are built alike, with a buffer halfway to each pair of lanes, one midway between the pair's clock pins and one at each pin, so that every lane sees the same cells and about the same wire.
 #. The SRAM clock pins return to their gates, which hang on the register tree.
 #. The kit's HB delay cells are allowed for the tree stage's hold repair.
 
-The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T30). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T30 has 54.1 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T30 added 711 hold cells.
+The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T32). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T32 has 54.1 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T32 added 711 hold cells.
 
-Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency. The lane's views stage writes that latency for each corner with the lane's timing models, and at SS it is 209.9 ps, the mean over the lane's 2,557 registers (177.2 to 227.7 ps). T27 was balanced to the middle of the lane view's clock tree paths instead (188.7 ps at SS). The branches of T30 needed no BUFx2, since its four lanes' registers stood within 2.1 ps of each other after the tree (463.6 ps for u_lane3 to 465.7 ps for u_lane0 at SS), and after two rounds of root delay the 420 facing registers stood at 438.2 ps against 445.9 ps for the lanes. The eco stage makes no lane correction.
+Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency. The lane's views stage writes that latency for each corner with the lane's timing models, and at SS it is 209.9 ps, the mean over the lane's 2,557 registers (177.2 to 227.7 ps). T27 was balanced to the middle of the lane view's clock tree paths instead (188.7 ps at SS). The branches of T32 needed no BUFx2, since its four lanes' registers stood within 2.1 ps of each other after the tree (463.6 ps for u_lane3 to 465.7 ps for u_lane0 at SS), and after two rounds of root delay the 420 facing registers stood at 438.2 ps against 445.9 ps for the lanes. The eco stage makes no lane correction.
 
-The project's flat timing of T30 puts the facing registers 17.3 to 33.5 ps before the lanes' registers at SS and 9.5 to 22.7 ps at FF, within the 45 ps of the boundary check. The flat check measures the middle of early and late arrivals, by which the lanes' registers stand about 198 ps after their pins at SS, while the tree stage balances late arrivals against the lane's late mean of 209.9 ps. ``make check-flat`` passed in modes func and shift at SS and FF.
+The project's flat timing of T32 puts the facing registers 18.0 to 31.9 ps before the lanes' registers at SS and 9.6 to 21.1 ps at FF, within the 45 ps of the boundary check. The flat check measures the middle of early and late arrivals, by which the lanes' registers stand about 198 ps after their pins at SS, while the tree stage balances late arrivals against the lane's late mean of 209.9 ps. ``make check-flat`` passed in modes func and shift at SS and FF.
 
 =======  ======  ========  ===================  =========================  =========
 Lane     Corner  Pin (ps)  Lane registers (ps)  Facing top registers (ps)  Skew (ps)
 =======  ======  ========  ===================  =========================  =========
-u_lane0  SS      195.5     393.8                365.4                      28.4
-u_lane1  SS      196.1     394.4                365.0                      29.4
-u_lane2  SS      201.9     400.5                367.0                      33.5
-u_lane3  SS      191.5     389.8                372.5                      17.3
+u_lane0  SS      195.3     393.6                365.6                      28.0
+u_lane1  SS      195.9     394.2                366.2                      28.0
+u_lane2  SS      202.2     400.7                368.8                      31.9
+u_lane3  SS      192.1     390.4                372.4                      18.0
 =======  ======  ========  ===================  =========================  =========
 
 Each lane has 105 facing top registers.
@@ -202,23 +202,23 @@ Each lane has 105 facing top registers.
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S30 and S27, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
+Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S31 and S27, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
 
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 Ports                                                     Dir  Clock     Budget      Setup slack  Hold slack  Run
 ========================================================  ===  ========  ==========  ===========  ==========  ===
-phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +290.8 ps    +29.7 ps    S30
-cap_ready                                                 in   clk_char  405 ps      +43.8 ps     +26.9 ps    S30
-cap_data, cap_valid                                       out  clk_char  405 ps      +262.5 ps    +58.3 ps    S30
-trig_out                                                  out  clk_char  405 ps      +285.9 ps    +64.0 ps    S30
-apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,531.4 ps  +17.0 ps    S30
-apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,805.1 ps  +48.5 ps    S30
-scan_in[19:0]                                             in   clk_char  3.0 ns      +6,674.0 ps  +26.1 ps    S30
-scan_out[19:0]                                            out  clk_char  3.0 ns      +6,464.7 ps  +114.9 ps   S30
-scan_in[20]                                               in   pclk      3.0 ns      +6,825.3 ps  +27.9 ps    S30
-scan_out[20]                                              out  pclk      3.0 ns      +6,790.0 ps  +73.9 ps    S30
-rst_char_n                                                in   clk_char  900 ps max  +478.3 ps    none        S30
-preset_n                                                  in   pclk      900 ps max  +731.9 ps    none        S30
+phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +292.6 ps    +21.6 ps    S31
+cap_ready                                                 in   clk_char  405 ps      +42.6 ps     +29.7 ps    S31
+cap_data, cap_valid                                       out  clk_char  405 ps      +258.6 ps    +58.6 ps    S31
+trig_out                                                  out  clk_char  405 ps      +284.7 ps    +63.8 ps    S31
+apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,531.2 ps  +16.9 ps    S31
+apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,805.6 ps  +48.4 ps    S31
+scan_in[19:0]                                             in   clk_char  3.0 ns      +6,676.8 ps  +26.2 ps    S31
+scan_out[19:0]                                            out  clk_char  3.0 ns      +6,460.4 ps  +115.1 ps   S31
+scan_in[20]                                               in   pclk      3.0 ns      +6,825.4 ps  +28.0 ps    S31
+scan_out[20]                                              out  pclk      3.0 ns      +6,786.5 ps  +75.4 ps    S31
+rst_char_n                                                in   clk_char  900 ps max  +480.3 ps    none        S31
+preset_n                                                  in   pclk      900 ps max  +731.9 ps    none        S31
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 
 The resets are asynchronous and bounded by ``set_max_delay`` without clock latency, with no hold check. scan_en is held constant in either mode. The lane's ports face the top's pipe registers, and their budgets are derived in the Flow document, section Lane port budgets.
@@ -252,7 +252,7 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Scan
 ====
 
-In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T30, which passed through all 21 chains.
+In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T32, which passed through all 21 chains.
 
 =====  ===============  ========  =====  ====================  ====================
 Chain  Flops in         Clock     Flops  scan_in               scan_out
@@ -280,7 +280,7 @@ Chain  Flops in         Clock     Flops  scan_in               scan_out
 20     top              pclk      158    west, M4, y 109.020   west, M4, y 51.612
 =====  ===============  ========  =====  ====================  ====================
 
-scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S30, mode shift has a worst setup slack of +478.3 ps at SS and a worst hold slack of +12.9 ps at FF, and S27 has +5,271.9 ps and +11.6 ps.
+scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S31, mode shift has a worst setup slack of +480.3 ps at SS and a worst hold slack of +12.9 ps at FF, and S27 has +5,271.9 ps and +11.6 ps.
 
 Views and corners
 =================
@@ -311,7 +311,7 @@ TT       ASAP7 LVT, RVT and SLVT, TT NLDM              typical view, 10% derate 
 FF       ASAP7 LVT, RVT and SLVT, FF NLDM              typical view, 10% derate              hold
 =======  ============================================  ====================================  ============================
 
-The SLVT cells are the 19 that the final stage of T30 swapped in, and R16 holds none. Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
+T32 holds no SLVT cell, because its final stage swapped none in, and R16 holds none either. Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
 
 ==============================  ===========================================================================================================================
 Left out                        Effect
@@ -319,10 +319,10 @@ Left out                        Effect
 SRAM views at SS and FF         paths through an SRAM are estimates at every corner
 SRAM layout (the kit has none)  the GDS holds empty SRAM cells, which DRC and LVS take as their LEF pins, and the chip must merge the memories' real layout
 SRAM power beyond Liberty       power and IR drop are estimates (1.5 mW added a macro)
-RC corners                      one extraction serves SS, TT and FF (40.15 pF of wire in S30)
+RC corners                      one extraction serves SS, TT and FF (40.18 pF of wire in S31)
 glitch power                    activity comes from a run without cell delays
 antenna rules                   the kit has none, so no antenna check was made
-full-die DRC                    the deck ran on 140 of 696 windows in S30 and 36 of 84 in S27
+full-die DRC                    the deck ran on 140 of 696 windows in S31 and 36 of 84 in S27
 device-level LVS                ASAP7 has no LVS deck, so metal was traced to the cells' pins, and the lanes only to their pins
 flat sign-off                   sign-off times the lanes by their Liberty views, and flat timing is the project's own check
 ==============================  ===========================================================================================================================
@@ -330,27 +330,27 @@ flat sign-off                   sign-off times the lanes by their Liberty views,
 Margins
 =======
 
-The lane meets every target in S27. The top meets every target in S30 except data pin slew at FF. The eco stage repaired the top in three rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the third round the flow's own timing read -1.0 ps of setup at SS and +12.9 ps of hold at FF. The final stage then swapped 18 setup-critical cells and one slow driver to their SLVT twins, which keep the footprint and pins, so the routed wires are unchanged, and its timing read +7.2 ps of setup at SS.
+The lane meets every target in S27, and the top meets every target in S31. The eco stage repaired the top in two rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the second round the flow's own timing read +5.6 ps of setup at SS and +12.9 ps of hold at FF, and the final stage found no cell to swap to SLVT.
 
-The one miss of S30 is data pin slew at FF, in modes func and shift. The worst pin is u_frame_map/_11713_/B at 330.4 ps against 320 ps, and all 11 pins over the limit are loads of u_frame_map/net1790. The eco stage's third and last round left this net at 332.7 ps, and the final stage's slew passes left the 11 pins over the limit, so the item stays open. At SS and TT every data pin is within the limit (worst 315.1 ps at SS, at u_regbus/_1992_/A1). The other failures in the report of S30, under the slack, clocks and electrical checks, are rows of ``tb/pending`` whose items no longer fail (setup at SS, hold at FF, clock slew at TT and data pin slew at SS), and those rows have been removed.
+The eco stage now splits every net with a pin over 80% of the slew limit (256 ps) in any round, so that T32 ended with no data pin over its limit. The worst data pin of S31 is u_capture/_4910_/A1 at every corner, in modes func and shift alike. The report of S31 shows no failure, and ``tb/pending`` is empty.
 
 =================================  =================  ===================  ====================  ===========
 Figure                             Limit              Measured             Run                   Result
 =================================  =================  ===================  ====================  ===========
-setup slack, SS                    >= 0               +7.2 ps              S30                   met
-flat setup slack, SS               >= 0               +7.2 ps              flat timing on T30    met
-hold slack, FF                     >= 0               +12.9 ps             S30                   met
-flat hold slack, FF                >= 0               +10.6 ps             flat timing on T30    met
-cap_ready to capture, SS           >= 0               +43.8 ps             S30                   met
+setup slack, SS                    >= 0               +5.6 ps              S31                   met
+flat setup slack, SS               >= 0               +5.6 ps              flat timing on T32    met
+hold slack, FF                     >= 0               +12.9 ps             S31                   met
+flat hold slack, FF                >= 0               +10.9 ps             flat timing on T32    met
+cap_ready to capture, SS           >= 0               +42.6 ps             S31                   met
 lane setup, SS, and hold, FF       >= 0               +27.2 ps, +11.2 ps   S27                   met
-port skew, clk_char, SS            45 ps              22.9 ps              S30                   met
-lane boundary skew, SS             45 ps              33.5 ps (u_lane2)    flat timing on T30    met
-register clock pin slew, TT        60 ps              48.5 ps, 36.15 ps    S30, S27              met, met
-data pin slew, SS                  320 ps             315.1 ps, 219.1 ps   S30, S27              met, met
-data pin slew, FF                  320 ps             330.4 ps, 202.6 ps   S30, S27              missed, met
-static IR drop                     1.9%, 0.6%         0.77%, 0.25%         S30, S27 (estimates)  met, met
-die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S30, S27              met, met
-lane throughput (bench_lane_gbps)  >= 20.0            20.000               S30, S27              met
+port skew, clk_char, SS            45 ps              23.8 ps              S31                   met
+lane boundary skew, SS             45 ps              31.9 ps (u_lane2)    flat timing on T32    met
+register clock pin slew, TT        60 ps              47.4 ps, 36.15 ps    S31, S27              met, met
+data pin slew, SS                  320 ps             263.4 ps, 219.1 ps   S31, S27              met, met
+data pin slew, FF                  320 ps             273.8 ps, 202.6 ps   S31, S27              met, met
+static IR drop                     1.9%, 0.6%         0.77%, 0.25%         S31, S27 (estimates)  met, met
+die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S31, S27              met, met
+lane throughput (bench_lane_gbps)  >= 20.0            20.000               S31, S27              met
 =================================  =================  ===================  ====================  ===========
 
-The throughput is the link's own rate, so it sits exactly at its limit by construction. S27 and S30 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +10.6 ps on T30 in both modes, against an aim of +5 ps. The top's worst hold path in S30 is +12.9 ps at FF, from u_apb_bridge/u_transfer_sync/q[15] to the scan input of u_apb_bridge/u_transfer_sync/stage[0][22]. Hold at the SRAM inputs (+14.9 ps at the row table, FF) and at the APB inputs (+17.0 ps) leaves little more room, and any repair of the slew miss above must keep these margins.
+The throughput is the link's own rate, so it sits exactly at its limit by construction. S27 and S31 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +10.9 ps on T32 in both modes, against an aim of +5 ps. The top's worst hold path in S31 is +12.9 ps at FF, from u_apb_bridge/u_transfer_sync/q[15] to the scan input of u_apb_bridge/u_transfer_sync/stage[0][22]. Hold at the SRAM inputs (+14.1 ps at the column table, FF) and at the APB inputs (+16.9 ps) leaves little more room, and any further repair must keep these margins.

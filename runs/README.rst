@@ -84,6 +84,8 @@ T30  frx_top   eco, GDS         +7.2 ps    0          +12.9       0         0   
 S29  frx_top   sign-off FAIL    -1.0 ps    -1.0       +12.9       0         0           3,997 + 38,723  48f7eeb   release-1.1
 S30  frx_top   sign-off FAIL    +7.2 ps    0          +12.9       0         0           3,997 + 38,723  67a778b   release-1.1
 T31  frx_top   eco (stop)       +13.5 ps   0          +12.9       0         0           -               67a778b   release-1.1
+T32  frx_top   eco, GDS         +5.6 ps    0          +12.9       0         0           3,999 + 38,723  0a4de57   release-1.1
+S31  frx_top   sign-off PASS    +5.6 ps    0          +12.9       0         0           3,999 + 38,723  0a4de57   release-1.1
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S27 for the lane, equal to those of S20 to S26, and S30 for the top, against which later runs are compared. It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them.

@@ -95,30 +95,73 @@ The driver of net1790, place1790, was already a BUFx10 and became its SLVT twin.
 S30 (record, start 2) gave SIGNOFF FAIL with 26 checks passed. Its one failing target is data slew at FF (11 pins of u_frame_map/net1790, worst 330.4 ps at u_frame_map/_11713_/B, in both modes), and the other failures are the rows of ``tb/pending`` under which nothing failed any more, which were then removed. A run of the checks slack, clocks and electrical with the new list gave SIGNOFF PARTIAL with slack and clocks passed and electrical open.
 
 =================================  ==============  ==============  ==============
-Figure                             S16 on T16      S25 on T27      S30 on T30
+Figure                             S16 on T16      S30 on T30      S31 on T32
 =================================  ==============  ==============  ==============
 die                                618.462 x       579.312 x       579.312 x
                                    123.930 um      116.370 um      116.370 um
 die area                           76,646.0 um2    67,414.5 um2    67,414.5 um2
-setup slack at SS                  +11.2 ps        -12.1 ps        +7.2 ps
-hold slack at FF                   +4.1 ps         -4.4 ps         +12.9 ps
-port skew at SS, clk_char          20.4 ps         23.9 ps         22.9 ps
-port skew at TT, FF                18.4, 19.3 ps   21.4, 19.9 ps   20.8, 20.0 ps
-clock pin slew at TT               46.8 ps         70.3 ps         48.5 ps
-insertion delay at SS              330.0 ps        331.3 ps        349.1 ps
-data pin slew at SS                290.4 ps        351.1 ps        315.1 ps
-data pin slew at FF                -               318.7 ps        330.4 ps
-placed cells                       27,699          25,210          26,483
-standard cell area                 4,039.3 um2     3,903.4 um2     3,997.2 um2
-utilization                        57.3%           64.9%           65.0%
-power at TT on the workload        68.86 mW        68.59 mW        68.64 mW
+setup slack at SS                  +11.2 ps        +7.2 ps         +5.6 ps
+hold slack at FF                   +4.1 ps         +12.9 ps        +12.9 ps
+port skew at SS, clk_char          20.4 ps         22.9 ps         23.8 ps
+port skew at TT, FF                18.4, 19.3 ps   20.8, 20.0 ps   21.5, 20.2 ps
+clock pin slew at TT               46.8 ps         48.5 ps         47.4 ps
+insertion delay at SS              330.0 ps        349.1 ps        349.1 ps
+data pin slew at SS                290.4 ps        315.1 ps        263.4 ps
+data pin slew at FF                -               330.4 ps        273.8 ps
+placed cells                       27,699          26,483          26,483
+standard cell area                 4,039.3 um2     3,997.2 um2     3,999.2 um2
+utilization                        57.3%           65.0%           65.0%
+power at TT on the workload        68.86 mW        68.64 mW        68.65 mW
 IR drop VDD, VSS                   0.67%, 0.65%    0.62%, 0.77%    0.62%, 0.77%
 DRC and LVS                        pass            pass            pass
 coverage, lines and branches       99.67%, 99.15%  99.67%, 99.15%  99.67%, 99.15%
 mutants, all and control           90%, 95%        90%, 95%        90%, 95%
+verdict                            PASS            FAIL            PASS
 =================================  ==============  ==============  ==============
 
 The insertion delay rose by 18 ps because the clock tree stage added one more root delay buffer for the lane balance.
+
+Eco stage with a split margin (T32)
+===================================
+
+Two sessions on T30's routed and eco databases, each extracted and timed at SS and FF, read the slew of every data pin against limits set below the 320 ps of the kit (``set_max_transition`` on the design):
+
+==============  ====================  ====================
+Limit           routed (before eco)   eco, after round 3
+==============  ====================  ====================
+320 ps          5 nets, 27 pins       2 nets, 17 pins
+304 ps          6 nets                3 nets
+288 ps          10 nets               7 nets
+272 ps          16 nets               12 nets
+==============  ====================  ====================
+
+The two nets that crossed the limit in T30's later rounds stood well under it before the first: u_frame_map/net1790 (place1790, BUFx10, 67 loads) read 286.7 ps on the routed layout and 332.7 ps after round 3, and net1848 (place1848, BUFx2) 256.3 ps before and 329.8 ps after round 2. The rounds' hold buffers and full reroutes lengthen such nets, so a split only above 320 ps always comes one round late. Both sessions also showed the south-row scan enable into the four lanes (lane_scan_enable2883, one BUFx12 at the west end) at 707.1 ps at the lanes' pins. The lane's views carry no transition limit on their inputs, so neither the eco stage nor sign-off judges that pin, and only a design-wide limit reaches it.
+
+In the same sessions clkbuf_leaf_84 (a BUFx8 driving 20 registers over 70 um of the band under the macros) read 59.2 to 60.3 ps at SS, 50.9 to 51.6 ps when replaced by a BUFx12 and 45.7 to 46.4 ps by a BUFx16f. Moving it again could not help, since it already stood at its registers' centre.
+
+Commit 0a4de57 changes the eco stage in two ways. A leaf buffer that an earlier round moved and that is still slow is sized up to the next clock buffer of the tree's list. A design may also name a slew below the limit above which every net is split in any round that runs, while the decision to run another round still rests on the limit itself. The top splits above 256 ps (80% of the limit, so that both late nets of T30 would have been split in round 1) and allows four rounds. The lane sets neither, and its eco stage, run again with these scripts, wrote R16's eco database byte for byte.
+
+T32 is the top's eco and final stages of commit 0a4de57 on T30's routed database, with ``make top THREADS=8`` in a copy of start 2's build folder:
+
+=====  =================================================  ===========  ===========
+Round  Repairs                                            SS setup     FF hold
+=====  =================================================  ===========  ===========
+1      5 cells sized up, 658 hold buffers, 2 clock         +3.5 ps      +4.1 ps
+       leaves, 22 nets over 256 ps split (4 over 320)
+2      1 pin swap, 85 hold buffers, clkbuf_leaf_84         +5.6 ps      +12.9 ps
+       sized up to BUFx12 (62.8 ps), 2 nets split
+=====  =================================================  ===========  ===========
+
+After round 2 no register clock pin stood over 60 ps at SS and no data pin over its limit, so the stage ended after 65 minutes, with two nets between 256 and 320 ps::
+
+    eco round 2: SS setup wns 5.6 tns 0.0 hold wns 36.3 ps
+    eco round 2: FF setup wns 255.7 tns 0.0 hold wns 12.9 ps
+    eco: 2 nets with a pin over 256 ps, split in a round
+    eco: 0 clock nets with a pin over 60 ps, 0 nets with a pin over its slew limit
+
+The final stage's swap session found no path within 3 ps of setup and no slew violator, and swapped no cell (``swaps: 0 cells to SLVT, 0 pins over their slew limit``). With no pin over its limit, the two FF slew rows were removed from ``tb/pending``, which is now empty.
+
+S31 (record) gave SIGNOFF PASS for the top with 29 checks passed, and S32 (``--release``) on the same layout is given below. The worst data pin slew is now 263.4 ps at SS and 273.8 ps at FF (u_capture/_4910_/A1), against 315.1 and 330.4 ps in S30.
 
 Eco stage on the compact top (T28)
 ==================================
@@ -210,24 +253,26 @@ The top's worst setup path (S30, +7.2 ps at SS) starts at u_frame_map/read_bank[
 Own checks
 ==========
 
+``make check-layout check-scan check-four-state`` and ``make check-flat`` were run on R16 and T32 with S27's and S31's layouts and parasitics:
+
 ==========================================  ===================================================
-Check                                       Result on R16 and T30
+Check                                       Result on R16 and T32
 ==========================================  ===================================================
-flat timing func SS                         setup +7.2 ps, hold +28.3 ps
-flat timing func FF                         setup +228.4 ps, hold +10.6 ps
-flat timing shift SS, FF                    setup +436.2 ps and +619.7 ps, hold +28.3 ps and
-                                            +10.6 ps
-lane pins' clock at FF                      120.8, 121.4, 127.6, 117.7 ps (u_lane0 to u_lane3)
-lane boundary skew at SS                    28.4, 29.4, 33.5, 17.3 ps (at most 45 ps)
-lane boundary skew at FF                    14.0, 20.2, 22.7, 9.5 ps
-SLVT share                                  19 of 87,195 cells (the final stage's swaps)
+flat timing func SS                         setup +5.6 ps, hold +32.5 ps
+flat timing func FF                         setup +227.0 ps, hold +10.9 ps
+flat timing shift SS, FF                    setup +434.6 ps and +619.5 ps, hold +32.5 ps and
+                                            +10.9 ps
+lane pins' clock at FF                      120.6, 121.3, 127.3, 117.7 ps (u_lane0 to u_lane3)
+lane boundary skew at SS                    28.0, 28.0, 31.9, 18.0 ps (at most 45 ps)
+lane boundary skew at FF                    13.5, 19.0, 21.1, 9.6 ps
+SLVT share                                  0 of 87,195 cells
 floorplan                                   PASS at both levels
 scan shift                                  PASS, 4 lane chains over 740 edges, 21 top chains
                                             over 1,331 edges
 four-state after reset                      PASS, lane 444, top 550 and 52 samples
 ==========================================  ===================================================
 
-Every own check passed, in both modes and at both corners of the flat check. Flat hold at FF is +10.6 ps against the aim of +5 ps (T27: +1.3 ps), and the lanes' pins at FF spread over 9.9 ps. Start 1 ran the same checks on T30 before the swaps, where the flat check stopped at SS on setup (-1.0 ps) with the same boundary skew.
+Every own check passed, in both modes and at both corners of the flat check. Flat hold at FF is +10.9 ps against the aim of +5 ps (T27: +1.3 ps, T30: +10.6 ps), and the lanes' pins at FF spread over 9.6 ps. On T30 the same checks gave setup +7.2 ps at SS and boundary skew of 17.3 to 33.5 ps at SS, with T30's 19 SLVT cells. Start 1 ran them on T30 before the swaps, where the flat check stopped at SS on setup (-1.0 ps).
 
 Repeat check
 ============
