@@ -4,7 +4,7 @@ Integration
 
 The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S31). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
-The figures below are those of release 1.1. They come from the top's sign-off run S31 on layout T32 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of T32 up to its routed stage are those of the top's layout T30 byte for byte, so the two layouts differ only in their eco and final stages. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below are those of release 1.1. They come from the top's sign-off run S31 on layout T32 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of T32 up to its routed stage are those of the top's layout T30 byte for byte, so the two layouts differ only in their eco and final stages. The release build from an empty folder wrote R16 and T32 again byte for byte (as R17 and T33), and its sign-off runs S33 and S34 give the figures of S27 and S31. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
 The top of release 1.1 is signed off in S31, which passed 29 checks and failed none, and no item is open in ``tb/pending``. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S31, and the project's flat timing of T32 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
 
@@ -288,11 +288,11 @@ Views and corners
 ======================================  =====================================================================================================
 View                                    Content
 ======================================  =====================================================================================================
-``frx_top.gds``                         the block's layout from T30, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
+``frx_top.gds``                         the block's layout from T32, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
 ``frx_top.lef``                         the block's abstract, supply pins on M9, written in the SS session
 ``frx_top_SS.lib``, ``_TT``, ``_FF``    the block's timing models of mode func, one corner a session, without derates
 ``frx_top.v``                           netlist without taps, decap and filler cells, the lanes as frx_lane instances
-``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S30 (one extraction under three names)
+``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S31 (one extraction under three names)
 ``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R16
 ``frx_lane.lef``                        the lane's abstract, supply pins on M6, written in the SS session
 ``frx_lane_SS.lib``, ``_TT``, ``_FF``   the lane's timing models, one corner a session
@@ -301,7 +301,7 @@ View                                    Content
 ``frx_lane_func.sdc``, ``_shift``       the lane's modes func and shift
 ======================================  =====================================================================================================
 
-``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T30 and R16 it passed on four threads, its steps taking 212 s in all. The top's models lie within 17.5 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 48.1 ps at SS at the lane inputs (hold, 32.7 ps at TT and 24.9 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
+``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T32 and R16 it passed on four threads, its steps taking 230 s in all. The top's models lie within 17.5 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 48.1 ps at SS at the lane inputs (hold, 32.7 ps at TT and 24.9 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
 
 =======  ============================================  ====================================  ============================
 Corner   Standard cells                                SRAMs                                 Used for

@@ -86,9 +86,16 @@ S30  frx_top   sign-off FAIL    +7.2 ps    0          +12.9       0         0   
 T31  frx_top   eco (stop)       +13.5 ps   0          +12.9       0         0           -               67a778b   release-1.1
 T32  frx_top   eco, GDS         +5.6 ps    0          +12.9       0         0           3,999 + 38,723  0a4de57   release-1.1
 S31  frx_top   sign-off PASS    +5.6 ps    0          +12.9       0         0           3,999 + 38,723  0a4de57   release-1.1
+S32  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
+R17  frx_lane  eco, GDS, views  +27.2 ps   0          +11.2       0         0           4,391 (all)     0a4de57   release-1.1
+T33  frx_top   eco, GDS         +5.6 ps    0          +12.9       0         0           3,999 + 38,723  0a4de57   release-1.1
+S33  frx_lane  sign-off PASS    +27.2 ps   0          +11.2       0         0           2,265 + 2,127   0a4de57   release-1.1
+S34  frx_top   sign-off PASS    +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
+S35  frx_lane  release PASS     +27.2 ps   0          +11.2       0         0           2,265 + 2,127   3c7844d   release-1.1
+S36  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S27 for the lane, equal to those of S20 to S26, and S30 for the top, against which later runs are compared. It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S33 for the lane and S34 for the top, the release build's sign-off, against which later runs are compared. They equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database.
 
 Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24, the global route's repair for T25, and the eco stage's first round, in the flow's own timing, for T28, T29 and T31. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 

@@ -2,20 +2,25 @@
 Release 1.1 build
 =================
 
-Runs R16 (lane) and T30 (top) are the release 1.1 build of the compact outline. It was made in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads, in two starts:
+Runs R17 (lane) and T33 (top) are the release 1.1 build of the compact outline. It was made with one ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` at commit 0a4de57 in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads. Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes documents and the open-items list ``tb/pending`` alone, so that sign-off read the emptied list. R17 equals R16 and T33 equals T32 in every database, netlist and view (the streams differ only in KLayout's dates), so the figures of R16 and T32 below are those of the release build. The lane's record run S33 and the top's S34 are that build's sign-off, and S35 (lane) and S36 (top) its release runs (``--release``), all SIGNOFF PASS.
+
+The layouts before it were made as follows:
 
 =====  =======  ==============================================================================
-Start  Commit   What it did
+Build  Commit   What it did
 =====  =======  ==============================================================================
-1      48f7eeb  ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` from the empty
-                folder, in 3 hours 25 minutes: kit, both syntheses, the lane R16 and its record
-                sign-off S27, the top T30 to GDS, the top's record sign-off S29 and the own
-                checks, which stopped at flat setup at SS (-1.0 ps).
-2      67a778b  ``make top THREADS=8``: the final stage of both levels again, now with the SLVT
-                swap of setup-critical cells. The lane's final database came out unchanged byte
-                for byte, so its views, stream and sign-off stand, and the top's final stage
-                swapped 19 cells. The top's record sign-off S30 and the own checks were then run
-                by hand with the commands that ``make signoff`` uses.
+1      48f7eeb  ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` from an
+                empty folder, in 3 hours 25 minutes: kit, both syntheses, the lane R16 and its
+                record sign-off S27, the top T30 to GDS, the top's record sign-off S29 and the
+                own checks, which stopped at flat setup at SS (-1.0 ps).
+2      67a778b  ``make top THREADS=8`` in the same folder: the final stage of both levels again,
+                now with the SLVT swap of setup-critical cells. The lane's final database came
+                out unchanged byte for byte, and the top's final stage swapped 19 cells. The
+                top's record sign-off S30 and the own checks were run by hand.
+3      0a4de57  ``make top THREADS=8`` in a copy of that folder: the eco stage of both levels
+                with a split margin and leaf sizing. The lane's eco database came out unchanged
+                byte for byte, and the top's eco and final stages made T32, signed off by S31
+                (record) and S32 (``--release``).
 =====  =======  ==============================================================================
 
 The lane's release run S28 (``--release``) was run by hand after S27, on R16.
@@ -23,7 +28,7 @@ The lane's release run S28 (``--release``) was run by hand after S27, on R16.
 The lane
 ========
 
-R16 took 38 minutes from the kit to its views. Every stage's database, netlist and view of R16 equals that of R15 (commit be5619c) byte for byte, so the lane of release 1.1 is the layout that S20 to S26 signed off. S27 (record) gave SIGNOFF PASS with 28 checks passed and S28 (``--release``) SIGNOFF PASS with 29, with S20's figures:
+R16 took 38 minutes from the kit to its views. Every stage's database, netlist and view of R16 equals that of R15 (commit be5619c) byte for byte, so the lane of release 1.1 is the layout that S20 to S26 signed off. S27 (record) gave SIGNOFF PASS with 28 checks passed and S28 (``--release``) SIGNOFF PASS with 29, with S20's figures. The release build's R17 equals R16, and its record run S33 gave SIGNOFF PASS with 28 checks passed and the same figures, and its release run S35 (``--release``) SIGNOFF PASS with 29. S27's figures against release 1.0's S14 are:
 
 ====================================  ==============  ==============
 Figure                                S14 on R12      S27 on R16
@@ -161,7 +166,9 @@ After round 2 no register clock pin stood over 60 ps at SS and no data pin over 
 
 The final stage's swap session found no path within 3 ps of setup and no slew violator, and swapped no cell (``swaps: 0 cells to SLVT, 0 pins over their slew limit``). With no pin over its limit, the two FF slew rows were removed from ``tb/pending``, which is now empty.
 
-S31 (record) gave SIGNOFF PASS for the top with 29 checks passed, and S32 (``--release``) on the same layout is given below. The worst data pin slew is now 263.4 ps at SS and 273.8 ps at FF (u_capture/_4910_/A1), against 315.1 and 330.4 ps in S30.
+The split margin also reached the south-row scan enable, which round 1 and round 2 each split once. A session on T32's eco layout, extracted at SS, reads the four lanes' scan_en pins at 59.6, 160.8, 166.8 and 130.8 ps (u_lane0 to u_lane3), and the two nets still over 256 ps are capture nets (worst u_capture/_4910_/A1, 273.8 ps at FF). Sign-off does not judge these lane pins, because the lane's views carry no input transition limit.
+
+S31 (record) gave SIGNOFF PASS for the top with 29 checks passed, and S32 (``--release``) on the same layout SIGNOFF PASS with 30. The release build's T33 equals T32, and its record run S34 gave SIGNOFF PASS with 29 checks passed and S31's figures, and its release run S36 (``--release``) SIGNOFF PASS with 30. The worst data pin slew is now 263.4 ps at SS and 273.8 ps at FF (u_capture/_4910_/A1), against 315.1 and 330.4 ps in S30.
 
 Eco stage on the compact top (T28)
 ==================================
@@ -277,42 +284,42 @@ Every own check passed, in both modes and at both corners of the flat check. Fla
 Repeat check
 ============
 
-The repeat check was run on eight threads with ``make repeat LEVEL=... STAGE=...`` on the stages of this build whose scripts changed after the last full repeat (run on the first build at commit 45dc9d4, every stage of both levels): the lane's eco and views stages and the top's cts, grouted and routed stages, all PASS::
+The repeat check was run on eight threads with ``make repeat LEVEL=... STAGE=...`` on the stages whose scripts changed after the last full repeat (run on the first build at commit 45dc9d4, every stage of both levels): the lane's eco and views stages and the top's cts, grouted and routed stages on R16 and T30, and the top's final and gds stages on T32, all PASS::
 
     PASS frx_lane views run 1: views/frx_lane.lef views/frx_lane_SS.lib ... views/frx_lane_FF_clock.txt as in the build (1 min)
     PASS frx_lane eco run 1: eco.odb as in the build (15 min)
     PASS frx_top cts run 1: cts.odb as in the build (1 min)
     PASS frx_top grouted run 1: grouted.odb as in the build (10 min)
     PASS frx_top routed run 1: routed.odb as in the build (31 min)
+    PASS frx_top final run 1: final.odb final.def final.v as in the build (1 min)
+    PASS frx_top gds run 1: final.gds as in the build (1 min)
 
-Every other stage up to the top's placed stage wrote the first build's files byte for byte, and those passed the check there. T29 also wrote T30's cts, grouted and routed databases on six threads. The top's eco stage (about 90 minutes) and the final stages of commit 67a778b were not repeated.
+The release build from an empty folder wrote every stage's files of R16 and T32 again, compared by content: each database, netlist, DEF and view is equal byte for byte, and the streams differ only in KLayout's dates. This includes the top's eco stage, which the release build ran from the same routed database as T32 and which wrote T32's eco database byte for byte. The lane's eco stage of commit 0a4de57 also wrote R16's eco database byte for byte in build 3. T29 wrote T30's cts, grouted and routed databases on six threads.
 
 Stage times
 ===========
 
 ==========================  ============  ============
-Stage                       Lane (R16)    Top (T30)
+Stage                       Lane (R16)    Top (T32)
 ==========================  ============  ============
 synthesis to placed         3 min         4 min
 clock tree                  1 min         1 min
 global route                2 min         11 min
 detailed route              18 min        29 min
-eco                         15 min        95 min (3 rounds)
+eco                         15 min        65 min (2 rounds)
 final, GDS, views           1 min         3 min
-sign-off                    17 min (S27)  21 min (S30)
+sign-off                    17 min (S27)  25 min (S31)
 ==========================  ============  ============
 
-The lane's sign-off ran beside the top's build, and some stages shared the cores with trial runs.
+The eco and final times of the top are those of build 3, and the others those of build 1. Some stages shared the cores with trial runs or another build.
 
 Hand-off
 ========
 
-``make handoff THREADS=4`` on R16 and T30 wrote every view and read each back, its steps taking 212 s in all (``handoff: PASS, views in build/handoff``). The views are those of a top that is not signed off, with one slew item open.
+``make handoff THREADS=4`` on R16 and T32 wrote every view and read each back, its steps taking 230 s in all (``handoff: PASS, views in build/handoff``). The top's timing models lie within 17.5 ps of flat timing without derates at every corner, as on T30. The same command in the release build's clone passed in 222 s, and its views equal those of T32 byte for byte, the GDS apart from KLayout's dates.
 
-Not run
-=======
-
-The top's release run (``--release``) was not made, since one item stays open. The top's eco stage and final stage were not repeated.
+Fourth eco round (T31)
+======================
 
 A fourth eco round was tried as T31, outside make: the eco stage of commit 67a778b on six threads, with T30's eco database as its input. Its first round split u_frame_map/net1790, routed to no marker and read::
 
@@ -321,4 +328,13 @@ A fourth eco round was tried as T31, outside make: the eco stage of commit 67a77
     eco: slow net clknet_leaf_84_clk_char_regs, 61.6 ps
     eco: 1 clock nets with a pin over 60 ps, 0 nets with a pin over its slew limit
 
-So a fourth round removes the slew miss, and the clock leaf kept the stage going once more. T31 was stopped in that round, and no sign-off ran on it. In make the round needs the eco stage rebuilt with four rounds (about two hours on eight threads), which was not done.
+So a fourth round removed the slew miss, and the clock leaf kept the stage going once more. T31 was stopped in that round, and no sign-off ran on it. T32 replaced it with the split margin and the leaf sizing.
+
+Not run
+=======
+
+``make repeat-all`` was not run as one command on this build. Each stage passed the repeat check on the last build whose scripts it used (section Repeat check).
+
+The flat timing check prints OpenSTA's warning ``object 'NULL' not found`` 1,270 times a run, once for each driver without a net (the tree's clkload cells and unconnected outputs), when its parasitics loop asks for the loads of such a driver. A driver without a net has no load, so the check's result stands. The loop was not changed.
+
+The top's one clock gate pin over the tree's 60 ps build limit at SS (u_refgen/u_row_table/u_low/u_gate/u_icg/CLK, 62.8 ps on the BUFx8 leaf clkbuf_leaf_0_clk_char with four other gates) was read in a session on T32's eco layout and not repaired, because the eco stage repairs register clock pins alone. Sign-off judges clock slew at TT, where the worst register pin reads 47.4 ps.
