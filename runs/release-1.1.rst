@@ -146,7 +146,7 @@ In the same sessions clkbuf_leaf_84 (a BUFx8 driving 20 registers over 70 um of 
 
 Commit 0a4de57 changes the eco stage in two ways. A leaf buffer that an earlier round moved and that is still slow is sized up to the next clock buffer of the tree's list. A design may also name a slew below the limit above which every net is split in any round that runs, while the decision to run another round still rests on the limit itself. The top splits above 256 ps (80% of the limit, so that both late nets of T30 would have been split in round 1) and allows four rounds. The lane sets neither, and its eco stage, run again with these scripts, wrote R16's eco database byte for byte.
 
-T32 is the top's eco and final stages of commit 0a4de57 on T30's routed database, with ``make top THREADS=8`` in a copy of start 2's build folder:
+T32 is the top's eco and final stages of commit 0a4de57 on T30's routed database, with ``make top THREADS=8`` in a copy of build 2's folder:
 
 =====  =================================================  ===========  ===========
 Round  Repairs                                            SS setup     FF hold
@@ -255,7 +255,7 @@ Worst paths
 
 The lane's worst setup path (S27, +27.2 ps at SS) starts at u_regs/g_total[3].value[3] and ends at the enable of the same counter's clock gate, u_regs/g_total[3].u_gate/u_icg. The counter's saturation test is an OR chain of nine OR5 and OR3 cells (about 560 ps of its 719 ps of logic). The launching register sits behind the gate and its two buffer levels, 102 ps after the gate's own clock pin, so the gated branch costs that much. A balanced tree for the test, four OR levels instead of nine, would give back about 250 ps. That is a synthesis mapping change and was not made.
 
-The top's worst setup path (S30, +7.2 ps at SS) starts at u_frame_map/read_bank[0] (launch at 398.2 ps on clkbuf_leaf_71) and ends at u_frame_map/read_pending[6] (capture at 366.7 ps on clkbuf_leaf_85, behind the eco stage's clock_leaf_1_1 buffer) through 19 cells and 854 ps. The bank select fans out through place2340, place1799 and place1797 (34 loads) to the read-pending logic, about 240 ps, and two hold buffers (hold4748 and hold4739, 45 ps) and one repair buffer (40 ps) sit on the path. The launching register stands 31.5 ps after the capturing one. Moving read_bank[0] onto the capturing leaf, or a copy of the bank select for the read-pending logic, would give back about 30 to 60 ps. T27's worst path, from u_frame_map/g_bank[1].index[5] to read_pending[14], carried about 190 ps of hold cells and reads +7.2 ps or more in S30 after sizing.
+The top's worst setup path (S31 and S34, +5.6 ps at SS) starts at u_frame_map/read_bank[0] (launch at 398.4 ps on clkbuf_leaf_71) and ends at u_frame_map/read_pending[14] (capture at 366.8 ps on clkbuf_leaf_85, behind the eco stage's clock_leaf_1_1 buffer) through 20 cells and 846 ps. The bank select fans out through place2340, place1799 and place1797 (34 loads) to the read-pending logic, about 180 ps, an OA222 takes 113 ps, and four hold buffers (hold4741, hold4742, hold4704 and hold4705, 109 ps) sit on the path. The launching register stands 31.6 ps after the capturing one. Moving read_bank[0] onto the capturing leaf, or a copy of the bank select for the read-pending logic, would give back about 30 to 60 ps. S30's worst path on T30 was the same bank select to read_pending[6] at +7.2 ps. T27's worst path, from u_frame_map/g_bank[1].index[5] to read_pending[14], carried about 190 ps of hold cells.
 
 Own checks
 ==========
@@ -284,13 +284,14 @@ Every own check passed, in both modes and at both corners of the flat check. Fla
 Repeat check
 ============
 
-The repeat check was run on eight threads with ``make repeat LEVEL=... STAGE=...`` on the stages whose scripts changed after the last full repeat (run on the first build at commit 45dc9d4, every stage of both levels): the lane's eco and views stages and the top's cts, grouted and routed stages on R16 and T30, and the top's final and gds stages on T32, all PASS::
+The repeat check was run on eight threads with ``make repeat LEVEL=... STAGE=...`` on the stages whose scripts changed after the last full repeat (run on the first build at commit 45dc9d4, every stage of both levels): the lane's eco and views stages and the top's cts, grouted and routed stages on R16 and T30, and the top's eco, final and gds stages on T32, all PASS::
 
     PASS frx_lane views run 1: views/frx_lane.lef views/frx_lane_SS.lib ... views/frx_lane_FF_clock.txt as in the build (1 min)
     PASS frx_lane eco run 1: eco.odb as in the build (15 min)
     PASS frx_top cts run 1: cts.odb as in the build (1 min)
     PASS frx_top grouted run 1: grouted.odb as in the build (10 min)
     PASS frx_top routed run 1: routed.odb as in the build (31 min)
+    PASS frx_top eco run 1: eco.odb as in the build (67 min)
     PASS frx_top final run 1: final.odb final.def final.v as in the build (1 min)
     PASS frx_top gds run 1: final.gds as in the build (1 min)
 
