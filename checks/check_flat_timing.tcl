@@ -101,6 +101,8 @@ foreach line [split $annotation "\n"] {
         } else {
             error "$label: cannot find driver '$name' of the annotation report"
         }
+        # a driver without a net, such as a tree's dummy load, has no load
+        if {$net eq "NULL" || ![llength $net]} continue
         set loads 0
         foreach pin [get_pins -quiet -of_objects $net] {
             if {![$pin is_hierarchical] && [$pin is_load]} {

@@ -336,6 +336,6 @@ Not run
 
 ``make repeat-all`` was not run as one command on this build. Each stage passed the repeat check on the last build whose scripts it used (section Repeat check).
 
-The flat timing check prints OpenSTA's warning ``object 'NULL' not found`` 1,270 times a run, once for each driver without a net (the tree's clkload cells and unconnected outputs), when its parasitics loop asks for the loads of such a driver. A driver without a net has no load, so the check's result stands. The loop was not changed.
+The flat timing check printed OpenSTA's warning ``object 'NULL' not found`` 1,270 times a run on T30 and T32, once for each driver without a net (the tree's clkload cells and unconnected outputs), when its parasitics loop asked for the loads of such a driver. A driver without a net has no load, so the results stood. The loop now passes over such a driver, and ``make check-flat`` on R16 and T32 printed no warning of that kind and the same lines as before, PASS in both modes at SS and FF.
 
 The top's one clock gate pin over the tree's 60 ps build limit at SS (u_refgen/u_row_table/u_low/u_gate/u_icg/CLK, 62.8 ps on the BUFx8 leaf clkbuf_leaf_0_clk_char with four other gates) was read in a session on T32's eco layout and not repaired, because the eco stage repairs register clock pins alone. Sign-off judges clock slew at TT, where the worst register pin reads 47.4 ps.
