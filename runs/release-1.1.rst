@@ -331,8 +331,8 @@ A fourth eco round was tried as T31, outside make: the eco stage of commit 67a77
 
 So a fourth round removed the slew miss, and the clock leaf kept the stage going once more. T31 was stopped in that round, and no sign-off ran on it. T32 replaced it with the split margin and the leaf sizing.
 
-Not run
-=======
+Not run, and other findings
+===========================
 
 ``make repeat-all`` was not run as one command on this build. Each stage passed the repeat check on the last build whose scripts it used (section Repeat check).
 
