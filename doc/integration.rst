@@ -6,7 +6,7 @@ The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370
 
 The figures below are those of release 1.1. They come from the top's sign-off run S31 on layout T32 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of T32 up to its routed stage are those of the top's layout T30 byte for byte, so the two layouts differ only in their eco and final stages. The release build from an empty folder wrote R16 and T32 again byte for byte (as R17 and T33), and its sign-off runs S33 and S34 give the figures of S27 and S31. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
-The top of release 1.1 is signed off in S31, which passed 29 checks and failed none, and no item is open in ``tb/pending``. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S31, and the project's flat timing of T32 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
+The top of release 1.1 is signed off in S31, which passed 29 checks and failed none, and ``tb/pending`` holds no sign-off row. Its one row of the project's own is the clock gate pin of section Clock that reads 62.8 ps at SS, over the tree's 60 ps build limit. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S31, and the project's flat timing of T32 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
 
 Pins
 ====
@@ -168,7 +168,7 @@ lane clk_char  TT      157.6              15.2 of 45      136             S27
 lane clk_char  FF      125.9              14.3 of 45      136             S27
 =============  ======  =================  ==============  ==============  ===
 
-The port register furthest from the mean at SS is u_capture/skid[54], 23.8 ps after it. The worst register clock pin slew at TT is 47.4 ps in S31, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T32 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
+The port register furthest from the mean at SS is u_capture/skid[54], 23.8 ps after it. The worst register clock pin slew at TT is 47.4 ps in S31, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T32 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. One clock gate pin stays over the tree's 60 ps build limit at SS: u_refgen/u_row_table/u_low/u_gate/u_icg/CLK reads 62.8 ps, one of five gates on the BUFx8 leaf clkbuf_leaf_0_clk_char, because the eco stage repairs register clock pins only. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
 
 Clock tree
 ----------
@@ -332,7 +332,7 @@ Margins
 
 The lane meets every target in S27, and the top meets every target in S31. The eco stage repaired the top in two rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the second round the flow's own timing read +5.6 ps of setup at SS and +12.9 ps of hold at FF, and the final stage found no cell to swap to SLVT.
 
-The eco stage now splits every net with a pin over 80% of the slew limit (256 ps) in any round, so that T32 ended with no data pin over its limit. The worst data pin of S31 is u_capture/_4910_/A1 at every corner, in modes func and shift alike. The report of S31 shows no failure, and ``tb/pending`` is empty.
+The eco stage now splits every net with a pin over 80% of the slew limit (256 ps) in any round, so that T32 ended with no data pin over its limit. The worst data pin of S31 is u_capture/_4910_/A1 at every corner, in modes func and shift alike. The report of S31 shows no failure, and ``tb/pending`` holds no sign-off row.
 
 =================================  =================  ===================  ====================  ===========
 Figure                             Limit              Measured             Run                   Result

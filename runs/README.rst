@@ -93,6 +93,7 @@ S33  frx_lane  sign-off PASS    +27.2 ps   0          +11.2       0         0   
 S34  frx_top   sign-off PASS    +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
 S35  frx_lane  release PASS     +27.2 ps   0          +11.2       0         0           2,265 + 2,127   3c7844d   release-1.1
 S36  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
+S37  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  42e585b   release-1.1
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S33 for the lane and S34 for the top, the release build's sign-off, against which later runs are compared. They equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database.

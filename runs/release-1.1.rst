@@ -2,7 +2,12 @@
 Release 1.1 build
 =================
 
-Runs R17 (lane) and T33 (top) are the release 1.1 build of the compact outline. It was made with one ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` at commit 0a4de57 in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads. Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes documents and the open-items list ``tb/pending`` alone, so that sign-off read the emptied list. R17 equals R16 and T33 equals T32 in every database, netlist and view (the streams differ only in KLayout's dates), so the figures of R16 and T32 below are those of the release build. The lane's record run S33 and the top's S34 are that build's sign-off, and S35 (lane) and S36 (top) its release runs (``--release``), all SIGNOFF PASS.
+Runs R17 (lane) and T33 (top) are the release 1.1 build of the compact outline. It was made with one ``make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record`` at commit 0a4de57 in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads. Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes documents and the open-items list ``tb/pending`` alone, so that sign-off read the emptied list. R17 equals R16 and T33 equals T32 in every database, netlist and view (the streams differ only in KLayout's dates), so the figures of R16 and T32 below are those of the release build. The lane's record run S33 and the top's S34 are that build's sign-off, and S35 (lane) and S36 (top) its release runs (``--release``), all SIGNOFF PASS. Their last lines::
+
+    SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS frx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS frx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS frx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The layouts before it were made as follows:
 
@@ -164,7 +169,7 @@ After round 2 no register clock pin stood over 60 ps at SS and no data pin over 
     eco: 2 nets with a pin over 256 ps, split in a round
     eco: 0 clock nets with a pin over 60 ps, 0 nets with a pin over its slew limit
 
-The final stage's swap session found no path within 3 ps of setup and no slew violator, and swapped no cell (``swaps: 0 cells to SLVT, 0 pins over their slew limit``). With no pin over its limit, the two FF slew rows were removed from ``tb/pending``, which is now empty.
+The final stage's swap session found no path within 3 ps of setup and no slew violator, and swapped no cell (``swaps: 0 cells to SLVT, 0 pins over their slew limit``). With no pin over its limit, the two FF slew rows were removed from ``tb/pending``, which then held no row.
 
 The split margin also reached the south-row scan enable, which round 1 and round 2 each split once. A session on T32's eco layout, extracted at SS, reads the four lanes' scan_en pins at 59.6, 160.8, 166.8 and 130.8 ps (u_lane0 to u_lane3), and the two nets still over 256 ps are capture nets (worst u_capture/_4910_/A1, 273.8 ps at FF). Sign-off does not judge these lane pins, because the lane's views carry no input transition limit.
 
@@ -338,4 +343,4 @@ Not run, and other findings
 
 The flat timing check printed OpenSTA's warning ``object 'NULL' not found`` 1,270 times a run on T30 and T32, once for each driver without a net (the tree's clkload cells and unconnected outputs), when its parasitics loop asked for the loads of such a driver. A driver without a net has no load, so the results stood. The loop now passes over such a driver, and ``make check-flat`` on R16 and T32 printed no warning of that kind and the same lines as before, PASS in both modes at SS and FF.
 
-The top's one clock gate pin over the tree's 60 ps build limit at SS (u_refgen/u_row_table/u_low/u_gate/u_icg/CLK, 62.8 ps on the BUFx8 leaf clkbuf_leaf_0_clk_char with four other gates) was read in a session on T32's eco layout and not repaired, because the eco stage repairs register clock pins alone. Sign-off judges clock slew at TT, where the worst register pin reads 47.4 ps.
+The top's one clock gate pin over the tree's 60 ps build limit at SS (u_refgen/u_row_table/u_low/u_gate/u_icg/CLK, 62.8 ps on the BUFx8 leaf clkbuf_leaf_0_clk_char with four other gates) was read in a session on T32's eco layout and not repaired, because the eco stage repairs register clock pins alone. Sign-off judges clock slew at TT, where the worst register pin reads 47.4 ps. The miss is listed in ``tb/pending`` under the project's own key ``clock_pin_slew_ss``. S37, a release run of the top on the release build with that row in the list, gave SIGNOFF PASS with 30 checks passed, as S36 did, because sign-off leaves rows of the project's own keys to the project.

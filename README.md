@@ -8,9 +8,9 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.1
 
-Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built with one `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 0a4de57 in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads (run record "Release 1.1 build"). Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes only documents and the open-items list `tb/pending`, now empty. The build took 2 hours 59 minutes, sign-off and own checks included. The lane R17 and the top T33 of that build equal R16 and T32 in every database, netlist and view. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 3c7844d and c428219, in about 16 minutes each.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built with one `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 0a4de57 in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads (run record "Release 1.1 build"). Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes only documents and the open-items list `tb/pending`, then emptied of its two sign-off rows. The build took 2 hours 59 minutes, sign-off and own checks included. The lane R17 and the top T33 of that build equal R16 and T32 in every database, netlist and view. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 3c7844d and c428219, in about 16 minutes each.
 
-**Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in S33 (record) and the top `frx_top` in S34 (record), and `--release` passes at both levels on the same build (lane S35, top S36). `tb/pending` is empty. Every own check passes on the build, `make handoff THREADS=4` rebuilt and read back every view in the build's clone (`handoff: PASS`), and the repeat check passes on every stage whose scripts changed since the last full repeat, the top's eco stage included.
+**Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in S33 (record) and the top `frx_top` in S34 (record), and `--release` passes at both levels on the same build (lane S35, top S36). `tb/pending` holds one row of the project's own (key `clock_pin_slew_ss`, below), which sign-off leaves to the project. Every own check passes on the build, `make handoff THREADS=4` rebuilt and read back every view in the build's clone (`handoff: PASS`), and the repeat check passes on every stage whose scripts changed since the last full repeat, the top's eco stage included.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,8 @@ Closed in release 1.1:
 
 Open:
 
-- One clock gate pin of the top reads 62.8 ps at SS, over the tree's 60 ps build limit, where sign-off judges clock slew at TT and passes. It is the row table's low SRAM gate (u_refgen/u_row_table/u_low/u_gate/u_icg, an ICGx5), one of five gates on the BUFx8 leaf clkbuf_leaf_0_clk_char. The eco stage reports gate and SRAM clock pins and repairs only register clock pins, so the leaf was not sized up.
+- One clock gate pin of the top reads 62.8 ps at SS, over the tree's 60 ps build limit, where sign-off judges clock slew at TT and passes. It is the row table's low SRAM gate (u_refgen/u_row_table/u_low/u_gate/u_icg, an ICGx5), one of five gates on the BUFx8 leaf clkbuf_leaf_0_clk_char. The eco stage reports gate and SRAM clock pins and repairs only register clock pins, so the leaf was not sized up. The miss is listed in `tb/pending` under the project's own key `clock_pin_slew_ss`, and a release run of the top with that row (S37, on the release build) gave SIGNOFF PASS with 30 checks, as S36 did.
+- The eco stage's leaf sizing mends, once routed, leaves that the clock tree stage built too long: clkbuf_leaf_84 drives 20 registers over 70 um of the band under the macros, and clkbuf_leaf_0_clk_char carries the gate above. A limit on a leaf cluster's span in the clock tree stage would be the fix at its own depth. It was not made, since it would change the top from its clock tree stage on.
 - At placement the innermost table column is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7%, 86.3% of the band under the macros against 79.2%), while the innermost frame map column is emptier (59.2% against 72.4%). A strip four rows taller did not change the table column (run record "The compact outline").
 - The lanes' views carry no transition limit on their inputs, so sign-off does not judge the slew at a lane's input pins, and only the eco stage's split margin on the top, a design-wide limit, reaches them. On T30 the south-row scan enable reached the scan_en pins of u_lane2 and u_lane3 at 707.1 ps at SS. T32's eco rounds split it twice, and the four pins now read 59.6, 160.8, 166.8 and 130.8 ps.
 - The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl), and the eco stage and the final stage's swap session each parse the timer's slew violator report (flow/eco.tcl and flow/swaps.tcl). Joining them would change the inputs of the signed-off lane's stages, so it was left for the next build of both levels.
