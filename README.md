@@ -8,7 +8,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.1
 
-Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built with one `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 0a4de57 in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads (run record "Release 1.1 build"). Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes only documents and the open-items list `tb/pending`, then emptied of its two sign-off rows. The build took 2 hours 59 minutes, sign-off and own checks included. The lane R17 and the top T33 of that build equal R16 and T32 in every database, netlist and view. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 3c7844d and c428219, in about 16 minutes each.
+Release 1.1 recovers area on a compact outline with the RTL, the bench and every target of release 1.0. The lane is 2,592 sites by 219 rows and the top 579.312 x 116.370 um, 12.0% under release 1.0. It was built with one `make signoff THREADS=8 SIGNOFF_THREADS=6 SIGNOFF_FLAGS=--record` at commit 0a4de57 in a fresh clone that started with an empty build folder, on a machine of 15 cores and 47 GiB with every stage on eight threads (run record "Release 1.1 build"). Before the top's sign-off began, the clone was brought to commit 3c7844d, which changes only documents and the open-items list `tb/pending`, then emptied of its two sign-off rows. The build took 2 hours 59 minutes, sign-off and own checks included. The lane R17 and the top T33 of that build equal R16 and T32 in every database, netlist and view. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 3c7844d, c428219 and 39e1d15, in about 16 minutes each.
 
 **Both levels are signed off.** The lane `frx_lane` gives SIGNOFF PASS in S33 (record) and the top `frx_top` in S34 (record), and `--release` passes at both levels on the same build (lane S35, top S36). `tb/pending` holds one row of the project's own (key `clock_pin_slew_ss`, below), which sign-off leaves to the project. Every own check passes on the build, `make handoff THREADS=4` rebuilt and read back every view in the build's clone (`handoff: PASS`), and the repeat check passes on every stage whose scripts changed since the last full repeat, the top's eco stage included.
 
