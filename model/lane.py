@@ -86,6 +86,7 @@ class Lane:
         position = 0
         group_index = 0
         misses = 0
+        sr_missed = False
         holes = 0
         epoch = -1
         locked_since = None
@@ -129,6 +130,7 @@ class Lane:
                         state = LOCKED
                         group_index = 1
                         misses = 0
+                        sr_missed = False
                         holes = 0
                         epoch += 1
                         locked_since = cycle
@@ -145,6 +147,13 @@ class Lane:
                 group_index = (group_index + 1) % link.GROUP
                 expected = link.marker_for(group_index)
                 marker_ok = char == expected
+                if group_index == 0:
+                    sr_missed = not marker_ok
+                elif char == link.SR_CHAR and sr_missed:
+                    # locked in the wrong group phase: the SR sets it
+                    group_index = 0
+                    marker_ok = True
+                    sr_missed = False
                 if marker_ok:
                     misses = 0
                 else:

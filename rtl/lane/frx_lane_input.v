@@ -55,6 +55,7 @@ module frx_lane_input (
   reg [8:0] char_index;
   reg [1:0] next_super_block;
   reg [1:0] miss_count;
+  reg       sr_missed;
   reg [5:0] hole_count;
 
   wire verify  = state == VERIFY;
@@ -70,7 +71,10 @@ module frx_lane_input (
 
   wire expect_sr    = next_super_block == 2'd0;
   wire marker_hit   = expect_sr ? is_sr : is_ssb;
-  wire marker_miss  = locked & take_marker & ~marker_hit;
+  // An SR where SSB is due, after an SR position that held no SR, means the lane
+  // locked in the wrong group phase, so it takes its phase from this SR.
+  wire rephase      = locked & take_marker & ~expect_sr & is_sr & sr_missed;
+  wire marker_miss  = locked & take_marker & ~marker_hit & ~rephase;
   wire miss_limit   = marker_miss & (miss_count == 2'd2);
   wire hole         = locked & ~valid_reg;
   wire hole_limit   = hole & (hole_count == 6'd32);
@@ -116,7 +120,7 @@ module frx_lane_input (
       at_marker <= 1'b0;
       block <= 2'd0;
       char_index <= 9'd0;
-      if (take_sr | verify_sr) begin
+      if (take_sr | verify_sr | rephase) begin
         next_super_block <= 2'd1;
       end else begin
         next_super_block <= next_super_block + 2'd1;
@@ -139,11 +143,23 @@ module frx_lane_input (
     end else if (~locked) begin
       miss_count <= 2'd0;
     end else if (take_marker) begin
-      if (marker_hit) begin
+      if (marker_hit | rephase) begin
         miss_count <= 2'd0;
       end else begin
         miss_count <= miss_count + 2'd1;
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sr_missed <= 1'b0;
+    end else if (~locked) begin
+      sr_missed <= 1'b0;
+    end else if (take_marker & expect_sr) begin
+      sr_missed <= ~is_sr;
+    end else if (rephase) begin
+      sr_missed <= 1'b0;
     end
   end
 
@@ -178,7 +194,7 @@ module frx_lane_input (
     end else begin
       in_valid <= take_sr | take_char;
       in_marker <= take_sr | take_marker;
-      in_sr <= take_sr | verify_sr | (locked & take_marker & expect_sr);
+      in_sr <= take_sr | verify_sr | rephase | (locked & take_marker & expect_sr);
       in_locked <= state_next == LOCKED;
       ev_invalid <= locked & take_data & ~is_data & ~is_marker;
       ev_marker_miss <= marker_miss;

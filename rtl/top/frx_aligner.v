@@ -32,7 +32,9 @@ module frx_aligner (
   localparam STATE_ALIGNED = 2'd2;
 
   localparam BLOCK_WORDS  = 9'd502;
-  localparam IGNORE_TIME  = 5'd16;
+  // A pulse that a lane sent before its buffer saw the clear is at the pipe
+  // outputs by six cycles after clear_source, and one sent after it from eight.
+  localparam IGNORE_TIME  = 3'd6;
   localparam SKEW_WINDOW  = 9'd256;
 
   reg        read_source;
@@ -72,7 +74,7 @@ module frx_aligner (
   endgenerate
 
   reg [1:0] state;
-  reg [4:0] ignore_count;
+  reg [2:0] ignore_count;
   reg [3:0] seen;
   reg [8:0] window_count;
   reg [8:0] read_count;
@@ -82,8 +84,8 @@ module frx_aligner (
 
   wire run = align_enable & (&lanes_locked);
 
-  // pulses that may predate the last clear are dropped
-  wire       listening = ~clear_source & (ignore_count == 5'd0);
+  // pulses sent before the lanes saw the last clear are dropped
+  wire       listening = ~clear_source & (ignore_count == 3'd0);
   wire [3:0] seen_in   = piped_sb_seen & {4{listening}};
   wire [3:0] done_in   = piped_block_done & {4{listening}};
 
@@ -114,7 +116,7 @@ module frx_aligner (
     if (!rst_n) begin
       state         <= STATE_IDLE;
       clear_source  <= 1'b0;
-      ignore_count  <= 5'd0;
+      ignore_count  <= 3'd0;
       seen          <= 4'd0;
       window_count  <= 9'd0;
       ev_aligned    <= 1'b0;
@@ -128,8 +130,8 @@ module frx_aligner (
 
       if (clear_source) begin
         ignore_count <= IGNORE_TIME;
-      end else if (ignore_count != 5'd0) begin
-        ignore_count <= ignore_count - 5'd1;
+      end else if (ignore_count != 3'd0) begin
+        ignore_count <= ignore_count - 3'd1;
       end
 
       case (state)

@@ -59,6 +59,7 @@ module frx_frame_map (
   reg [1:0]  count_tile;
   reg [11:0] tile_x;
   reg [15:0] tile_y;
+  reg [7:0]  tile_pitch;
 
   always @(posedge clk) begin
     if (flush) begin
@@ -76,6 +77,7 @@ module frx_frame_map (
     count_tile <= {1'b0, res_mismatch[1]} + {1'b0, res_mismatch[0]};
     tile_x <= res_x >> tile_w;
     tile_y <= res_y >> tile_h;
+    tile_pitch <= map_pitch;
   end
 
   // row products, split on the pitch nibbles
@@ -102,9 +104,9 @@ module frx_frame_map (
     count_product <= count_tile;
     word_x <= tile_x[11:3];
     byte_product <= tile_x[2:0];
-    beyond_rows <= (tile_y[15:10] != 6'd0) & (map_pitch != 8'd0);
-    product_low <= tile_y[9:0] * map_pitch[3:0];
-    product_high <= tile_y[9:0] * map_pitch[7:4];
+    beyond_rows <= (tile_y[15:10] != 6'd0) & (tile_pitch != 8'd0);
+    product_low <= tile_y[9:0] * tile_pitch[3:0];
+    product_high <= tile_y[9:0] * tile_pitch[7:4];
   end
 
   // word index
