@@ -136,3 +136,27 @@ def test_lane_map_saturates_and_wraps():
     assert entries[0][4] == 1
     entries = lane.lane_map(events, 0, 256 * 2)
     assert entries[0][2] == 0xFFFF
+
+
+def test_wrong_group_phase_is_taken_from_the_next_sr():
+    data, lane_stream = stream(count=12)
+    lane_stream.damage_marker(0, link.data_char(0x1234))
+    lane_stream.damage_marker(2, link.SR_CHAR)
+    model = lane.Lane(lane_stream.cycles())
+    totals = model.totals()
+    # locked at super-block 3 in the phase of the false SR, the SR position of
+    # super-block 6 holds SSB, and the SR of super-block 8 sets the phase
+    assert model.lock_intervals[0][0] == 20 + 3 * link.SB_LENGTH
+    assert totals[lane.EVENT_MARKER_MISS] == 2
+    assert totals[lane.EVENT_LOCK_LOST] == 0
+    assert [superblock.group_index for superblock in model.superblocks][5:] == [0, 1, 2, 3]
+    assert received(model)[5:] == data[8:]
+
+
+def test_sr_at_ssb_position_after_good_sr_is_a_miss():
+    data, lane_stream = stream(count=8)
+    lane_stream.damage_marker(5, link.SR_CHAR)
+    model = lane.Lane(lane_stream.cycles())
+    assert model.totals()[lane.EVENT_MARKER_MISS] == 1
+    assert [superblock.group_index for superblock in model.superblocks] == [1, 2, 3, 0, 1, 2, 3]
+    assert received(model) == data[1:]
