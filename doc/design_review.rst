@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 13 to 17, and a reading of the compact outline of release 1.1 added cases 18 and 19. Each row gives the failing case, its severity, the fix in this design, and the test or run that covers it. Runs are testbench runs (``+test=NAME``) unless a flow stage or sign-off check is named.
+The plan was reviewed against the requirements before design work, by reading concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second reading of the plan added cases 13 to 17, and a reading of the compact outline of release 1.1 added cases 18 and 19. Cases 20 to 22 are faults found in the design of release 1.1 and mended in release 1.2. Each row gives the failing case, its severity, the fix in this design, and the test or run that covers it. Runs are testbench runs (``+test=NAME``) unless a flow stage or sign-off check is named.
 
 =====  =========================================================  ========  ============================================================  =======================================
 Case   Failing case                                               Severity  Fix                                                           Covered by
@@ -37,8 +37,8 @@ Case   Failing case                                               Severity  Fix 
        with three byte errors, leaves the parser misaligned                 parser restarts there, a faulty header discards to the next   (three-error header)
        while every lane stays locked                                        super-block
 14     A lane_block_done in flight during align_clear leaves a    high      The lane discards decodes in progress on align_clear and      realign (realignment with traffic and
-       false credit, and a late lane's block leaves uncorrected             never sends their pulses, and the aligner ignores pulses for  errors, no correctable error at
-                                                                            16 cycles after the clear                                     cap_data)
+       false credit, and a late lane's block leaves uncorrected             never sends their pulses, and the aligner ignores the pulses  errors, no correctable error at
+                                                                            sent before the lanes received the clear                      cap_data)
 15     A damaged SR leaves the descrambler unseeded for a         high      Once locked, markers are placed by count and the descrambler  realign (damaged SR, false SR at a data
        super-block group, and a false SR reseeds it mid-block               reseeds at the expected position, extra markers are counted   position)
                                                                             and processed as data
@@ -54,4 +54,13 @@ Case   Failing case                                               Severity  Fix 
 19     The 5:1 outline has a fraction of a row of height slack:   low       The lane is 2,592 sites by 219 rows, derived on the grid,     the floorplan stage's slack line,
        at 220 rows the area goal leaves the lane 0.52 um short,             and the floorplan stage prints its height slack and stops     die_area_um2 goals of both levels in
        and at 219 rows only seven widths close                              on a negative one                                             the release build's sign-off runs
+20     A lane locked to a false SR in mid-group expects SR where  high      A locked lane takes its group phase from an SR at an SSB      check_directed lock_phase on the RTL
+       SSB comes. Misses and hits alternate, so it never drops              position when the last expected SR position held no SR        and on the final netlists
+       lock and never descrambles in step
+21     An align_enable write just before the late lane's marker:  high      The aligner drains for six cycles, exactly the pulses sent    check_directed align_drain on the RTL
+       the lane restarts at that marker, its report falls in the            before the lanes received the clear                           and on the final netlists
+       aligner's 16-cycle drain, and the lane overflows
+22     A TILE write while comparing gives one pixel word the old  medium    The frame map takes tile_w, tile_h and map_pitch in the same  check_directed tile_write on the RTL
+       tile_h and the new map_pitch, so it is counted in an                 stage                                                         and on the final netlists
+       unrelated word or dropped as an overrun
 =====  =========================================================  ========  ============================================================  =======================================

@@ -35,7 +35,7 @@ scan_out                  out   21     per chain  scan chain outputs
 
 Scan chains 4n to 4n+3 run through lane n, chains 16 to 19 through the top's clk_char registers and chain 20 through its pclk registers.
 
-The capture port follows valid and ready. cap_data and cap_valid come from registers, and cap_ready is only registered inside. The PHY inputs have no flow control. The APB slave follows AMBA APB with wait states (PREADY) and error responses (PSLVERR), for 32-bit accesses only. apb_pready is low from at most two pclk cycles after preset_n falls until it rises again.
+The capture port follows valid and ready. cap_data and cap_valid come from registers, and cap_ready is only registered inside. The PHY inputs have no flow control. The APB slave follows AMBA APB with wait states (PREADY) and error responses (PSLVERR), for 32-bit accesses only. If preset_n is first sampled low at pclk edge P, apb_pready can still rise up to edge P + 1, and it is low from edge P + 2 until it rises again.
 
 Address map
 ===========
@@ -65,7 +65,7 @@ Pattern table entry e (0 to 255) is at 16'hA000 + 16e (column) or 16'hB000 + 16e
 Top registers
 =============
 
-Offsets are from 16'hC000. Every counter is 32 bits, saturates, and is cleared by reset and by clear_counters.
+Offsets are from 16'hC000. Every counter is 32 bits, saturates, and is cleared by reset and by clear_counters. Reserved bits read as zero and ignore writes. CTRL, COMPARE_MASK and TILE may be written while comparing, and each pixel word is compared and counted under either the old or the new value.
 
 =======  ===============  ====  ===========  =================================================
 Offset   Register         Type  Reset        Fields
@@ -155,7 +155,7 @@ The register bus has one request outstanding. The master holds reg_write, reg_ad
 Lane registers
 ==============
 
-Word addresses on the lane bus. Counters are 32 bits, saturate, and are cleared by reset and by clear_totals.
+Word addresses on the lane bus. Counters are 32 bits, saturate, and are cleared by reset and by clear_totals. Reserved bits read as zero and ignore writes.
 
 =======  ===============  ====  =====  =====================================================
 Word     Register         Type  Reset  Fields
@@ -182,8 +182,8 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
 * Frame map during a clear. Reads during a commanded clear end with PSLVERR. Mismatches during the clear are not counted in the map. After the clear every tile reads zero.
 * Lane map open bin. A read of the open bin returns the stored value of that entry, which is zero after a clear, and never the live counters. A read in the cycle in which the bin closes returns either the old or the new entry.
 * Lane map during a clear. Reads end with PSLVERR while the lane shows map clearing. Events during the clear are not counted.
-* Table staging. Writes of words 0 to 2 of an entry go to a staging register shared by both tables. A write of word 3 writes the entry with the staged words and clears nothing, so a second write of word 3 writes the same staged words again. Reads return the stored entry and never the staging register.
+* Table staging. Writes of words 0 to 2 of an entry go to a staging register shared by both tables. A write of word 3 writes the entry with the staged words and clears nothing, so a second write of word 3 writes the same staged words again. Reads return the stored entry and never the staging register. The staging register is not reset.
 * Table access while the generator runs. Any table read or write with ref_enable set ends with PSLVERR and changes nothing.
-* Accesses during reset. While rst_char_n is low, or during the reset clear sweep, every access that needs clk_char ends with PSLVERR and changes nothing. The bridge status register answers at all times while preset_n is high.
-* A reset during a transfer. If rst_char_n falls while a transfer is in flight, the access ends with PSLVERR, and a write may or may not have taken effect. If preset_n falls, the slave drops the access, and the clk_char side finishes or drops a write that it has already taken.
+* Accesses during reset. An access that needs clk_char and starts while rst_char_n is low, or during the reset clear sweep, ends with PSLVERR and changes nothing. The bridge status register answers at all times while preset_n is high.
+* A reset during a transfer. If rst_char_n falls while a transfer is in flight, the access ends with PSLVERR if the clk_char side had not answered it when its reset took effect (five clk_char edges after rst_char_n is first sampled low). An answer at least one pclk period earlier ends OKAY, and a later one can end either way. Either way a write may have taken effect, and the reset then clears it everywhere but in the pattern tables. If preset_n falls, the slave drops the access, and the clk_char side finishes or drops a write that it has already taken.
 * Counter clear against an increment. clear_counters wins: a counter increment in the same cycle is lost.

@@ -80,9 +80,9 @@ The input unit registers phy_char and phy_valid, classifies each character and t
 
 * Search. The lane waits for a valid SR character. On SR it seeds the descrambler and enters Verify at position 0.
 * Verify. The lane counts characters. If the character at the next position 0 (2041 characters after the SR) is SSB, the lane enters Locked. Otherwise it returns to Search, or starts Verify again if that character is an SR.
-* Locked. lane_locked is high. Positions follow from the count alone. The character at each position 0 is taken as the marker that the group cadence expects, even if it is damaged, so the descrambler is reseeded at the expected SR position. A position 0 that does not hold the expected marker is a marker miss. Three consecutive misses drop lock. A marker code at a data position is counted as an extra marker and is processed as the data character that it corrupts.
+* Locked. lane_locked is high. Positions follow from the count alone. The character at each position 0 is taken as the marker that the group cadence expects, even if it is damaged, so the descrambler is reseeded at the expected SR position. There is one exception, for a lane that locked in the wrong group phase: an SR at a position where SSB is expected, when the last expected SR position of this lock held no SR, is taken as SR. The descrambler is reseeded there, the group cadence restarts from it, and it is not a marker miss. Any other position 0 that does not hold the expected marker is a marker miss. Three consecutive misses drop lock, and the character that drops lock does not start Verify, even if it is an SR. A marker code at a data position is counted as an extra marker and is processed as the data character that it corrupts.
 
-While Locked, each character at a data position that is neither a data character nor a marker code is an invalid character and is processed as data from its bits 15:0, so the corrector can repair it. Holes are counted only while Locked, from each position 0. The lane drops lock when more than 32 holes fall between two position-0 characters (the hole that exceeds the bound is still counted as a hole), or when its buffer would overflow. A lane that drops lock returns to Search, and the aligner realigns. phy_valid is ignored while the lane's reset is active.
+While Locked, each character at a data position that is neither a data character nor a marker code is an invalid character and is processed as data from its bits 15:0, so the corrector can repair it. Holes are counted only while Locked, from each position 0. The lane drops lock when more than 32 holes fall between two position-0 characters (the hole that exceeds the bound is still counted as a hole), or when its buffer would overflow. A lane leaves Locked four cycles after the character that would overflow its buffer was at phy_char, so holes in the three cycles after that character are still counted. A lane that drops lock returns to Search, and the aligner realigns. phy_valid is ignored while the lane's reset is active.
 
 Decode
 ------
@@ -145,7 +145,7 @@ Bit    Event               Pulse
 7      overflow            a character that would overflow the buffer
 =====  ==================  =====================================================
 
-The lane map keeps eight 16-bit saturating counters for each of 256 time bins in two fakeram_256x64 macros (counters 0 to 3 in one, 4 to 7 in the other, counter i in bits 16(i mod 4)+15:16(i mod 4)). While map_enable is set, the open bin counts events for 256 << bin_shift cycles, and its counters are then written to the bin's entry in one write, the bin index advances (255 wraps to 0) and the counters restart from zero. While map_enable is clear, the bin timer and the open counters hold. A map clear, by reset or by command, writes zero to all 256 entries in 256 cycles and restarts at bin 0, and the map counts no event while it clears.
+The lane map keeps eight 16-bit saturating counters for each of 256 time bins in two fakeram_256x64 macros (counters 0 to 3 in one, 4 to 7 in the other, counter i in bits 16(i mod 4)+15:16(i mod 4)). The bin timer runs in every cycle in which map_enable is set and no clear runs. The open bin counts events for 256 << bin_shift cycles of the timer, and its counters are then written to the bin's entry in one write, the bin index advances (255 wraps to 0) and the counters restart from zero. While map_enable is clear, the open counters hold. An event counts in the bin that is open in the cycle before it leaves lane_event. After a bin_shift write the open bin closes at the first cycle at which its age is a whole multiple of the new length. A map clear, by reset or by command, writes zero to all 256 entries in 256 cycles and restarts at bin 0, and the map counts no event while it clears.
 
 Top level
 =========
@@ -161,11 +161,11 @@ Aligner
 The aligner aligns the lanes on super-block markers and drives one align_read to all four lanes. It acts as follows.
 
 1. While align_enable is clear or any lane is not locked, the aligner is idle and not aligned.
-2. It pulses align_clear to all lanes and clears its decode credits. For 16 cycles after the pulse it ignores lane_sb_seen and lane_block_done, which is longer than the round trip through the pipes, so no pulse from before the clear is counted.
-3. It waits for lane_sb_seen from every lane. If some lane has not reported within 256 cycles of the first report (a report exactly 256 cycles later is in time), the aligner goes back to step 2 at once, with its 16-cycle drain. Because the second attempt starts after every lane's marker of the same super-block, it succeeds whenever the skew between lanes is within the window of 256 characters.
+2. It pulses align_clear to all lanes and clears its decode credits. For six cycles after the pulse it ignores lane_sb_seen and lane_block_done. These are exactly the pulses that the lanes sent before their buffers received the clear, three cycles after the pulse, so no pulse from before the clear is counted and the report of every marker written after it is. A marker that reaches a lane's buffer in the cycle of the clear is neither written nor reported.
+3. It waits for lane_sb_seen from every lane. If some lane has not reported within 256 cycles of the first report (a report exactly 256 cycles later is in time), the aligner goes back to step 2 at once. Because the second attempt starts after every lane's marker of the same super-block, it succeeds whenever the skew between lanes is within the window of 256 characters.
 4. Aligned. The aligner keeps one credit count per lane, incremented by lane_block_done. At the start of each block it waits until every lane has a credit, takes one credit from each and drives align_read for 502 consecutive cycles. The lanes therefore stay in lockstep, and a late block delays the stream instead of leaving uncorrected.
 
-The aligner checks lockstep on every returned character: lane_valid, and lane_sb_start on the first character of each super-block, must agree on all four lanes. A lockstep error, a lane that drops lock or align_enable clearing ends alignment (each raises the alignment-lost event), the word in error and the words still in flight are dropped, and the aligner starts again from step 1.
+The aligner checks lockstep on every returned character: lane_valid, and lane_sb_start on the first character of each super-block, must agree on all four lanes. A lockstep error, a lane that drops lock or align_enable clearing ends alignment (each raises the alignment-lost event), the word in error and the words still in flight are dropped, and the aligner starts again from step 1. A lane that drops lock by marker misses or holes ends alignment before its emptied buffer reaches the aligner, so it raises no lockstep error. A lane that overflows can raise a lockstep error as well.
 
 The skew window is 256 characters. Holes in one lane add to its skew, and the bound on holes (at most 32 between two markers) is part of that window. A block is read once every lane has decoded it, about L_dec + skew cycles after its last character reached the earliest lane, and by then the earliest lane has stored at most 502 + 256 + L_dec + 32 characters (869 with CHIEN_WIDTH = 16), which fits the 1024-character buffer.
 
@@ -174,14 +174,14 @@ The aligner registers the four returned characters as one word with its valid, s
 Rebuild
 -------
 
-The rebuild stage parses packets from the aligned words. The first word of each super-block is taken as a header, whatever the parser expected (a packet still open there is a format error, and the new header is parsed), so the parser finds the packet boundary again within one super-block after alignment or a damaged header. After reset the parser discards words up to the first super-block start, and a packet cut off by realignment counts one format error. A header with an unknown type, a header with its fault flag set, or a packet that is still open when a super-block starts is a format error, and the parser discards words up to the next super-block.
+The rebuild stage parses packets from the aligned words. The first word of each super-block is taken as a header, whatever the parser expected (a packet still open there is a format error, and the new header is parsed), so the parser finds the packet boundary again within one super-block after alignment or a damaged header. After reset the parser discards words up to the first super-block start, and a packet cut off by realignment counts one format error. A header with an unknown type, a header with its fault flag set, or a packet that is still open when a super-block starts is a format error, and the parser discards words up to the next super-block. A word that both cuts off an open packet and is a bad header counts one format error.
 
 The payload words of a LINE or FRAME header with a non-zero length are discarded. Its output register carries either a pixel word, a re-aim event (FRAME sets the position to column 0 of line 0, LINE to column 0 of line y, VIDEO to column x of the current line), a blanking word, or a packet-stream word (the header and payload of a DATA packet).
 
 Reference generator
 -------------------
 
-The reference generator keeps the position (x, y) of the next pixel word. A re-aim event sets it, and each pixel word advances x by 2. Blanking words do not advance it. A slipped or repeated pixel therefore costs mismatches only up to the next VIDEO header. The expected pixel at (x, y) is built from the column table entry x / 4 (mod 256) and the row table entry y / 4 (mod 256), pixel x mod 4 and pixel y mod 4 of those entries, as column XOR row, column alone or row alone (pixel_op 0, 1 and 2, with 3 taken as 0). The position is (0, 0) after reset. The pattern tables are not cleared by reset, so an entry is undefined until it is written.
+The reference generator keeps the position (x, y) of the next pixel word. A re-aim event sets it, and each pixel word advances x by 2. The column x is a 16-bit count that wraps from 16'hFFFE to 0. Blanking words do not advance it. A slipped or repeated pixel therefore costs mismatches only up to the next VIDEO header. The expected pixel at (x, y) is built from the column table entry x / 4 (mod 256) and the row table entry y / 4 (mod 256), pixel x mod 4 and pixel y mod 4 of those entries, as column XOR row, column alone or row alone (pixel_op 0, 1 and 2, with 3 taken as 0). The position is (0, 0) after reset. ref_enable starts and stops table reads and comparison only. The generator's position follows re-aims and pixel words, and FRAME and LINE events fire, whether or not it is set. The pattern tables are not cleared by reset, so an entry is undefined until it is written.
 
 The pipeline from the rebuild output to the comparator has five registers.
 
@@ -205,21 +205,21 @@ The comparator takes one pixel word a cycle. A pixel mismatches when (received X
 Frame map
 ---------
 
-The frame map keeps 8-bit saturating counts of mismatched pixels for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
+The frame map keeps 8-bit saturating counts of mismatched pixels for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. The map takes tile_w, tile_h and map_pitch in the same cycle for each pixel word, so a TILE write while comparing places every pixel word by either the old or the new value. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
 
-The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of ordinary line traffic, and register-bus reads wait at most a few cycles. A write-back that finds its bank's engine still busy (re-aims in consecutive cycles between two words of one bank) is dropped with its counts, pulses the overrun event and sets the sticky overrun status. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
+The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. Comparison stops in the cycle in which alignment is lost, so aligned words that have not reached the comparator are captured and parsed but not compared. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of ordinary line traffic, and register-bus reads wait at most a few cycles. A write-back that finds its bank's engine still busy is dropped with its counts, pulses the overrun event and sets the sticky overrun status. A write-back of another word of the same bank is dropped when it comes less than four cycles after the bank's engine took a write-back or after a re-entry merged into that engine. VIDEO packets of one or two pixel words that alternate between two words of one bank do this. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
 
 Capture and trigger
 -------------------
 
-Capture builds 64-bit records from one source that capture_source selects: every aligned word (1), one record per mismatched pixel word (2), or every word of the packet stream (3). A mismatch record holds y in bits 63:48, x in bits 47:32, the mismatch flags of pixels 1 and 0 in bits 31:30, and in bits 29:0 the masked difference of pixel 0 if it mismatched, else of pixel 1. Records pass a 16-word FIFO to an output register with one skid entry, and cap_ready reaches only the output and skid registers. A record that finds the FIFO full is dropped and counted. A word is transferred in every cycle in which cap_valid and cap_ready are both high, and cap_valid never falls without a transfer.
+Capture builds 64-bit records from one source that capture_source selects: every aligned word (1), one record per mismatched pixel word (2), or every word of the packet stream (3). A capture_source write applies from one cycle to the next, so a word near the change can be captured by both sources or by neither. A mismatch record holds y in bits 63:48, x in bits 47:32, the mismatch flags of pixels 1 and 0 in bits 31:30, and in bits 29:0 the masked difference of pixel 0 if it mismatched, else of pixel 1. Records pass a 16-word FIFO to an output register with one skid entry, and cap_ready reaches only the output and skid registers. A record that arrives while the FIFO is full is dropped and counted, unless the FIFO passes a record on in the same cycle. A word is transferred in every cycle in which cap_valid and cap_ready are both high, and cap_valid never falls without a transfer.
 
 trig_out[i] is the event that field i of trig_select names, registered. The events are listed with the trig_select register in the Interface document. FRAME and LINE events are taken at the comparator result stage, with the mismatch event, and lane events leave trig_out three cycles after the lane's output.
 
 Register bus and APB bridge
 ---------------------------
 
-The APB slave runs in pclk and has registered responses. Each access that needs clk_char crosses through a four-phase request and acknowledge handshake, with two-stage synchronizers on both sides, to the register bus master in clk_char. The master decodes the address and reaches the top registers, the pattern tables, the frame map and, through their pipes, each lane's registers and map over reg_valid, reg_write, reg_addr, reg_wdata, reg_ready and reg_rdata. The bridge status register is answered in pclk without the handshake.
+The APB slave runs in pclk and has registered responses. Each access that needs clk_char crosses through a four-phase request and acknowledge handshake, with two-stage synchronizers on both sides, to the register bus master in clk_char. The master decodes the address and reaches the top registers, the pattern tables, the frame map and, through their pipes, each lane's registers and map over reg_valid, reg_write, reg_addr, reg_wdata, reg_ready and reg_rdata. A write takes effect in clk_char before its APB access ends. The bridge status register is answered in pclk without the handshake.
 
 Pattern table entries are 128 bits and the macros have no write mask, so an entry is staged from four APB writes and written whole by the write of its last word. Tables are written and read only while ref_enable is clear. Otherwise the access ends with PSLVERR.
 
@@ -260,7 +260,7 @@ rst_char_n  clk_char  three-stage synchronizer, then two distribution registers 
 preset_n    pclk      two-stage synchronizer
 ==========  ========  =======================================================================
 
-rst_char_n resets every clk_char register that has a reset, including all configuration and status, and starts the clear sweeps of the four lane maps and the frame map (256 cycles). preset_n resets only the APB slave. Each side of the handshake receives the other domain's reset state through a two-stage synchronizer. A transfer in flight when either side resets is dropped on both sides, and the APB access ends with PSLVERR if the slave is not itself in reset. An APB access that needs clk_char while that domain is in reset or in its reset clear sweep ends with PSLVERR, and the bridge status register shows that state.
+rst_char_n resets every clk_char register that has a reset, including all configuration and status, and starts the clear sweeps of the four lane maps and the frame map (256 cycles). preset_n resets only the APB slave. Each side of the handshake receives the other domain's reset state through a two-stage synchronizer. How an APB access ends when either reset falls during it is given in the Interface document, under Requests that meet. An APB access that needs clk_char while that domain is in reset or in its reset clear sweep ends with PSLVERR, and the bridge status register shows that state.
 
 The minimum reset lengths cover the synchronizers of both domains, the reset pipeline and the handshake.
 
@@ -351,21 +351,25 @@ Latencies
 
 Every latency below is fixed, in cycles of clk_char, and the testbench checks each one cycle for cycle. C = ceil(255 / CHIEN_WIDTH) and L_dec = 15 + 4C.
 
-=====================================================  ===========================  ==================
-From                                                   To                           Cycles
-=====================================================  ===========================  ==================
-rst_char_n sampled high (edge E)                       first accepted character     6 (edge E + 6)
-last character of a block on the latest lane's phy     lane_block_done at the lane  L_dec
-lane_block_done at the lane (the last credit)          align_read at the lanes      5
-align_read at the lane                                 lane_data at the lane        3
-lane_data at the lane                                  aligned word                 3
-aligned word                                           cap_data, source 1           3
-last character of a block on the latest lane's phy     its first word on cap_data   L_dec + 14 (1)
-rebuild output (pixel word)                            comparator input             5
-re-aim at the rebuild output                           first re-aimed comparison    6
-aligned word (pixel word)                              trig_out (mismatch)          8
-aligned word (pixel word)                              cap_data, source 2           10
-=====================================================  ===========================  ==================
+==========================================================================  ===========================  ==================
+From                                                                        To                           Cycles
+==========================================================================  ===========================  ==================
+rst_char_n sampled high (edge E)                                            first accepted character     6 (edge E + 6)
+character at phy_char (events 0, 1, 2, 5, and 6 by marker misses or holes)  lane_event at the lane       3
+character at phy_char that would overflow the buffer                        lane_event 7, then 6         5, then 6
+last character of a block on the latest lane's phy                          lane_block_done at the lane  L_dec
+lane_event 3 or 4 of codeword k                                             the block's lane_block_done  (3 - k) C
+lane_block_done at the lane (the last credit)                               align_read at the lanes      5
+align_read at the lane                                                      lane_data at the lane        3
+lane_data at the lane                                                       aligned word                 3
+aligned word                                                                cap_data, source 1           3
+aligned word (packet-stream word)                                           cap_data, source 3           4
+last character of a block on the latest lane's phy                          its first word on cap_data   L_dec + 14 (1)
+rebuild output (pixel word)                                                 comparator input             5
+re-aim at the rebuild output                                                first re-aimed comparison    6
+aligned word (pixel word)                                                   trig_out (mismatch)          8
+aligned word (pixel word)                                                   cap_data, source 2           10
+==========================================================================  ===========================  ==================
 
 (1) when the aligner is waiting for that block, that is, when the previous block's 502 reads have ended.
 
