@@ -16,7 +16,7 @@ YOSYS := timeout $(TIMEOUT) yosys -q
 OPENROAD := timeout $(TIMEOUT) openroad -exit -no_init -no_splash -threads $(THREADS)
 KLAYOUT := timeout $(TIMEOUT) klayout -b
 
-.PHONY: all ci ci-model ci-function ci-flow signoff handoff own-checks check-layout check-scan check-four-state check-flat kit check-kit synth-lane place-lane route-lane lane views-lane signoff-lane synth-top place-top route-top top validate early-lane early-top clean FORCE
+.PHONY: all ci ci-model ci-function ci-flow signoff handoff own-checks check-layout check-scan check-four-state check-flat check-directed check-directed-netlist kit check-kit synth-lane place-lane route-lane lane views-lane signoff-lane synth-top place-top route-top top validate early-lane early-top clean FORCE
 all: lane place-top
 
 # kit
@@ -137,7 +137,7 @@ early-top: $(BUILD)/frx_top/synth.v
 
 # every landing: sign-off's source checks, the lane through global
 # placement and the early constraint checks of both levels
-ci: kit ci-model ci-function ci-flow
+ci: kit ci-model ci-function ci-flow check-directed
 
 ci-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -171,6 +171,12 @@ check-scan:
 check-four-state:
 	checks/check_four_state.sh
 
+check-directed:
+	checks/check_directed.sh
+
+check-directed-netlist:
+	NETLIST=1 LANE_NETLIST=$(BUILD)/frx_lane/final.v TOP_NETLIST=$(BUILD)/frx_top/final.v checks/check_directed.sh
+
 check-flat:
 	for corner in SS FF; do \
 	    for mode in func shift; do \
@@ -178,7 +184,7 @@ check-flat:
 	    done; \
 	done
 
-own-checks: check-layout check-scan check-four-state check-flat
+own-checks: check-layout check-scan check-four-state check-flat check-directed-netlist
 
 # every level from a clean checkout to GDS, sign-off, then the own checks;
 # each step runs even when one before it failed, and the target fails if any
@@ -195,7 +201,7 @@ signoff:
 	wait $$lane || status=1; \
 	cat $(BUILD)/signoff/frx_lane.log; \
 	signoff run signoff/frx_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/frx_top || status=1; \
-	for check in check-layout check-scan check-four-state check-flat; do $(MAKE) $$check || status=1; done; \
+	for check in check-layout check-scan check-four-state check-flat check-directed-netlist; do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 # hand-off views for chip integration

@@ -2,7 +2,7 @@
 Checks
 ======
 
-The project's own checks cover what sign-off does not measure: the floorplan against the architecture, scan shift through both levels, four-state behaviour after reset, and timing across the boundary between ``frx_top`` and its four ``frx_lane`` instances. They live in ``checks/`` and are run from the repository root. Scratch files go to ``build/checks/``.
+The project's own checks cover what sign-off does not measure: the floorplan against the architecture, scan shift through both levels, four-state behaviour after reset, three directed regressions at the top's ports, and timing across the boundary between ``frx_top`` and its four ``frx_lane`` instances. They live in ``checks/`` and are run from the repository root. Scratch files go to ``build/checks/``.
 
 Every check stops with a non-zero exit when it fails, and also when a file is missing, a line of its input or of a tool report cannot be parsed, the tool crashes or the run exceeds its time-out. Each one was seen to fail on a bad input kept under ``tests/cases/checks/``.
 
@@ -68,6 +68,31 @@ frx_lane   lane_valid, lane_sb_start, lane_fault, lane_sb_seen, lane_locked, lan
 
 An optional argument is a patch, which is applied to a private copy of the RTL before the run.
 
+Directed regressions
+====================
+
+``checks/check_directed.sh`` runs the bench ``checks/directed_top.sv`` three times in Icarus, once for each case of ``tests/cases`` below, side by side. The bench drives the lane files, writes the registers over APB at 10 ns against clk_char at 0.9 ns, and reads results only at the ports, so the same bench runs on the RTL and on the final netlists (``NETLIST=1``, with cell models made as for the scan check). A run passes only with its single line ``check_directed NAME: PASS``.
+
+===========  =================================================================================
+Case         Checked
+===========  =================================================================================
+lock_phase   lanes that lock one group phase off take the phase from the next SR at an SSB
+             position, super-blocks 17 to 22 arrive whole, single damaged markers cost one
+             miss each, no lock loss
+align_drain  align_enable cleared and set again with the late lane's marker from 3 cycles before
+             to 14 cycles after the aligner's clear, realignment within three super-blocks each
+             time, no overflow and no lock loss
+tile_write   TILE written while VIDEO packets are compared, every count in word 0 or word 122,
+             MISMATCH_PIXELS matches, no overrun status and no overrun trigger
+===========  =================================================================================
+
+.. code-block:: sh
+
+   checks/check_directed.sh [PATCH]
+   NETLIST=1 checks/check_directed.sh
+
+``make check-directed`` runs the RTL in CI, and ``make check-directed-netlist`` runs ``build/frx_lane/final.v`` and ``build/frx_top/final.v`` in ``make signoff``. The RTL runs take about two minutes, and the netlist runs about 15 to 25 minutes each on the lane's final netlist and the top's synthesized one.
+
 Post-layout timing
 ==================
 
@@ -122,6 +147,9 @@ Input                                  Check                Seen to fail with
 ``slvt_swap.tcl``                      flat timing          40.0% SLVT in the lane, through ``export_placed.tcl``
 ``flat_clock_slew.sdc``                flat timing          a 5 ps clock-path limit, every clock pin over it
 ``picture_truncated.def``              picture              a DEF that ends after its header
+``directed_before_fix.patch``          directed             the RTL before commit d67359c: lock_phase 0 of 12,048 words
+                                                            intact, align_drain lane 2 overflows at offset 1, tile_write
+                                                            1,532 of 1,536 counts and the overrun set
 =====================================  ===================  ==============================================================
 
 The scan edit expects the placed lane, whose chain has no hold buffers between flops yet. The floorplan and scan edits are read through ``EDIT``, the SDC through ``EXTRA_SDC`` and the patch as the argument of the four-state check.

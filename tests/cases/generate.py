@@ -151,24 +151,230 @@ def write_case(folder):
         handle.write(README)
 
 
+# case lock_phase
+
+LOCK_SUPERBLOCKS = 25
+LOCK_PICKUP = link.SB_LENGTH + 1200
+LOCK_SKEW = (3, 0, 6, 2)
+LOCK_FALSE_SR = 2
+LOCK_REPHASE = 8
+LOCK_EXTRA_SR = (0, 17)
+LOCK_MISSING_SR = (1, 20)
+LOCK_CHECKED = (17, 22)
+LOCK_SETTINGS = top.Settings(align_enable=1, ref_enable=0, capture_source=top.CAPTURE_ALIGNED)
+
+
+def data_superblocks(rng, count, last_data):
+    packer = link.Packer(fill_word=0xF222000000000000)
+    while len(packer.superblocks) <= last_data:
+        length = min(rng.randrange(1, 240), packer.room() - 1)
+        packer.data([rng.getrandbits(64) for _ in range(length)])
+    packer.pad_to(count)
+    return packer.superblocks
+
+
+def picked_up(streams, pickup, skews):
+    cycles = [[(0, 0)] * skew + stream.cycles()[pickup:] for stream, skew in zip(streams, skews)]
+    return stimulus.equalize(cycles, TRAILING)
+
+
+def last_valid_cycle(lane_cycles):
+    return min(max(cycle for cycle, (valid, _) in enumerate(cycles) if valid) for cycles in lane_cycles)
+
+
+def find_run(words, run):
+    starts = [index for index in range(len(words) - 1) if words[index:index + 2] == run[:2]]
+    if len(starts) != 1 or words[starts[0]:starts[0] + len(run)] != run:
+        raise SystemExit("generate.py: the checked words are not found once and whole in the model's stream")
+    return starts[0]
+
+
+def build_lock_phase():
+    rng = random.Random(23)
+    superblocks = data_superblocks(rng, LOCK_SUPERBLOCKS, LOCK_CHECKED[1])
+    streams = [stimulus.LaneStimulus(chars) for chars in stimulus.transmit(superblocks)]
+    for stream in streams:
+        stream.damage_marker(LOCK_FALSE_SR, link.SR_CHAR)
+    streams[LOCK_EXTRA_SR[0]].damage_marker(LOCK_EXTRA_SR[1], link.SR_CHAR)
+    streams[LOCK_MISSING_SR[0]].damage_marker(LOCK_MISSING_SR[1], link.SSB_CHAR)
+    lane_cycles = picked_up(streams, LOCK_PICKUP, LOCK_SKEW)
+    model = top.Top(lane_cycles, LOCK_SETTINGS)
+
+    # every lane locks one group phase off and takes the right one at the SR of the rephase super-block
+    received = [aligned.word for aligned in model.words]
+    clean = [word for words in superblocks[LOCK_REPHASE:LOCK_CHECKED[1] + 1] for word in words]
+    checked = [word for words in superblocks[LOCK_CHECKED[0]:LOCK_CHECKED[1] + 1] for word in words]
+    find_run(received, clean)
+    find_run(received, checked)
+    if model.counters["ALIGN_COUNT"] != 1:
+        raise SystemExit("generate.py: lock_phase does not align once")
+    if len(lane_cycles[0]) >= 60000:
+        raise SystemExit("generate.py: lock_phase is longer than 60000 cycles")
+
+    end = last_valid_cycle(lane_cycles)
+    lines = []
+    for number, lane in enumerate(model.lanes):
+        for event in (1, 6):
+            count = sum(1 for cycle, bit in lane.events if bit == event and cycle < end)
+            lines.append("LANE%d_EVENT_TOTAL%d %d" % (number, event, count))
+    settings = ["CTRL %08x" % LOCK_SETTINGS.ctrl,
+                "CYCLES %d" % len(lane_cycles[0]),
+                "ALIGNED_WORDS %d" % len(checked),
+                "FIRST_CHECKED_SUPERBLOCK %d" % LOCK_CHECKED[0],
+                "LAST_CHECKED_SUPERBLOCK %d" % LOCK_CHECKED[1],
+                "SKEW %s" % ",".join(str(skew) for skew in LOCK_SKEW)]
+    return {"lanes": lane_cycles, "settings": settings, "counts": lines,
+            "expected_aligned.hex": ["%016x" % word for word in checked]}
+
+
+# case align_drain
+
+DRAIN_SUPERBLOCKS = 40
+DRAIN_LEAD = 100
+DRAIN_SKEW = (5, 0, 130, 9)
+DRAIN_LATE_LANE = 2
+DRAIN_OFFSETS = (-3, 14)
+DRAIN_FIRST_TARGET = 4
+DRAIN_SETTINGS = top.Settings(align_enable=1, ref_enable=0, capture_source=top.CAPTURE_OFF)
+
+
+def build_align_drain():
+    rng = random.Random(24)
+    superblocks = data_superblocks(rng, DRAIN_SUPERBLOCKS, DRAIN_SUPERBLOCKS - 1)
+    streams = [stimulus.LaneStimulus(chars, stimulus.random_lead(rng, DRAIN_LEAD))
+               for chars in stimulus.transmit(superblocks)]
+    lane_cycles = stimulus.equalize([stream.cycles(skew) for stream, skew in zip(streams, DRAIN_SKEW)], TRAILING)
+    model = top.Top(lane_cycles, DRAIN_SETTINGS)
+
+    late = DRAIN_SKEW[DRAIN_LATE_LANE]
+    behind = [late - skew for lane, skew in enumerate(DRAIN_SKEW) if lane != DRAIN_LATE_LANE]
+    if not 60 <= min(behind) <= max(behind) <= 200:
+        raise SystemExit("generate.py: align_drain's late lane is not 60 to 200 characters behind")
+    if model.counters["ALIGN_COUNT"] != 1 or model.words[0].word != superblocks[2][0]:
+        raise SystemExit("generate.py: align_drain does not align at super-block 2")
+
+    # a calibration attempt right after alignment, then one attempt every second super-block
+    steered = DRAIN_OFFSETS[1] - DRAIN_OFFSETS[0] + 1
+    last_target = DRAIN_FIRST_TARGET + 2 * (steered - 1)
+    if last_target + 1 >= DRAIN_SUPERBLOCKS:
+        raise SystemExit("generate.py: align_drain has no super-block for the last realignment")
+
+    lines = ["ALIGN_COUNT %d" % (2 + steered)]
+    for number in range(link.LANES):
+        for event in (6, 7):
+            lines.append("LANE%d_EVENT_TOTAL%d 0" % (number, event))
+    settings = ["CTRL %08x" % DRAIN_SETTINGS.ctrl,
+                "CYCLES %d" % len(lane_cycles[0]),
+                "LATE_LANE %d" % DRAIN_LATE_LANE,
+                "ATTEMPTS %d" % (1 + steered),
+                "FIRST_OFFSET %d" % DRAIN_OFFSETS[0],
+                "FIRST_TARGET_SUPERBLOCK %d" % DRAIN_FIRST_TARGET,
+                "SKEW %s" % ",".join(str(skew) for skew in DRAIN_SKEW)]
+    return {"lanes": lane_cycles, "settings": settings, "counts": lines}
+
+
+# case tile_write
+
+TILE_SUPERBLOCKS = 5
+TILE_VIDEO_SUPERBLOCK = 3
+TILE_SKEW = (2, 0, 4, 1)
+TILE_LINE = 2
+TILE_PACKETS = 6
+TILE_PACKET_WORDS = 128
+TILE_SWITCH = 0x2D12
+TILE_SETTINGS = top.Settings(align_enable=1, ref_enable=1, capture_source=top.CAPTURE_MISMATCH, pixel_op=0,
+                             compare_mask=0x3FFFFFFF, tile_w=1, tile_h=0, map_pitch=0x3D)
+
+
+def build_tile_write():
+    rng = random.Random(25)
+    column_table, row_table = stimulus.random_tables(rng)
+    packer = link.Packer(fill_word=0xF333000000000000)
+    packer.pad_to(TILE_VIDEO_SUPERBLOCK)
+    pixels = [top.reference_pixel(column_table, row_table, x, TILE_LINE, TILE_SETTINGS.pixel_op) ^ 1
+              for x in range(2 * TILE_PACKET_WORDS)]
+    words = [link.pixel_word(pixels[x], pixels[x + 1]) for x in range(0, len(pixels), 2)]
+    for _ in range(TILE_PACKETS):
+        packer.line(TILE_LINE)
+        packer.place([link.header(link.VIDEO, len(words))] + words)
+    packer.pad_to(TILE_SUPERBLOCKS)
+    superblocks = packer.superblocks
+
+    streams = [stimulus.LaneStimulus(chars, stimulus.random_lead(rng, LEAD))
+               for chars in stimulus.transmit(superblocks)]
+    lane_cycles = stimulus.equalize([stream.cycles(skew) for stream, skew in zip(streams, TILE_SKEW)], TRAILING)
+    model = top.Top(lane_cycles, TILE_SETTINGS, column_table, row_table)
+
+    pixel_count = TILE_PACKETS * 2 * TILE_PACKET_WORDS
+    frame_map = model.frame_map_words()
+    counted = [word for word, value in enumerate(frame_map) if value]
+    if model.counters["MISMATCH_PIXELS"] != pixel_count or counted != [2 * TILE_SETTINGS.map_pitch]:
+        raise SystemExit("generate.py: tile_write does not count every pixel in one frame map word")
+    if max(max(entry) for entry in model.frame_map) >= 0xFF or model.counters["FORMAT_ERRORS"]:
+        raise SystemExit("generate.py: tile_write saturates a tile or has a format error")
+
+    mismatch = [record for record, _ in model.records_of(top.CAPTURE_MISMATCH)]
+    settings = ["%s %08x" % (name, value) for name, value in TILE_SETTINGS.registers()[:3]]
+    settings += ["TILE_SWITCH %08x" % TILE_SWITCH,
+                 "CYCLES %d" % len(lane_cycles[0]),
+                 "PACKETS %d" % TILE_PACKETS,
+                 "PACKET_WORDS %d" % TILE_PACKET_WORDS,
+                 "COLUMN_ENTRIES %d" % (2 * TILE_PACKET_WORDS // 4),
+                 "ROW_ENTRIES %d" % (TILE_LINE // 4 + 1),
+                 "SKEW %s" % ",".join(str(skew) for skew in TILE_SKEW)]
+    counts = ["%s %d" % (name, model.counters[name]) for name in ("MISMATCH_PIXELS", "COMPARED_WORDS")]
+    return {"lanes": lane_cycles, "settings": settings, "counts": counts, "tables": (column_table, row_table),
+            "expected_mismatch.hex": ["%016x" % record for record in mismatch],
+            "expected_frame_map.hex": ["%016x" % word for word in frame_map]}
+
+
+def write_directed(folder, case):
+    os.makedirs(folder, exist_ok=True)
+    for number, cycles in enumerate(case["lanes"]):
+        stimulus.write_lane(os.path.join(folder, "lane%d.hex" % number), cycles)
+    if "tables" in case:
+        stimulus.write_table(os.path.join(folder, "column.hex"), case["tables"][0])
+        stimulus.write_table(os.path.join(folder, "row.hex"), case["tables"][1])
+    for name in ("expected_aligned.hex", "expected_mismatch.hex", "expected_frame_map.hex"):
+        if name in case:
+            stimulus.write_lines(os.path.join(folder, name), case[name])
+    stimulus.write_lines(os.path.join(folder, "expected_counts.txt"), case["counts"])
+    stimulus.write_lines(os.path.join(folder, "settings.txt"), case["settings"])
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write(README)
+
+
+CASES = {
+    "stream_basic": write_case,
+    "lock_phase": lambda folder: write_directed(folder, build_lock_phase()),
+    "align_drain": lambda folder: write_directed(folder, build_align_drain()),
+    "tile_write": lambda folder: write_directed(folder, build_tile_write()),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the model cases of the testbench.")
     parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
     arguments = parser.parse_args()
-    target = os.path.join(HERE, "stream_basic")
     if not arguments.check:
-        write_case(target)
+        for name, write in CASES.items():
+            write(os.path.join(HERE, name))
         return 0
 
+    status = 0
     with tempfile.TemporaryDirectory() as scratch:
-        fresh = os.path.join(scratch, "stream_basic")
-        write_case(fresh)
-        names = sorted(os.listdir(fresh))
-        match, mismatch, errors = filecmp.cmpfiles(fresh, target, names, shallow=False)
-        extra = sorted(set(os.listdir(target)) - set(names)) if os.path.isdir(target) else []
-        for name in mismatch + errors + extra:
-            print("stale or missing: stream_basic/%s" % name)
-        return 1 if mismatch or errors or extra else 0
+        for name, write in CASES.items():
+            fresh = os.path.join(scratch, name)
+            target = os.path.join(HERE, name)
+            write(fresh)
+            names = sorted(os.listdir(fresh))
+            match, mismatch, errors = filecmp.cmpfiles(fresh, target, names, shallow=False)
+            extra = sorted(set(os.listdir(target)) - set(names)) if os.path.isdir(target) else []
+            for stale in mismatch + errors + extra:
+                print("stale or missing: %s/%s" % (name, stale))
+            if mismatch or errors or extra:
+                status = 1
+    return status
 
 
 if __name__ == "__main__":
