@@ -91,7 +91,7 @@ tile_write   TILE written while VIDEO packets are compared, every count in word 
    checks/check_directed.sh [PATCH]
    NETLIST=1 checks/check_directed.sh
 
-``make check-directed`` runs the RTL in CI, and ``make check-directed-netlist`` runs ``build/frx_lane/final.v`` and ``build/frx_top/final.v`` in ``make signoff``. The RTL runs take about two minutes, and the netlist runs about 15 to 25 minutes each on the lane's final netlist and the top's synthesized one.
+``make check-directed`` runs the RTL in CI, and ``make check-directed-netlist`` runs ``build/frx_lane/final.v`` and ``build/frx_top/final.v`` in ``make signoff``. The RTL runs take about two minutes side by side. On the final netlists of R18 and T34 they took 23, 27 and 39 minutes, beside other runs.
 
 Post-layout timing
 ==================

@@ -2,16 +2,16 @@
 Integration
 ===========
 
-The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S31). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
+The top ``frx_top`` is handed to the chip as one hard block of 579.312 x 116.370 um (67,414.5 um2 in S39). It places four copies of the hardened ``frx_lane`` (u_lane0 to u_lane3) in a row along its south edge, with its own logic and SRAMs in the strip above them. Each lane is joined to the top through its abstract, its timing views and its GDS, and the top never sees the lane's netlist.
 
-The figures below are those of release 1.1. They come from the top's sign-off run S31 on layout T32 and the lane's sign-off run S27 on layout R16, as each table states, and positions are read from the final DEF of each layout. The databases of T32 up to its routed stage are those of the top's layout T30 byte for byte, so the two layouts differ only in their eco and final stages. The release build from an empty folder wrote R16 and T32 again byte for byte (as R17 and T33), and its sign-off runs S33 and S34 give the figures of S27 and S31. The databases of R16 are those of the lane's layout R15 byte for byte, and every lane figure of S27 equals that of the lane's sign-off run S20 on R15. The lane's runs S22, S24 and S26 gave the same figures as S20. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
+The figures below are those of release 1.2, built from an empty folder at commit d67359c. They come from the top's sign-off run S39 on layout T34 and the lane's sign-off run S38 on layout R18, as each table states, and positions are read from the final DEF of each layout. The SRAM views of the kit are typical only, so every figure that rests on them (paths through an SRAM, power and IR drop) is an estimate.
 
-The top of release 1.1 is signed off in S31, which passed 29 checks and failed none, and ``tb/pending`` holds no sign-off row. Its one row of the project's own is the clock gate pin of section Clock that reads 62.8 ps at SS, over the tree's 60 ps build limit. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S31, and the project's flat timing of T32 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S27.
+The top of release 1.2 is signed off in S39, which passed 28 checks and failed none, and ``tb/pending`` holds no sign-off row. Its one row of the project's own is ``flat_setup_ss``, because the project's flat timing of T34 misses setup at SS in mode func by 9.4 ps on three paths from cap_ready. Setup, hold, clock slew, data pin slew, port skew, IR drop, DRC, LVS and power pass in S39, and the project's flat timing of T34 holds every lane within 45 ps of its facing registers. Section Margins gives the figures. The lane is signed off in S38.
 
 Pins
 ====
 
-Positions are pin centres from the die's lower left corner, read from T32's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
+Positions are pin centres from the die's lower left corner, read from T34's final DEF, x along the south and north edges and y along the west edge. The east edge has no pin.
 
 ====================================================================  ====  =====  =====  ====================
 Ports                                                                 Pins  Edge   Layer  Position (um)
@@ -37,12 +37,12 @@ scan_in[20:16]                                                        5     west
 VDD, VSS                                                              76    top    M9     section Supply
 ====================================================================  ====  =====  =====  ====================
 
-Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S31's routing checks found no signal above M7 and no supply above M9).
+Signal pins are 0.024 um wide and 0.084 um long, inside the die, on a 0.576 um pitch on the south edge and at least 0.192 um apart on the north and west edges. clk_char and rst_char_n are 0.192 um long. Each PHY lane's pins stand under the lane that receives it. u_lane2 and u_lane3 are mirrored, so phy_lane2_valid and phy_lane3_valid stand at the west end of their groups. The block's signals are routed on M2 to M7 and its supply mesh covers the whole die on M8 and M9 (S39's routing checks found no signal above M7 and no supply above M9).
 
 Inside the block
 ----------------
 
-The lanes stand as follows in T32, in a row 5.376 um above the die's south edge.
+The lanes stand as follows in T34, in a row 5.376 um above the die's south edge.
 
 ========  ========  ======  ===============  ==============================
 Instance  Master    Orient  Lower left (um)  Note
@@ -53,7 +53,7 @@ u_lane2   frx_lane  MY      290.472, 5.376   channel of 3.768 um to u_lane1
 u_lane3   frx_lane  MY      434.472, 5.376   channel of 4.032 um to u_lane2
 ========  ========  ======  ===============  ==============================
 
-Every lane pin is on M5, at the north or south edge. The lane's pins stand at 0.156 um on the 0.576 um pin pitch of R16, and each lane is placed so that they fall at 0.012 um on the same pitch in the top, which is one of the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width of 139.968 um is 243 pin pitches, but its pins do not stand symmetrically on the pitch, so the mirrored lanes take another offset (0.168 um against 0.432 um for u_lane0 and u_lane1). The top's M5 straps stand every nine pin pitches (5.184 um), midway between two pin tracks. Every lane pin and obstruction must lie inside the lane's die. A clk_char pin that stood out of the north edge (0.096 um in one build) raised the abstract's blanket obstruction on M1 to M6 with it, and the router then found no access point for the north pins (DRT-0073 on align_clear).
+Every lane pin is on M5, at the north or south edge. The lane's pins stand at 0.156 um on the 0.576 um pin pitch of R18, and each lane is placed so that they fall at 0.012 um on the same pitch in the top, which is one of the top's M5 tracks (0.012 um plus a multiple of 0.048 um), because pins off the tracks leave the router few access points. The lane's width of 139.968 um is 243 pin pitches, but its pins do not stand symmetrically on the pitch, so the mirrored lanes take another offset (0.168 um against 0.432 um for u_lane0 and u_lane1). The top's M5 straps stand every nine pin pitches (5.184 um), midway between two pin tracks. Every lane pin and obstruction must lie inside the lane's die. A clk_char pin that stood out of the north edge (0.096 um in one build) raised the abstract's blanket obstruction on M1 to M6 with it, and the router then found no access point for the north pins (DRT-0073 on align_clear).
 
 The eight SRAMs of the top stand in one row at the north edge of the core, their lower edges at y = 73.248 um. The four pattern-table macros stand west of the strip's centre with their pins facing east, and the four frame map banks east of it in two pairs that face the frame map's logic between them.
 
@@ -96,11 +96,11 @@ Supply pins and bumps
 ========  ========  =====  ==========================================================
 Pin       Level     Layer  Shapes
 ========  ========  =====  ==========================================================
-VDD, VSS  frx_lane  M6     11 shapes each, 137.808 x 0.288 um at a 5.4 um pitch (R16)
-VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T32)
+VDD, VSS  frx_lane  M6     11 shapes each, 137.808 x 0.288 um at a 5.4 um pitch (R18)
+VDD, VSS  frx_top   M9     38 shapes each, 1.6 x 16 um, one a bump (T34)
 ========  ========  =====  ==========================================================
 
-A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T32 is), so a pad never spans the two nets. The bumps of T32 are as follows.
+A top pin adds no metal. It is the length of an existing M9 strap under a 16 um pad, and would be clipped where a strap ends under an outer row (no shape of T34 is), so a pad never spans the two nets. The bumps of T34 are as follows.
 
 ================  ===========================================================================
 Quantity          Value
@@ -115,7 +115,7 @@ position          each bump moved in x onto the nearest M9 strap of its net, at 
 sign-off sources  four points a bump on its strap, 4 um apart, 152 a net
 ================  ===========================================================================
 
-The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T32 logged::
+The grid is centred on the die, so the die's 579.312 um leave 19.656 um from the west edge to the first column and its 116.370 um leave 13.185 um below the first row. The power grid stage of T34 logged::
 
   pdn: 19 x 4 bumps at 30.0 um, 152 VDD and 152 VSS source points
 
@@ -129,25 +129,25 @@ Power is sign-off's, at TT in mode func on the testbench's workload run (31.75 u
 ===============  ========  ===============================================  ===
 Part             Power     Content                                          Run
 ===============  ========  ===============================================  ===
-one lane, cells  4.02 mW   clock 1.69, sequential 1.62, combinational 0.71  S27
-one lane, SRAMs  7.56 mW   Liberty 1.56 and 4 x 1.5 mW (estimate)           S27
-one lane         11.58 mW                                                   S27
-four lanes       46.30 mW  each at S27's figure                             S31
-top, cells       7.49 mW   clock 2.69, sequential 3.57, combinational 1.23  S31
-top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S31
-die              68.65 mW  1.02 W/mm2 over 0.0674 mm2                       S31
+one lane, cells  4.04 mW   clock 1.69, sequential 1.62, combinational 0.72  S38
+one lane, SRAMs  7.56 mW   Liberty 1.56 and 4 x 1.5 mW (estimate)           S38
+one lane         11.59 mW                                                   S38
+four lanes       46.37 mW  each at S38's figure                             S39
+top, cells       7.50 mW   clock 2.72, sequential 3.58, combinational 1.21  S39
+top, SRAMs       14.86 mW  Liberty 2.86 and 8 x 1.5 mW (estimate)           S39
+die              68.73 mW  1.02 W/mm2 over 0.0674 mm2                       S39
 ===============  ========  ===============================================  ===
 
-========  ===  ==========================  =================================  ===
-Level     Net  Static drop                 Worst point                        Run
-========  ===  ==========================  =================================  ===
-frx_top   VDD  0.620% (4.34 mV), max 1.9%  u_lane1 (216.7, 34.4)              S31
-frx_top   VSS  0.770% (5.39 mV), max 1.9%  clkload1 (169.9, 115.0)            S31
-frx_lane  VDD  0.249% (1.74 mV), max 0.6%  delaybuf_0_clk_char (111.6, 23.0)  S27
-frx_lane  VSS  0.170% (1.19 mV), max 0.6%  clkload0 (45.5, 57.8)              S27
-========  ===  ==========================  =================================  ===
+========  ===  ==========================  =====================================================  ===
+Level     Net  Static drop                 Worst point                                            Run
+========  ===  ==========================  =====================================================  ===
+frx_top   VDD  0.621% (4.35 mV), max 1.9%  u_lane1 (216.7, 34.4)                                  S39
+frx_top   VSS  0.732% (5.12 mV), max 1.9%  clkload1 (169.9, 115.0)                                S39
+frx_lane  VDD  0.142% (0.99 mV), max 0.6%  u_buffer/u_sram0/u_macro (83.7, 29.5)                  S38
+frx_lane  VSS  0.149% (1.05 mV), max 0.6%  clkbuf_3_5__f_u_buffer/u_write/pack_clk (107.7, 16.2)  S38
+========  ===  ==========================  =====================================================  ===
 
-The drop figures are estimates, because they rest on the SRAM power above. The lane's worst points are a clock delay buffer and a clock load cell of its tree. Sign-off draws a macro's current at the middle of each of its supply shapes, so a lane's current leaves the top's grid at eleven points on the lane's centre line, which is why the M7 pair over each lane's centre exists. The bump pitch and mesh were sized before sign-off gave any power, from an estimate about four times the lane's real figure (Top power grid and clock tree record, section Power grid). The project's own solver runs on the placed top of release 1.0 showed that with a 30 um pitch the top meets its 1.9% for lanes of up to about 35 mW each, and that a 20 um pitch would gain only 0.6 points while leaving no room for 16 um pads.
+The drop figures are estimates, because they rest on the SRAM power above. The lane's worst points are an SRAM of its block buffer on VDD and a clock buffer of its tree on VSS. Sign-off draws a macro's current at the middle of each of its supply shapes, so a lane's current leaves the top's grid at eleven points on the lane's centre line, which is why the M7 pair over each lane's centre exists. The bump pitch and mesh were sized before sign-off gave any power, from an estimate about four times the lane's real figure (Top power grid and clock tree record, section Power grid). The project's own solver runs on the placed top of release 1.0 showed that with a 30 um pitch the top meets its 1.9% for lanes of up to about 35 mW each, and that a 20 um pitch would gain only 0.6 points while leaving no room for 16 um pads.
 
 Clock
 =====
@@ -157,18 +157,18 @@ clk_char enters at the middle of the south edge, in the channel between u_lane1 
 =============  ======  =================  ==============  ==============  ===
 Clock          Corner  Mean arrival (ps)  Port skew (ps)  Port registers  Run
 =============  ======  =================  ==============  ==============  ===
-clk_char       SS      349.1              23.8 of 45      146             S31
-clk_char       TT      258.3              21.5 of 45      146             S31
-clk_char       FF      207.3              20.2 of 45      146             S31
-pclk           SS      107.2              3.3 of 500      83              S31
-pclk           TT      78.5               2.6 of 500      83              S31
-pclk           FF      62.8               2.3 of 500      83              S31
-lane clk_char  SS      214.5              17.2 of 45      136             S27
-lane clk_char  TT      157.6              15.2 of 45      136             S27
-lane clk_char  FF      125.9              14.3 of 45      136             S27
+clk_char       SS      369.6              31.0 of 45      146             S39
+clk_char       TT      273.0              19.6 of 45      146             S39
+clk_char       FF      218.6              16.3 of 45      146             S39
+pclk           SS      110.8              3.2 of 500      83              S39
+pclk           TT      81.0               2.4 of 500      83              S39
+pclk           FF      64.8               2.3 of 500      83              S39
+lane clk_char  SS      219.0              26.3 of 45      136             S38
+lane clk_char  TT      161.4              22.9 of 45      136             S38
+lane clk_char  FF      129.1              21.0 of 45      136             S38
 =============  ======  =================  ==============  ==============  ===
 
-The port register furthest from the mean at SS is u_capture/skid[54], 23.8 ps after it. The worst register clock pin slew at TT is 47.4 ps in S31, at g_lane[3].u_reg_pipe_in/stage[0][16], and 36.15 ps in S27, both within the limit of 60 ps. The tree stage of T32 left u_frame_map/word[4] at 105.9 ps at SS, and the eco stage brought the slow clock leaves to their registers. One clock gate pin stays over the tree's 60 ps build limit at SS: u_refgen/u_row_table/u_low/u_gate/u_icg/CLK reads 62.8 ps, one of five gates on the BUFx8 leaf clkbuf_leaf_0_clk_char, because the eco stage repairs register clock pins only. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 349.1 = 664.1 ps after the clock edge at the pin), and likewise for pclk.
+The port register furthest from the mean at SS is u_top_regs/u_mismatch_pixels/count[27], 31.0 ps after it. The worst register clock pin slew at TT is 45.5 ps in S39, at u_regbus/lane_wdata[25], and 29.4 ps in S38, at u_decoder/u_solver/syndrome0_s2[6], both within the limit of 60 ps. The tree stage of T34 left every register clock pin at 52.5 ps or less at SS (worst g_lane[3].u_reg_pipe_in/stage[0][12]), so the eco stage had no clock leaf to bring to its registers. Every clock gate pin reads 55.7 ps or less at SS after the eco stage's last round, within the tree's 60 ps build limit, and the worst after the tree stage is u_refgen/u_row_table/u_low/u_gate/u_icg/CLK at 51.1 ps. Note that the eco stage repairs register clock pins only, so nothing in the flow holds the gate pins to that limit. A chip that times the block from its clk_char pin must add the mean arrival to every clk_char budget below (at SS a phy character must therefore arrive no later than 315 + 369.6 = 684.6 ps after the clock edge at the pin), and likewise for pclk.
 
 Clock tree
 ----------
@@ -177,24 +177,24 @@ The tree is built in ``flow/frx_top/cts.tcl``, with clock wires estimated on M5.
 
 #. The lanes' scan enables are taken off the strip's scan buffers and fed along the south row from the port's input buffer, so that no enable net crosses a lane on M7.
 #. The SRAM clock pins and the lanes' clk_char pins are taken off their nets, so that the tree builder sees only the top's registers and clock gates. The eight SRAM gates, which then drive nothing, are sized up to ICGx5.
-#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T32). The trunk from the port crosses the channel as a wire.
+#. The tree is built, and its root buffers are moved to the middle of the strip (289.7, 89.9 in T34). The trunk from the port crosses the channel as a wire.
 #. The four lanes' clk_char pins are joined to the port's net behind a buffer of their own, so that they never load the register tree's roots. Below it the four branches are built alike, with a buffer halfway to each pair of lanes, one midway between the pair's clock pins and one at each pin, so that every lane sees the same cells and about the same wire.
 #. The SRAM clock pins return to their gates, which hang on the register tree.
 #. The kit's HB delay cells are allowed for the tree stage's hold repair.
 
-The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T32). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T32 has 54.1 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T32 added 711 hold cells.
+The tree builder pads a gate whose SRAM is held off with delay buffers, about 450 ps at SS, as if it were a sink with no latency below it, so every delay buffer that feeds only such gates is bypassed again once the tree is built (26 in T34). An ICGx1 would drive the SRAM's 25 fF clock pin at 235 ps of slew at SS and clock the SRAM about 190 ps after its address registers, which left 15 SRAM inputs short of hold at FF in release 1.0. With ICGx5 the worst SRAM clock pin of T34 has 54.4 ps of slew at SS after the tree stage. The SRAM inputs still need about 50 ps of hold behind their gates, and an HB cell gives that in one cell where the hold repair otherwise strung three or four buffers into the macro channels, so the tree stage of T34 added 274 hold cells.
 
-Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency. The lane's views stage writes that latency for each corner with the lane's timing models, and at SS it is 209.9 ps, the mean over the lane's 2,557 registers (177.2 to 227.7 ps). T27 was balanced to the middle of the lane view's clock tree paths instead (188.7 ps at SS). The branches of T32 needed no BUFx2, since its four lanes' registers stood within 2.1 ps of each other after the tree (463.6 ps for u_lane3 to 465.7 ps for u_lane0 at SS), and after two rounds of root delay the 420 facing registers stood at 438.2 ps against 445.9 ps for the lanes. The eco stage makes no lane correction.
+Each lane's registers see the arrival at its clk_char pin plus the lane's insertion delay. The clock tree stage first evens out the lanes' pins with BUFx2 cells on any that is more than 10 ps early, and then delays the top's own roots until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency. The lane's views stage writes that latency for each corner with the lane's timing models, and at SS it is 215.9 ps, the mean over the lane's 2,558 registers (179.7 to 243.0 ps). T27 was balanced to the middle of the lane view's clock tree paths instead (188.7 ps at SS). The branches of T34 needed no BUFx2, since its four lanes' registers stood within 2.1 ps of each other after the tree (469.3 ps for u_lane3 to 471.4 ps for u_lane0 at SS), and after three rounds of root delay the 420 facing registers stood at 453.8 ps against 451.6 ps for the lanes. The eco stage makes no lane correction.
 
-The project's flat timing of T32 puts the facing registers 18.0 to 31.9 ps before the lanes' registers at SS and 9.6 to 21.1 ps at FF, within the 45 ps of the boundary check. The flat check measures the middle of early and late arrivals, by which the lanes' registers stand about 198 ps after their pins at SS, while the tree stage balances late arrivals against the lane's late mean of 209.9 ps. ``make check-flat`` passed in modes func and shift at SS and FF.
+The project's flat timing of T34 puts the facing registers 8.8 to 29.6 ps before the lanes' registers at SS and 4.8 to 25.7 ps at FF, within the 45 ps of the boundary check. The flat check measures the middle of early and late arrivals, by which the lanes' registers stand about 204 ps after their pins at SS, while the tree stage balances late arrivals against the lane's late mean of 215.9 ps. ``make check-flat`` passes in mode shift at SS and in both modes at FF, and fails in mode func at SS on setup (section Margins).
 
 =======  ======  ========  ===================  =========================  =========
 Lane     Corner  Pin (ps)  Lane registers (ps)  Facing top registers (ps)  Skew (ps)
 =======  ======  ========  ===================  =========================  =========
-u_lane0  SS      195.3     393.6                365.6                      28.0
-u_lane1  SS      195.9     394.2                366.2                      28.0
-u_lane2  SS      202.2     400.7                368.8                      31.9
-u_lane3  SS      192.1     390.4                372.4                      18.0
+u_lane0  SS      202.2     406.3                390.2                      16.1
+u_lane1  SS      206.1     410.4                380.8                      29.6
+u_lane2  SS      193.4     397.5                387.1                      10.4
+u_lane3  SS      191.3     395.4                386.6                      8.8
 =======  ======  ========  ===================  =========================  =========
 
 Each lane has 105 facing top registers.
@@ -202,23 +202,23 @@ Each lane has 105 facing top registers.
 Port budgets
 ============
 
-Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S31 and S27, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
+Budgets count from the mean clock arrival at the registers, as above. Sign-off checks that the SDC applies them at every corner (S39 and S38, sdc check). The slacks come from the runs' timing tables. An output's figure is the worst at the port, and an input's the worst among the endpoints whose worst path starts at the port. Setup is at SS and hold at FF. Scan ports are given in mode shift, where both clocks run at 10 ns, and every other port in mode func.
 
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 Ports                                                     Dir  Clock     Budget      Setup slack  Hold slack  Run
 ========================================================  ===  ========  ==========  ===========  ==========  ===
-phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +292.6 ps    +21.6 ps    S31
-cap_ready                                                 in   clk_char  405 ps      +42.6 ps     +29.7 ps    S31
-cap_data, cap_valid                                       out  clk_char  405 ps      +258.6 ps    +58.6 ps    S31
-trig_out                                                  out  clk_char  405 ps      +284.7 ps    +63.8 ps    S31
-apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,531.2 ps  +16.9 ps    S31
-apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,805.6 ps  +48.4 ps    S31
-scan_in[19:0]                                             in   clk_char  3.0 ns      +6,676.8 ps  +26.2 ps    S31
-scan_out[19:0]                                            out  clk_char  3.0 ns      +6,460.4 ps  +115.1 ps   S31
-scan_in[20]                                               in   pclk      3.0 ns      +6,825.4 ps  +28.0 ps    S31
-scan_out[20]                                              out  pclk      3.0 ns      +6,786.5 ps  +75.4 ps    S31
-rst_char_n                                                in   clk_char  900 ps max  +480.3 ps    none        S31
-preset_n                                                  in   pclk      900 ps max  +731.9 ps    none        S31
+phy_lane*_char, phy_lane*_valid                           in   clk_char  315 ps      +325.2 ps    +11.2 ps    S39
+cap_ready                                                 in   clk_char  405 ps      +12.2 ps     +12.8 ps    S39
+cap_data, cap_valid                                       out  clk_char  405 ps      +276.9 ps    +50.1 ps    S39
+trig_out                                                  out  clk_char  405 ps      +301.8 ps    +66.0 ps    S39
+apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata  in   pclk      5.0 ns      +4,530.6 ps  +15.0 ps    S39
+apb_prdata, apb_pready, apb_pslverr                       out  pclk      5.0 ns      +4,807.6 ps  +47.7 ps    S39
+scan_in[19:0]                                             in   clk_char  3.0 ns      +6,710.5 ps  +11.9 ps    S39
+scan_out[19:0]                                            out  clk_char  3.0 ns      +6,465.6 ps  +113.9 ps   S39
+scan_in[20]                                               in   pclk      3.0 ns      +6,824.6 ps  +28.6 ps    S39
+scan_out[20]                                              out  pclk      3.0 ns      +6,850.4 ps  +47.1 ps    S39
+rst_char_n                                                in   clk_char  900 ps max  +456.2 ps    none        S39
+preset_n                                                  in   pclk      900 ps max  +729.9 ps    none        S39
 ========================================================  ===  ========  ==========  ===========  ==========  ===
 
 The resets are asynchronous and bounded by ``set_max_delay`` without clock latency, with no hold check. scan_en is held constant in either mode. The lane's ports face the top's pipe registers, and their budgets are derived in the Flow document, section Lane port budgets.
@@ -226,10 +226,10 @@ The resets are asynchronous and bounded by ``set_max_delay`` without clock laten
 =====================================  ====  ======  ===========  ==========  ===
 Lane ports                             Dir   Budget  Setup slack  Hold slack  Run
 =====================================  ====  ======  ===========  ==========  ===
-phy_char, phy_valid                    in    405 ps  +266.9 ps    +21.5 ps    S27
-rst_n, align_read, align_clear, reg_*  in    270 ps  +391.8 ps    +20.8 ps    S27
-lane_*, reg_ready, reg_rdata           out   270 ps  +395.5 ps    +48.3 ps    S27
-scan_in, scan_out (mode shift)         both  3.0 ns  +6,743.7 ps  +19.4 ps    S27
+phy_char, phy_valid                    in    405 ps  +247.1 ps    +24.4 ps    S38
+rst_n, align_read, align_clear, reg_*  in    270 ps  +397.0 ps    +23.8 ps    S38
+lane_*, reg_ready, reg_rdata           out   270 ps  +399.3 ps    +52.7 ps    S38
+scan_in, scan_out (mode shift)         both  3.0 ns  +6,707.9 ps  +23.4 ps    S38
 =====================================  ====  ======  ===========  ==========  ===
 
 Sign-off times the top with the lanes' Liberty and does not compare the budgets of the two levels, so the project's flat timing across both levels is the proof that they agree.
@@ -252,7 +252,7 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Scan
 ====
 
-In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T32, which passed through all 21 chains.
+In mode shift scan_en is high and both clk_char and pclk run at 10 ns (100 MHz). Every flop on a chain is an SDFH, which has only QN, so each chain inverts once per flop and a chain with an odd number of flops shows its input inverted at scan_out. Chains 4n to 4n+3 run through lane n on that lane's own chains 0 to 3, and are wired in the top's RTL. The flop counts are those of the project's scan shift check on T34, which passed through all 21 chains.
 
 =====  ===============  ========  =====  ====================  ====================
 Chain  Flops in         Clock     Flops  scan_in               scan_out
@@ -260,27 +260,27 @@ Chain  Flops in         Clock     Flops  scan_in               scan_out
 0      u_lane0 chain 0  clk_char  640    south, M5, x 35.100   south, M5, x 37.404
 1      u_lane0 chain 1  clk_char  640    south, M5, x 35.676   south, M5, x 37.980
 2      u_lane0 chain 2  clk_char  640    south, M5, x 36.252   south, M5, x 38.556
-3      u_lane0 chain 3  clk_char  637    south, M5, x 36.828   south, M5, x 39.132
+3      u_lane0 chain 3  clk_char  638    south, M5, x 36.828   south, M5, x 39.132
 4      u_lane1 chain 0  clk_char  640    south, M5, x 179.100  south, M5, x 181.404
 5      u_lane1 chain 1  clk_char  640    south, M5, x 179.676  south, M5, x 181.980
 6      u_lane1 chain 2  clk_char  640    south, M5, x 180.252  south, M5, x 182.556
-7      u_lane1 chain 3  clk_char  637    south, M5, x 180.828  south, M5, x 183.132
+7      u_lane1 chain 3  clk_char  638    south, M5, x 180.828  south, M5, x 183.132
 8      u_lane2 chain 0  clk_char  640    south, M5, x 397.980  south, M5, x 395.676
 9      u_lane2 chain 1  clk_char  640    south, M5, x 397.404  south, M5, x 395.100
 10     u_lane2 chain 2  clk_char  640    south, M5, x 396.828  south, M5, x 394.524
-11     u_lane2 chain 3  clk_char  637    south, M5, x 396.252  south, M5, x 393.948
+11     u_lane2 chain 3  clk_char  638    south, M5, x 396.252  south, M5, x 393.948
 12     u_lane3 chain 0  clk_char  640    south, M5, x 541.980  south, M5, x 539.676
 13     u_lane3 chain 1  clk_char  640    south, M5, x 541.404  south, M5, x 539.100
 14     u_lane3 chain 2  clk_char  640    south, M5, x 540.828  south, M5, x 538.524
-15     u_lane3 chain 3  clk_char  637    south, M5, x 540.252  south, M5, x 537.948
-16     top              clk_char  1,231  west, M4, y 109.788   west, M4, y 64.092
-17     top              clk_char  1,231  west, M4, y 109.596   west, M4, y 54.108
-18     top              clk_char  1,231  west, M4, y 109.404   west, M4, y 59.676
+15     u_lane3 chain 3  clk_char  638    south, M5, x 540.252  south, M5, x 537.948
+16     top              clk_char  1,233  west, M4, y 109.788   west, M4, y 64.092
+17     top              clk_char  1,233  west, M4, y 109.596   west, M4, y 54.108
+18     top              clk_char  1,233  west, M4, y 109.404   west, M4, y 59.676
 19     top              clk_char  1,230  west, M4, y 109.212   west, M4, y 53.532
 20     top              pclk      158    west, M4, y 109.020   west, M4, y 51.612
 =====  ===============  ========  =====  ====================  ====================
 
-scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S31, mode shift has a worst setup slack of +480.3 ps at SS and a worst hold slack of +12.9 ps at FF, and S27 has +5,271.9 ps and +11.6 ps.
+scan_en is on the west edge at y = 49.500 um. The lanes take it on their south edges, fed along the south row from the port's input buffer. In S39, mode shift has a worst setup slack of +456.2 ps at SS and a worst hold slack of +10.3 ps at FF, and S38 has +5,252.1 ps and +12.5 ps.
 
 Views and corners
 =================
@@ -288,20 +288,20 @@ Views and corners
 ======================================  =====================================================================================================
 View                                    Content
 ======================================  =====================================================================================================
-``frx_top.gds``                         the block's layout from T32, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
+``frx_top.gds``                         the block's layout from T34, with the lane's GDS merged as cell frx_lane and the SRAMs as empty cells
 ``frx_top.lef``                         the block's abstract, supply pins on M9, written in the SS session
 ``frx_top_SS.lib``, ``_TT``, ``_FF``    the block's timing models of mode func, one corner a session, without derates
 ``frx_top.v``                           netlist without taps, decap and filler cells, the lanes as frx_lane instances
-``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S31 (one extraction under three names)
-``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R16
+``frx_top_SS.spef``, ``_TT``, ``_FF``   SPEF of the top from S39 (one extraction under three names)
+``frx_lane.gds``, ``frx_lane.v``        the lane's layout and netlist from R18
 ``frx_lane.lef``                        the lane's abstract, supply pins on M6, written in the SS session
 ``frx_lane_SS.lib``, ``_TT``, ``_FF``   the lane's timing models, one corner a session
-``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S27, which equals S20 on R15
+``frx_lane_SS.spef``, ``_TT``, ``_FF``  SPEF of the lane from S38
 ``frx_top_func.sdc``, ``_shift``        modes func and shift, which read the sign-off command's SDC procedures for the mean-arrival reference
 ``frx_lane_func.sdc``, ``_shift``       the lane's modes func and shift
 ======================================  =====================================================================================================
 
-``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T32 and R16 it passed on four threads, its steps taking 230 s in all. The top's models lie within 17.5 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 48.1 ps at SS at the lane inputs (hold, 32.7 ps at TT and 24.9 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
+``make handoff`` writes the views above into ``build/handoff`` and reads each back. On T34 and R18 it passed on four threads, its steps taking 258 s in all. The top's models lie within 17.4 ps of flat timing without derates, against the check's 30 ps, but they hold no derates, so a chip that times the block by them must allow up to 47.9 ps at SS at the lane inputs (hold, 33.5 ps at TT and 24.8 ps at FF), or time the block flat from the netlists and SPEF, as the project's flat timing check does. The Flow document gives the method in section Hand-off. The block is built on the reduced SRAM kit (Rebank record, section Reduced kit), and its SRAM views are that kit's fakeram_256x64 and fakeram7_128x64. The lane's views are written from its final database with ``constraints/frx_lane_view.sdc``, which leaves clk_char undriven, because write_timing_model would add the driver's delay to every arc. The top must be rebuilt from its scan stage whenever the lane's views change, because the lane's abstract is stored in the top's database when the netlist is first read.
 
 =======  ============================================  ====================================  ============================
 Corner   Standard cells                                SRAMs                                 Used for
@@ -311,7 +311,7 @@ TT       ASAP7 LVT, RVT and SLVT, TT NLDM              typical view, 10% derate 
 FF       ASAP7 LVT, RVT and SLVT, FF NLDM              typical view, 10% derate              hold
 =======  ============================================  ====================================  ============================
 
-T32 holds no SLVT cell, because its final stage swapped none in, and R16 holds none either. Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
+T34 holds no SLVT cell, because its final stage swapped none in, and R18 holds none either. Every cell and net carries a 5% derate, early and late. What the views leave out is listed below, with what it makes of the figures.
 
 ==============================  ===========================================================================================================================
 Left out                        Effect
@@ -319,10 +319,10 @@ Left out                        Effect
 SRAM views at SS and FF         paths through an SRAM are estimates at every corner
 SRAM layout (the kit has none)  the GDS holds empty SRAM cells, which DRC and LVS take as their LEF pins, and the chip must merge the memories' real layout
 SRAM power beyond Liberty       power and IR drop are estimates (1.5 mW added a macro)
-RC corners                      one extraction serves SS, TT and FF (40.18 pF of wire in S31)
+RC corners                      one extraction serves SS, TT and FF (40.39 pF of wire in S39)
 glitch power                    activity comes from a run without cell delays
 antenna rules                   the kit has none, so no antenna check was made
-full-die DRC                    the deck ran on 140 of 696 windows in S31 and 36 of 84 in S27
+full-die DRC                    the deck ran on 140 of 696 windows in S39 and 36 of 84 in S38
 device-level LVS                ASAP7 has no LVS deck, so metal was traced to the cells' pins, and the lanes only to their pins
 flat sign-off                   sign-off times the lanes by their Liberty views, and flat timing is the project's own check
 ==============================  ===========================================================================================================================
@@ -330,27 +330,29 @@ flat sign-off                   sign-off times the lanes by their Liberty views,
 Margins
 =======
 
-The lane meets every target in S27, and the top meets every target in S31. The eco stage repaired the top in two rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the second round the flow's own timing read +5.6 ps of setup at SS and +12.9 ps of hold at FF, and the final stage found no cell to swap to SLVT.
+The lane meets every target in S38, and the top meets every sign-off target in S39. The project's flat timing of T34 misses setup at SS in mode func (below). The eco stage repaired the top in two rounds of setup, hold and clock leaf repair, each followed by a new detailed route of every signal net. Its setup repair leaves out the buffering and buffer-removal moves, because the buffer-removal move stopped the tool with RSZ-0074 on T27. The eco stage makes no lane correction, so the boundary skew is that of the clock tree stage. After the second round the flow's own timing read +11.3 ps of setup at SS and +10.3 ps of hold at FF, and the final stage found no cell to swap to SLVT.
 
-The eco stage now splits every net with a pin over 80% of the slew limit (256 ps) in any round, so that T32 ended with no data pin over its limit. The worst data pin of S31 is u_capture/_4910_/A1 at every corner, in modes func and shift alike. The report of S31 shows no failure, and ``tb/pending`` holds no sign-off row.
+The eco stage splits every net with a pin over 80% of the slew limit (256 ps) in any round (19 nets in the first round of T34 and 3 in the second), so that T34 ended with no data pin over its limit. The worst data pin of S39 is g_lane[0].u_reg_pipe_out/_070_/A at SS and u_capture/_3566_/B2 at FF, in modes func and shift alike. The report of S39 shows no failure, and ``tb/pending`` holds no sign-off row.
 
 =================================  =================  ===================  ====================  ===========
 Figure                             Limit              Measured             Run                   Result
 =================================  =================  ===================  ====================  ===========
-setup slack, SS                    >= 0               +5.6 ps              S31                   met
-flat setup slack, SS               >= 0               +5.6 ps              flat timing on T32    met
-hold slack, FF                     >= 0               +12.9 ps             S31                   met
-flat hold slack, FF                >= 0               +10.9 ps             flat timing on T32    met
-cap_ready to capture, SS           >= 0               +42.6 ps             S31                   met
-lane setup, SS, and hold, FF       >= 0               +27.2 ps, +11.2 ps   S27                   met
-port skew, clk_char, SS            45 ps              23.8 ps              S31                   met
-lane boundary skew, SS             45 ps              31.9 ps (u_lane2)    flat timing on T32    met
-register clock pin slew, TT        60 ps              47.4 ps, 36.15 ps    S31, S27              met, met
-data pin slew, SS                  320 ps             263.4 ps, 219.1 ps   S31, S27              met, met
-data pin slew, FF                  320 ps             273.8 ps, 202.6 ps   S31, S27              met, met
-static IR drop                     1.9%, 0.6%         0.77%, 0.25%         S31, S27 (estimates)  met, met
-die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S31, S27              met, met
-lane throughput (bench_lane_gbps)  >= 20.0            20.000               S31, S27              met
+setup slack, SS                    >= 0               +12.2 ps             S39                   met
+flat setup slack, SS               >= 0               -9.4 ps              flat timing on T34    not met
+hold slack, FF                     >= 0               +10.3 ps             S39                   met
+flat hold slack, FF                >= 0               +10.3 ps             flat timing on T34    met
+cap_ready to capture, SS           >= 0               +12.2 ps             S39                   met
+lane setup, SS, and hold, FF       >= 0               +30.8 ps, +11.5 ps   S38                   met
+port skew, clk_char, SS            45 ps              31.0 ps              S39                   met
+lane boundary skew, SS             45 ps              29.6 ps (u_lane1)    flat timing on T34    met
+register clock pin slew, TT        60 ps              45.5 ps, 29.4 ps     S39, S38              met, met
+data pin slew, SS                  320 ps             255.5 ps, 281.9 ps   S39, S38              met, met
+data pin slew, FF                  320 ps             229.3 ps, 232.2 ps   S39, S38              met, met
+static IR drop                     1.9%, 0.6%         0.73%, 0.15%         S39, S38 (estimates)  met, met
+die area                           67,500, 8,290 um2  67,414.54, 8,276.31  S39, S38              met, met
+lane throughput (bench_lane_gbps)  >= 20.0            20.000               S39, S38              met
 =================================  =================  ===================  ====================  ===========
 
-The throughput is the link's own rate, so it sits exactly at its limit by construction. S27 and S31 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +10.9 ps on T32 in both modes, against an aim of +5 ps. The top's worst hold path in S31 is +12.9 ps at FF, from u_apb_bridge/u_transfer_sync/q[15] to the scan input of u_apb_bridge/u_transfer_sync/stage[0][22]. Hold at the SRAM inputs (+14.1 ps at the column table, FF) and at the APB inputs (+16.9 ps) leaves little more room, and any further repair must keep these margins.
+The flat setup miss comes from the reference of the port budgets. The SDC counts them from the mean register clock arrival, which the flat design, with the lanes' registers, puts 21.6 ps later than the top alone does (418.6 against 397.0 ps at SS with the late derate). Sign-off and the flow's repair read the top alone. The top's worst sign-off path, cap_ready to u_capture/cap_data[18] at +12.2 ps, therefore reads -9.4 ps in the flat check, and the paths to cap_data[26] and cap_data[29] miss as well. The path also carries an 82.7 ps hold buffer (u_capture/hold3990). The miss is listed in ``tb/pending`` under the project's own key ``flat_setup_ss``. Flat setup passes in mode shift at SS (+420.5 ps) and in both modes at FF.
+
+The throughput is the link's own rate, so it sits exactly at its limit by construction. S38 and S39 checked the area goals, the top against its own goal of 67,500 um2. Flat hold at FF is +10.3 ps on T34 in both modes, against an aim of +5 ps. The top's worst hold path in S39 is +10.3 ps at FF, from g_lane[3].u_reg_pipe_in/q[31] to the scan input of g_lane[2].u_reg_pipe_in/q[35]. Hold at the SRAM inputs (+14.9 ps at frame map bank 0, FF) and at the APB inputs (+15.0 ps) leaves little more room, and any further repair must keep these margins.

@@ -277,23 +277,23 @@ If rst_char_n is sampled high first at clock edge E, the lanes accept phy charac
 Size
 ====
 
-The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,200 once placed, half the plan, and the top to about 22,500 and 26,500. The design with its four lanes therefore holds about 87,200 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
+The plan put about 24,000 cells in each lane and 16,000 in the top, 112,000 in all. With CHIEN_WIDTH at 16, its widest allowed value, the lane synthesizes to about 12,000 cells and about 15,100 once placed, half the plan, and the top to about 22,500 and 26,200. The design with its four lanes therefore holds about 86,700 placed cells. The lane is neither padded nor cut to the plan. The planned sizes that sign-off holds the levels to are 24,000 cells for the lane, twice its own count, and 32,000 for the top. The outline is fixed from the lane synthesized at the RTL freeze (section Floorplan), and the die area of each level is a sign-off goal.
 
 =======================  ================  =================  =======  ================================================
 Figure                   frx_lane          frx_top            Design   Source
 =======================  ================  =================  =======  ================================================
 first plan, cells        24,000            16,000             112,000  trial placement record
 planned size, cells      24,000            32,000                      sign-off limits (``cells``)
-synthesized cells        12,015            22,504             70,564   S27, S31 (``synth_cells``)
-logic cells              11,265            20,672             65,732   S27, S31 (``logic_cells``, ``all_levels_cells``)
-placed and routed cells  15,179            26,483             87,199   S27, S31 (``placed_cells``)
-synthesis stage count    12,177            22,628             71,336   ``synth_cells.txt`` of the R16 and T32 netlists
-die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S27, S31
-die area (um2)           8,276.31          67,414.54                   S27, S31 (``die_area_um2``)
+synthesized cells        12,040            22,495             70,655   S38, S39 (``synth_cells``)
+logic cells              11,288            20,655             65,807   S38, S39 (``logic_cells``, ``all_levels_cells``)
+placed and routed cells  15,138            26,184             86,736   S38, S39 (``placed_cells``)
+synthesis stage count    12,202            22,619             71,427   ``synth_cells.txt`` of the R18 and T34 netlists
+die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S38, S39
+die area (um2)           8,276.31          67,414.54                   S38, S39 (``die_area_um2``)
 die area goal (um2)      8,290             67,500                      sign-off limits, the top's own goal
 =======================  ================  =================  =======  ================================================
 
-S27 is the lane's sign-off on layout R16 and S31 the top's on layout T32, both of release 1.1, and S27 gives the same figures as the lane's earlier sign-off S20 on R15. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S27 and S31 checked their levels against these planned sizes and area goals, and both levels meet them. Both levels of release 1.1 are signed off, with no open item.
+S38 is the lane's sign-off on layout R18 and S39 the top's on layout T34, both of release 1.2. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S38 and S39 checked their levels against these planned sizes and area goals, and both levels meet them.
 
 Release 1.1 keeps the lane's area and its 52% start and makes the lane taller and narrower, so that the top's 5:1 outline shrinks. The lane die is set on the placement grid of 0.054 um sites and 0.270 um rows. At 219 rows (59.130 um) the top's outline closes only for lanes of 2,590 to 2,596 sites, and 2,592 sites are used. At 220 rows (59.400 um) the area goal allows at most 2,584 sites, too few for the top. The core margin of 1.08 um (20 sites, 4 rows) stays as it was.
 
