@@ -94,9 +94,15 @@ S34  frx_top   sign-off PASS    +5.6 ps    0          +12.9       0         0   
 S35  frx_lane  release PASS     +27.2 ps   0          +11.2       0         0           2,265 + 2,127   3c7844d   release-1.1
 S36  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  3c7844d   release-1.1
 S37  frx_top   release PASS     +5.6 ps    0          +12.9       0         0           3,999 + 38,723  42e585b   release-1.1
+R18  frx_lane  eco, GDS, views  +30.8 ps   0          +11.5       0         0           2,262 + 2,127   d67359c   release-1.2
+T34  frx_top   eco, GDS         +12.2 ps   0          +10.3       0         0           3,971 + 38,723  d67359c   release-1.2
+S38  frx_lane  sign-off PASS    +30.8 ps   0          +11.5       0         0           2,262 + 2,127   d67359c   release-1.2
+S39  frx_top   sign-off PASS    +12.2 ps   0          +10.3       0         0           3,971 + 38,723  d67359c   release-1.2
+S40  frx_lane  release PASS     +30.8 ps   0          +11.5       0         0           2,262 + 2,127   9645a45   release-1.2
+S41  frx_top   release PASS     +12.2 ps   0          +10.3       0         0           3,971 + 38,723  9645a45   release-1.2
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S33 for the lane and S34 for the top, the release build's sign-off, against which later runs are compared. They equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S38 for the lane and S39 for the top, the sign-off of the release 1.2 build, against which later runs are compared. It held S33's and S34's in release 1.1, which equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database.
 
 Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24, the global route's repair for T25, and the eco stage's first round, in the flow's own timing, for T28, T29 and T31. The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 
