@@ -177,12 +177,15 @@ check-directed:
 check-directed-netlist:
 	NETLIST=1 LANE_NETLIST=$(BUILD)/frx_lane/final.v TOP_NETLIST=$(BUILD)/frx_top/final.v checks/check_directed.sh
 
+# every corner and mode runs, so that one failure hides no other
 check-flat:
+	status=0; \
 	for corner in SS FF; do \
 	    for mode in func shift; do \
-	        CORNER=$$corner MODE=$$mode timeout $(TIMEOUT) sta -threads $(THREADS) -exit -no_init -no_splash checks/check_flat_timing.tcl || exit 1; \
+	        CORNER=$$corner MODE=$$mode timeout $(TIMEOUT) sta -threads $(THREADS) -exit -no_init -no_splash checks/check_flat_timing.tcl || status=1; \
 	    done; \
-	done
+	done; \
+	exit $$status
 
 own-checks: check-layout check-scan check-four-state check-flat check-directed-netlist
 

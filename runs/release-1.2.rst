@@ -121,7 +121,7 @@ DRC and LVS                        pass            pass
 Own checks
 ==========
 
-The floorplan check passed on both final layouts, scan shift passed (lane 4 chains over 740 edges, top 21 chains over 1,333 edges) and four-state passed. The flat timing check failed at SS in mode func, and ``make signoff`` stopped its loop of corners there, so SS shift and FF func and shift were run by hand on the same files, and passed::
+The floorplan check passed on both final layouts, scan shift passed (lane 4 chains over 740 edges, top 21 chains over 1,333 edges) and four-state passed. The flat timing check failed at SS in mode func, and ``make signoff`` stopped its loop of corners there. ``make check-flat`` now runs every corner and mode before it fails, and on the build's files it gave (3 minutes on eight threads)::
 
     check_flat_timing func SS: worst setup slack -9.4 ps, worst hold slack 31.2 ps
     check_flat_timing func SS: FAIL setup slack -9.4 ps
