@@ -77,13 +77,14 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with the project's floorplan and scan check, and the early constraint checks of both levels.
+It runs the model tests, sign-off's lock, design, bench, coverage and mutant checks at both levels, the lane through global placement with the project's floorplan and scan check, the early constraint checks of both levels, and the directed tests on the RTL.
 
 | Command | Result |
 |---|---|
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make lane` | the lane to GDS with its abstract and timing views |
 | `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about three and a half hours on 15 cores at eight threads) |
+| `make check-directed`, `make check-directed-netlist` | the three directed tests on the RTL (about two minutes), or on the final netlists (`make signoff` runs these) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make repeat LEVEL=frx_top STAGE=cts`, `make repeat-all` | one stage, or every stage of both levels, run again from its saved input and compared with the build's files |
 
