@@ -16,7 +16,7 @@ Release 1.2 mends three faults of release 1.1 that show at the ports with legal 
 
 Each fault has a directed test at the top's ports (`make check-directed`, cases in `tests/cases`), which fails on the RTL before d67359c and passes on it, and passes on the final netlists. The specification describes the lock rule, the aligner's drain and the frame map's use of TILE as built, and the specification and interface give the corrected reset, register, map and latency statements. No ECO of the routed release 1.1 layout was made, so the tree holds no ECO script or patch: both levels were laid out again from the RTL.
 
-The build is one `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads (run record "Release 1.2 build"). It took 3 hours 18 minutes and stopped in the own checks at flat timing. The commits after d67359c change no RTL, constraint or flow script. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 889b058 and 0d9e4a2, in 19 and 21 minutes on a machine also running sign-off, against an aim of 20.
+The build is one `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in a fresh clone with an empty build folder, on a machine of 15 cores and 47 GiB, every stage on eight threads (run record "Release 1.2 build"). It took 3 hours 18 minutes and stopped in the own checks at flat timing. The commits after d67359c change no RTL, constraint or flow script. CI (`.ci/run`) passed from a clean clone with an empty HOME at commits 889b058 and 0d9e4a2, in 19 minutes (beside a layout run) and 21 minutes (alone), against an aim of 20.
 
 **Both levels pass sign-off, and one own check misses.** The lane `frx_lane` gives SIGNOFF PASS in S38 (record) and the top `frx_top` in S39 (record), and `--release` gives SIGNOFF PASS at both levels on the same build (S40 with 29 checks passed, S41 with 30). The project's flat timing check misses setup at SS in mode func by 9.4 ps on three port paths from cap_ready to u_capture (below), and is listed in `tb/pending` under the project's own key `flat_setup_ss`. So release 1.2 is not signed off by the project's own checks. Every other own check passes, and `make handoff THREADS=4` rebuilt and read back every view of the build (`handoff: PASS`, 258 s).
 
