@@ -31,16 +31,8 @@ if [[ $netlist == 1 ]]; then
         [[ -r $file ]] || fail "cannot read $file"
     done
 
-    # cell models from the kit's liberty, clock gates from the bench model
-    libs=$(ls $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz \
-        $kit/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib) || fail "cannot find the liberty of $kit"
-    timeout "$timeout_s" yosys -q -l "$work/models.log" -p "$(for lib in $libs; do echo "read_liberty -ignore_miss_func $lib;"; done) \
-        write_verilog -noattr $work/cells.v" > /dev/null 2>&1 || fail "cell models not written, see $work/models.log"
-    for flavour in L R SL; do
-        for drive in 1 2 3 4 5 6 8 10; do
-            sed "s/ICGx1_ASAP7_75t_L/ICGx${drive}_ASAP7_75t_$flavour/" tb/models/ICGx1_ASAP7_75t_L.v
-        done
-    done > "$work/clock_gates.v"
+    CHECK_TIMEOUT=$timeout_s checks/cell_models.sh "$kit" "$work" > /dev/null 2>&1 ||
+        fail "cell models not written from $kit, see $work/models.log"
 
     # netlists from synthesis keep their hierarchy and share module names, so the lane's are renamed
     python3 - "$lane_netlist" "$top_netlist" "$work/frx_lane.v" <<'RENAME' || fail "cannot read the netlists"

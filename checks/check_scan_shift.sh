@@ -27,16 +27,10 @@ for level in frx_lane frx_top; do
     }
 done
 
-# cell models from the kit's liberty, clock gates from the bench model
-libs=$(ls $kit/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_2*.lib.gz \
-    $kit/lib/NLDM/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_SS_nldm_220123.lib)
-timeout "$timeout_s" yosys -q -l "$work/models.log" -p "$(for lib in $libs; do echo "read_liberty -ignore_miss_func $lib;"; done) \
-    write_verilog -noattr $work/cells.v"
-for flavour in L R SL; do
-    for drive in 1 2 3 4 5 6 8 10; do
-        sed "s/ICGx1_ASAP7_75t_L/ICGx${drive}_ASAP7_75t_$flavour/" tb/models/ICGx1_ASAP7_75t_L.v
-    done
-done > "$work/clock_gates.v"
+CHECK_TIMEOUT=$timeout_s checks/cell_models.sh "$kit" "$work" || {
+    echo "check_scan_shift: FAIL, cell models not written, see $work/models.log"
+    exit 1
+}
 
 # chain lengths from the stitch report, the top's first sixteen through the lanes
 for level in frx_lane frx_top; do
