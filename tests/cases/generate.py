@@ -116,39 +116,32 @@ def counts_lines(model):
     return lines
 
 
+def skew_line(skews):
+    return "SKEW %s" % ",".join(str(skew) for skew in skews)
+
+
 def settings_lines(model, words):
     lines = ["%s %08x" % (name, value) for name, value in SETTINGS.registers()]
     lines.append("CYCLES %d" % len(model.lane_cycles[0]))
     lines.append("ALIGNED_WORDS %d" % words)
     lines.append("FIRST_ALIGNED_SUPERBLOCK %d" % FIRST_ALIGNED)
     lines.append("LAST_COUNTED_SUPERBLOCK %d" % LAST_COUNTED)
-    lines.append("SKEW %s" % ",".join(str(skew) for skew in SKEW))
+    lines.append(skew_line(SKEW))
     return lines
 
 
-def write_case(folder):
+def build_stream_basic():
     lane_cycles, column_table, row_table, model, superblocks = build()
-    os.makedirs(folder, exist_ok=True)
     words = (LAST_COUNTED + 1 - FIRST_ALIGNED) * link.SB_PAYLOAD
-
-    for number, cycles in enumerate(lane_cycles):
-        stimulus.write_lane(os.path.join(folder, "lane%d.hex" % number), cycles)
-    stimulus.write_table(os.path.join(folder, "column.hex"), column_table)
-    stimulus.write_table(os.path.join(folder, "row.hex"), row_table)
-    stimulus.write_lines(os.path.join(folder, "expected_aligned.hex"),
-                         ["%016x" % aligned.word for aligned in model.words[:words]])
-
     counted_cycle = model.words[words - 1].cycle
     mismatch = [record for record, cycle in model.records_of(top.CAPTURE_MISMATCH) if cycle <= counted_cycle]
     packets = [record for record, cycle in model.records_of(top.CAPTURE_PACKETS) if cycle <= counted_cycle]
-    stimulus.write_lines(os.path.join(folder, "expected_mismatch.hex"), ["%016x" % record for record in mismatch])
-    stimulus.write_lines(os.path.join(folder, "expected_packets.hex"), ["%016x" % record for record in packets])
-    stimulus.write_lines(os.path.join(folder, "expected_frame_map.hex"),
-                         ["%016x" % word for word in model.frame_map_words()])
-    stimulus.write_lines(os.path.join(folder, "expected_counts.txt"), counts_lines(model))
-    stimulus.write_lines(os.path.join(folder, "settings.txt"), settings_lines(model, words))
-    with open(os.path.join(folder, "README.txt"), "w") as handle:
-        handle.write(README)
+    return {"lanes": lane_cycles, "settings": settings_lines(model, words), "counts": counts_lines(model),
+            "tables": (column_table, row_table),
+            "expected_aligned.hex": ["%016x" % aligned.word for aligned in model.words[:words]],
+            "expected_mismatch.hex": ["%016x" % record for record in mismatch],
+            "expected_packets.hex": ["%016x" % record for record in packets],
+            "expected_frame_map.hex": ["%016x" % word for word in model.frame_map_words()]}
 
 
 # case lock_phase
@@ -222,7 +215,7 @@ def build_lock_phase():
                 "ALIGNED_WORDS %d" % len(checked),
                 "FIRST_CHECKED_SUPERBLOCK %d" % LOCK_CHECKED[0],
                 "LAST_CHECKED_SUPERBLOCK %d" % LOCK_CHECKED[1],
-                "SKEW %s" % ",".join(str(skew) for skew in LOCK_SKEW)]
+                skew_line(LOCK_SKEW)]
     return {"lanes": lane_cycles, "settings": settings, "counts": lines,
             "expected_aligned.hex": ["%016x" % word for word in checked]}
 
@@ -269,7 +262,7 @@ def build_align_drain():
                 "ATTEMPTS %d" % (1 + steered),
                 "FIRST_OFFSET %d" % DRAIN_OFFSETS[0],
                 "FIRST_TARGET_SUPERBLOCK %d" % DRAIN_FIRST_TARGET,
-                "SKEW %s" % ",".join(str(skew) for skew in DRAIN_SKEW)]
+                skew_line(DRAIN_SKEW)]
     return {"lanes": lane_cycles, "settings": settings, "counts": lines}
 
 
@@ -321,22 +314,22 @@ def build_tile_write():
                  "PACKET_WORDS %d" % TILE_PACKET_WORDS,
                  "COLUMN_ENTRIES %d" % (2 * TILE_PACKET_WORDS // 4),
                  "ROW_ENTRIES %d" % (TILE_LINE // 4 + 1),
-                 "SKEW %s" % ",".join(str(skew) for skew in TILE_SKEW)]
+                 skew_line(TILE_SKEW)]
     counts = ["%s %d" % (name, model.counters[name]) for name in ("MISMATCH_PIXELS", "COMPARED_WORDS")]
     return {"lanes": lane_cycles, "settings": settings, "counts": counts, "tables": (column_table, row_table),
             "expected_mismatch.hex": ["%016x" % record for record in mismatch],
             "expected_frame_map.hex": ["%016x" % word for word in frame_map]}
 
 
-def write_directed(folder, case):
+def write_case(folder, case):
     os.makedirs(folder, exist_ok=True)
     for number, cycles in enumerate(case["lanes"]):
         stimulus.write_lane(os.path.join(folder, "lane%d.hex" % number), cycles)
     if "tables" in case:
         stimulus.write_table(os.path.join(folder, "column.hex"), case["tables"][0])
         stimulus.write_table(os.path.join(folder, "row.hex"), case["tables"][1])
-    for name in ("expected_aligned.hex", "expected_mismatch.hex", "expected_frame_map.hex"):
-        if name in case:
+    for name in case:
+        if name.startswith("expected_"):
             stimulus.write_lines(os.path.join(folder, name), case[name])
     stimulus.write_lines(os.path.join(folder, "expected_counts.txt"), case["counts"])
     stimulus.write_lines(os.path.join(folder, "settings.txt"), case["settings"])
@@ -345,10 +338,10 @@ def write_directed(folder, case):
 
 
 CASES = {
-    "stream_basic": write_case,
-    "lock_phase": lambda folder: write_directed(folder, build_lock_phase()),
-    "align_drain": lambda folder: write_directed(folder, build_align_drain()),
-    "tile_write": lambda folder: write_directed(folder, build_tile_write()),
+    "stream_basic": build_stream_basic,
+    "lock_phase": build_lock_phase,
+    "align_drain": build_align_drain,
+    "tile_write": build_tile_write,
 }
 
 
@@ -357,16 +350,16 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if a committed file differs")
     arguments = parser.parse_args()
     if not arguments.check:
-        for name, write in CASES.items():
-            write(os.path.join(HERE, name))
+        for name, build_case in CASES.items():
+            write_case(os.path.join(HERE, name), build_case())
         return 0
 
     status = 0
     with tempfile.TemporaryDirectory() as scratch:
-        for name, write in CASES.items():
+        for name, build_case in CASES.items():
             fresh = os.path.join(scratch, name)
             target = os.path.join(HERE, name)
-            write(fresh)
+            write_case(fresh, build_case())
             names = sorted(os.listdir(fresh))
             match, mismatch, errors = filecmp.cmpfiles(fresh, target, names, shallow=False)
             extra = sorted(set(os.listdir(target)) - set(names)) if os.path.isdir(target) else []
