@@ -24,6 +24,12 @@ module directed_top;
   localparam logic [15:0] EVENT_TOTAL0    = 16'h1010;
   localparam logic [15:0] NO_REGISTER     = 16'hFFFF;
 
+  // trigger events
+  localparam int EVENT_ALIGNED     = 5;
+  localparam int EVENT_ALIGN_LOST  = 6;
+  localparam int EVENT_LOCK_LOST0  = 9;
+  localparam int EVENT_MAP_OVERRUN = 15;
+
   // clocks and ports
 
   logic clk_char = 1'b0;
@@ -396,6 +402,17 @@ module directed_top;
 
   // triggers, one pulse counted per cycle high
 
+  function automatic logic [31:0] trig_field(int bit_index, int event_code);
+    return 32'(event_code) << (4 * bit_index);
+  endfunction
+
+  function automatic logic [31:0] lock_lost_fields(int first_bit);
+    logic [31:0] fields;
+    fields = 32'd0;
+    for (int lane = 0; lane < 4; lane++) fields |= trig_field(first_bit + lane, EVENT_LOCK_LOST0 + lane);
+    return fields;
+  endfunction
+
   int     trig_pulses [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
   longint trig_cycle [8];
 
@@ -486,7 +503,7 @@ module directed_top;
     cycle_limit = line_count + 40000;
 
     reset_design();
-    apb_write(TRIG_SELECT, 32'h0000_CBA9);
+    apb_write(TRIG_SELECT, lock_lost_fields(0));
     apb_write(CTRL, setting_hex("CTRL"));
     start_link();
 
@@ -644,7 +661,8 @@ module directed_top;
     cycle_limit = line_count + 12 * attempts + 20000;
 
     reset_design();
-    apb_write(TRIG_SELECT, 32'h00CB_A956);
+    apb_write(TRIG_SELECT, trig_field(LOST_BIT, EVENT_ALIGN_LOST) | trig_field(ALIGNED_BIT, EVENT_ALIGNED) |
+                           lock_lost_fields(LOCK_LOST_BIT));
     apb_write(CTRL, drain_ctrl);
     start_link();
     waiting_for = "the first alignment";
@@ -729,7 +747,7 @@ module directed_top;
       write_table(ROW_TABLE, row_table[entry], entry);
     apb_write(COMPARE_MASK, setting_hex("COMPARE_MASK"));
     apb_write(TILE, tile);
-    apb_write(TRIG_SELECT, 32'h0000_000F);
+    apb_write(TRIG_SELECT, trig_field(0, EVENT_MAP_OVERRUN));
     apb_write(COMMAND, 32'd1);
     wait_register(STATUS, 32'h20, 32'h00, "the frame map clear");
     read_counts();
@@ -806,10 +824,6 @@ module directed_top;
   // entry
 
   initial begin
-    for (int lane = 0; lane < 4; lane++) begin
-      phy_char[lane] = 18'd0;
-      phy_valid[lane] = 1'b0;
-    end
     waiting_for = "reset";
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
