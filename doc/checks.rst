@@ -45,7 +45,7 @@ The utilization band is five points either side of the plan. The lane starts at 
 Scan shift
 ==========
 
-``checks/check_scan_shift.sh`` writes the stitched netlists of both levels from their databases with ``checks/scan_netlist.tcl``, builds cell models from the kit's Liberty with Yosys ``read_liberty``, takes every ICG from the bench's clock-gate model and simulates in Icarus with ``scan_en`` high and both clocks at 10 ns. Each chain is fed 100 random bits after its length and must show them at ``scan_out`` after exactly as many edges as ``build/LEVEL/scan_chains.txt`` gives flops, inverted once per flop because SDFH has only QN. The output must still be unknown one edge earlier. The lane has chains 0 to 3. At the top, chains 0 to 15 run through the lane netlist in each instance and chains 16 to 20 through the top's own flops.
+``checks/check_scan_shift.sh`` writes the stitched netlists of both levels from their databases with ``checks/scan_netlist.tcl``, builds cell models from the kit's Liberty with Yosys ``read_liberty`` and takes every ICG from the bench's clock-gate model (both through ``checks/cell_models.sh``, which the directed netlist runs share), and simulates in Icarus with ``scan_en`` high and both clocks at 10 ns. Each chain is fed 100 random bits after its length and must show them at ``scan_out`` after exactly as many edges as ``build/LEVEL/scan_chains.txt`` gives flops, inverted once per flop because SDFH has only QN. The output must still be unknown one edge earlier. The lane has chains 0 to 3. At the top, chains 0 to 15 run through the lane netlist in each instance and chains 16 to 20 through the top's own flops.
 
 .. code-block:: sh
 
