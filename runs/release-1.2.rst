@@ -148,6 +148,15 @@ The SDC counts port budgets from the mean clock arrival at the registers, throug
 
 Lane boundary at SS: skew 16.1, 29.6, 10.4 and 8.8 ps (release 1.1: 18.0 to 31.9), lane pins' clock at FF 126.8, 130.8, 118.9 and 116.8 ps, SLVT 0 of 86,732 cells.
 
+Own checks after the build
+==========================
+
+Commits 49e9c6e to 83df275 change own checks only: one script writes the gate-level models of the scan shift and directed netlist checks (``checks/cell_models.sh``, whose models equal those written before byte for byte), the case generator writes every case through one writer (``--check`` gives the committed files byte for byte), and the directed bench builds its trigger selects from named event codes. On the build's files at 49e9c6e, ``make check-scan`` passed (4 and 21 chains) and the directed netlist run passed again::
+
+    check_directed: lock_phase PASS 1332s, align_drain PASS 1592s, tile_write PASS 2360s (netlists)
+
+At 83df275 the RTL runs passed and the pre-mend patch failed all three, as before.
+
 Not run
 =======
 
