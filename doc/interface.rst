@@ -182,7 +182,7 @@ Wherever two requests can meet on one address or resource, the outcome is as fol
 * Frame map during a clear. Reads during a commanded clear end with PSLVERR. Mismatches during the clear are not counted in the map. After the clear every tile reads zero.
 * Lane map open bin. A read of the open bin returns the stored value of that entry, which is zero after a clear, and never the live counters. A read in the cycle in which the bin closes returns either the old or the new entry.
 * Lane map during a clear. Reads end with PSLVERR while the lane shows map clearing. Events during the clear are not counted.
-* Table staging. Writes of words 0 to 2 of an entry go to a staging register shared by both tables. A write of word 3 writes the entry with the staged words and clears nothing, so a second write of word 3 writes the same staged words again. Reads return the stored entry and never the staging register. The staging register is not reset.
+* Table staging. Writes of words 0 to 2 of an entry go to a staging register shared by both tables. A write of word 3 writes the entry with the staged words and clears nothing, so a second write of word 3 writes the same staged words again. Reads return the stored entry and never the staging register. rst_char_n leaves the staging register undefined.
 * Table access while the generator runs. Any table read or write with ref_enable set ends with PSLVERR and changes nothing.
 * Accesses during reset. An access that needs clk_char and starts while rst_char_n is low, or during the reset clear sweep, ends with PSLVERR and changes nothing. The bridge status register answers at all times while preset_n is high.
 * A reset during a transfer. If rst_char_n falls while a transfer is in flight, the access ends with PSLVERR if the clk_char side had not answered it when its reset took effect (five clk_char edges after rst_char_n is first sampled low). An answer at least one pclk period earlier ends OKAY, and a later one can end either way. Either way a write may have taken effect, and the reset then clears it everywhere but in the pattern tables. If preset_n falls, the slave drops the access, and the clk_char side finishes or drops a write that it has already taken.

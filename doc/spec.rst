@@ -207,7 +207,7 @@ Frame map
 
 The frame map keeps 8-bit saturating counts of mismatched pixels for tiles of 16 << tile_w pixels by 1 << tile_h lines. Tile (tx, ty) is counted in word w = ty x map_pitch + tx / 8, at byte tx mod 8, and words at or past 1024 are not counted. The map takes tile_w, tile_h and map_pitch in the same cycle for each pixel word, so a TILE write while comparing places every pixel word by either the old or the new value. Word w is row w / 4 of bank w mod 4, one fakeram_256x64 for each bank.
 
-The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. Comparison stops in the cycle in which alignment is lost, so aligned words that have not reached the comparator are captured and parsed but not compared. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of ordinary line traffic, and register-bus reads wait at most a few cycles. A write-back that finds its bank's engine still busy is dropped with its counts, pulses the overrun event and sets the sticky overrun status. A write-back of another word of the same bank is dropped when it comes less than four cycles after the bank's engine took a write-back or after a re-entry merged into that engine. VIDEO packets of one or two pixel words that alternate between two words of one bank do this. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
+The map updates through one coalescing word register. It holds the index of the word that the comparator is in and the counts added since the word was entered. When the comparator leaves the word (a mismatch in another word, a re-aim event, or comparison stopping because ref_enable clears or alignment is lost), the word is written back by a read, a saturating add and a write on its bank. Comparison stops in the cycle in which alignment is lost, so aligned words that have not reached the comparator are captured and parsed but not compared. A register-bus read of a map word returns the stored counts plus, for the word in the coalescing register or in a write-back in progress, the counts not yet written. A read therefore includes every mismatch that reached the comparator before the read was taken. A word that is entered again before its write-back lands is merged in order, so no count is lost. Because a tile is at least 16 pixels wide, a bank sees at most one read and one write in 32 cycles of ordinary line traffic, and register-bus reads wait at most a few cycles. A write-back that finds its bank's engine still busy is dropped with its counts, pulses the overrun event and sets the sticky overrun status. A bank's engine takes a write-back in three cycles (read, add and write). A re-entry of its word that merges during an add or a write makes it add and write once more after that write. A write-back of another word of the bank that comes while the engine is busy is dropped. VIDEO packets of one or two pixel words that alternate between two words of one bank do this. A clear, by reset or by command, writes zero to all four banks in 256 cycles and drops the counts in the coalescing register.
 
 Capture and trigger
 -------------------
