@@ -406,10 +406,13 @@ for {set round 0} {$round < 16} {incr round} {
 }
 
 # A port register far ahead of the mean gets a delay buffer on its own
-# clock pin. A late one can only be reported.
+# clock pin. A late one can only be reported. The mean is the flat
+# design's, with the lanes' registers, since flat timing counts the port
+# budgets from it.
+source flow/frx_top/ports.tcl
 set port_tolerance_ps 15.0
 for {set round 0} {$round < 4} {incr round} {
-    set mean [mean_arrival $char_registers]
+    set mean [expr {[mean_arrival $char_registers] + [dict get [flat_reference_gaps] [lindex $repair_corners 0]]}]
     set early {}
     set late 0
     set spread 0.0
@@ -422,7 +425,7 @@ for {set round 0} {$round < 4} {incr round} {
             incr late
         }
     }
-    puts [format "cts: port round %d, clk_char registers at %.1f ps, %d port registers at most %.1f ps from it, %d early, %d late" \
+    puts [format "cts: port round %d, flat clk_char reference at %.1f ps, %d port registers at most %.1f ps from it, %d early, %d late" \
         $round $mean [llength $port_registers] $spread [llength $early] $late]
     if {![llength $early]} break
     set index 0

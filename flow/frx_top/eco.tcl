@@ -10,3 +10,10 @@ set eco_setup_options {-skip_buffering -skip_buffer_removal}
 # allowed.
 set eco_split_slew_ps 256
 set eco_max_rounds 4
+
+# Port paths are repaired against the flat design's reference as well,
+# measured on the extracted layout, since the gap between the two means
+# grew from 10.2 ps at the tree's estimate to 20.5 ps on the routed T34.
+source flow/frx_top/ports.tcl
+stage_parasitics routed $repair_corners
+read_sdc_against_flat_reference func
