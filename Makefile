@@ -63,10 +63,10 @@ $$(eval $$(call stage,$(1),global,flow/global.tcl flow/checks.tcl $$($(1)_SDC),p
 $$(eval $$(call stage,$(1),stitch,flow/stitch.tcl,global.odb synchronizers.txt))
 $$(eval $$(call stage,$(1),repair,flow/repair.tcl flow/checks.tcl $$($(1)_SDC),stitch.odb))
 $$(eval $$(call stage,$(1),placed,flow/detail.tcl $$($(1)_SDC),repair.odb))
-$$(eval $$(call stage,$(1),cts,flow/cts.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/cts.tcl flow/$(1)/balance.tcl),placed.odb))
+$$(eval $$(call stage,$(1),cts,flow/cts.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/cts.tcl flow/$(1)/ports.tcl),placed.odb))
 $$(eval $$(call stage,$(1),grouted,flow/groute.tcl $$($(1)_SDC),cts.odb))
 $$(eval $$(call stage,$(1),routed,flow/route.tcl flow/routing.tcl,grouted.odb))
-$$(eval $$(call stage,$(1),eco,flow/eco.tcl flow/routing.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/eco.tcl flow/$(1)/balance.tcl),routed.odb))
+$$(eval $$(call stage,$(1),eco,flow/eco.tcl flow/routing.tcl $$($(1)_SDC) $$(wildcard flow/$(1)/eco.tcl flow/$(1)/ports.tcl),routed.odb))
 $$(eval $$(call stage,$(1),final,flow/finish.tcl flow/checks.tcl flow/swaps.tcl,eco.odb))
 
 $$($(1)_OUT)/final.v $$($(1)_OUT)/final.def: $$($(1)_OUT)/final.odb

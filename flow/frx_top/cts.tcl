@@ -212,7 +212,55 @@ if {![regexp {^clk_char (\d+) registers mean ([0-9.]+) min ([0-9.]+) max ([0-9.]
 }
 puts [format "cts: lane clock latency %.1f to %.1f ps over %d registers, balanced at the mean %.1f ps" $shortest $longest $count $insertion]
 
-source flow/frx_top/balance.tcl
+# top registers that face each lane
+proc clock_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# clock pins of the registers that drive or capture a net through buffers
+# and inverters only, forward from an input port or a lane output and back
+# from the rest
+proc register_clock_pins {net forward} {
+    set wanted [expr {$forward ? {D} : {QN Q}}]
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach other [get_pins -of_objects $net] {
+            set cell [get_cells -of_objects $other]
+            set master [get_property $cell ref_name]
+            set name [get_property $other lib_pin_name]
+            if {[regexp {^(SDF|DFF)} $master] && $name in $wanted} {
+                lappend found [get_pins [get_full_name $cell]/CLK]
+            } elseif {[regexp {^(BUF|INV|HB)} $master] && $name eq ($forward ? "A" : "Y")} {
+                lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/[expr {$forward ? "Y" : "A"}]]]
+            }
+        }
+    }
+    return $found
+}
+
+proc facing_clock_pins {inst} {
+    set registers {}
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq "clk_char" || [string match scan_* $name]} continue
+        lappend registers {*}[register_clock_pins [get_nets -of_objects $pin] [expr {[get_property $pin direction] eq "output"}]]
+    }
+    return [lsort -unique $registers]
+}
 
 # port registers
 # Sign-off holds every clk_char register on a path from or to a port,
@@ -321,6 +369,20 @@ for {set round 0} {$round < 12} {incr round} {
 
 set roots [get_pins [lmap name $top_roots {string cat $name /A}]]
 
+# insert_buffer appends a number to the names it is given, so the new
+# buffer is never looked up by name, and a net whose every load moves is
+# split after its driver instead
+proc delay_pins {pins name} {
+    global delay_buffer
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == [llength $pins]} {
+        insert_buffer -buffer_cell $delay_buffer -net $net -buffer_name ${name}_delay -net_name $name
+    } else {
+        insert_buffer -buffer_cell $delay_buffer -load_pins $pins -buffer_name ${name}_delay -net_name $name
+    }
+}
+
 for {set round 0} {$round < 16} {incr round} {
     set lane_mean 0.0
     foreach inst $lanes {
@@ -347,6 +409,7 @@ for {set round 0} {$round < 16} {incr round} {
 # clock pin. A late one can only be reported. The mean is the flat
 # design's, with the lanes' registers, since flat timing counts the port
 # budgets from it.
+source flow/frx_top/ports.tcl
 set port_tolerance_ps 15.0
 for {set round 0} {$round < 4} {incr round} {
     set mean [expr {[mean_arrival $char_registers] + [dict get [flat_reference_gaps] [lindex $repair_corners 0]]}]
