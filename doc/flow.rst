@@ -61,7 +61,7 @@ cell without layout     gds         a kit copy without the standard cells' GDS (
 
 The eco stage extracts the routed layout and times it at SS and FF. It repairs the layout when setup slack is under 5 ps, hold slack at FF under 15 ps, a register clock pin's slew over 60 ps at SS (the slew the tree is built to, which reads about a sixth lower at TT, where sign-off judges it) or any pin over its Liberty slew limit. Clock slew is judged at register clock pins, as sign-off judges it. The clock pins of clock gates and SRAMs are reported on their own lines and not repaired. Setup and then hold are repaired on the extracted parasitics first. A slow register leaf whose driver is a buffer that drives only registers then has that buffer moved to the centre of its registers, which puts the long wire on the net above it, whose driver has few loads, and keeps the registers' depth in the tree. A buffer that also drives other buffers or gates is never moved, and the slow registers get a new buffer beside them instead, as does a leaf driven by a clock gate. A leaf buffer that an earlier round already moved and that is still slow is sized up to the next buffer of ``clock_buffers`` instead, since a second move gains nothing (clkbuf_leaf_84 of the top read 61 to 62 ps at its registers' centre and 51 ps as a BUFx12). A data net with a pin over its limit gets a buffer halfway from its driver to the far half of its loads, which move onto the new buffer. A level may set ``eco_split_slew_ps``, and every round that runs then splits each net with a pin over that slew as well, while the decision to run another round still rests on the limits themselves. The design-wide limit that this sets also reaches the lanes' input pins, whose views carry none. The clock tree stage is built so that none of these clock changes is needed, and the stage's log gives the count of each. The slew repairs come after the timing repairs, because once insert_buffer has changed a net the repairs fall back to wire-load models (OpenROAD warns EST-0027), and on the routed top hold repair then inserted 1,516 buffers where 28 served. Only the new, resized and moved cells are legalized, with every other cell locked, and the design is routed again in detail from the kept global routes. The hold margin covers the few picoseconds by which hold inside a block reads worse in flat timing, where the top's tree drives the block's clock pin, than in the block's own run. The layout is extracted and measured again after every round, and a further round follows while a slack is negative or a slew is over, at most three in all unless the level sets ``eco_max_rounds``. repair_design is not used, since under wire-load models it left the top's two slow data nets of run T9 as they were. A layout within every margin is saved unchanged.
 
-A level may add its own settings to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file leaves the buffering and buffer-removal moves out of the setup repair (``repair_timing -skip_buffering -skip_buffer_removal``). With them the resizer stopped the first repair of T27 with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. Single-move runs on T27's routed database showed that the buffer-removal move builds that tree, while sizing, pin swaps and cloning run. Sizing alone took T27 from -12.1 to +5.4 ps at SS, so the top's setup repair needs no new buffers. Hold repair is unchanged. The top splits every net over 256 ps (80% of the 320 ps limit) and allows four rounds, because in T30 the hold buffers and full reroutes of the later rounds took u_frame_map/net1790 from 286.7 to 332.7 ps and net1848 from 256.3 to 329.8 ps, so that a split above the limit alone always came one round late. With it, T32's eco stage ended after two rounds with no pin over its limit (run record "Release 1.1 build", section Eco stage with a split margin).
+A level may add its own settings to the stage in ``flow/LEVEL/eco.tcl``, which the stage sources after reading the routed database. The compact top's file leaves the buffering and buffer-removal moves out of the setup repair (``repair_timing -skip_buffering -skip_buffer_removal``). With them the resizer stopped the first repair of T27 with ``[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_frame_map/g_bank\[1\].index\[5\]$_DFFE_PP_/QN' and net 'u_frame_map/_00241_' ... found route to 1 pins, expected 4``, and the tool exited. It stopped in the same way with the extracted parasitics read again over placement estimates, with every net routed globally again before the round, and with that net and its five cells held dont_touch. Single-move runs on T27's routed database showed that the buffer-removal move builds that tree, while sizing, pin swaps and cloning run. Sizing alone took T27 from -12.1 to +5.4 ps at SS, so the top's setup repair needs no new buffers. Hold repair is unchanged. The top splits every net over 256 ps (80% of the 320 ps limit) and allows four rounds, because in T30 the hold buffers and full reroutes of the later rounds took u_frame_map/net1790 from 286.7 to 332.7 ps and net1848 from 256.3 to 329.8 ps, so that a split above the limit alone always came one round late. With it, T32's eco stage ended after two rounds with no pin over its limit (run record "Release 1.1 build", section Eco stage with a split margin). The top's file also reads the SDC again once the routed layout is extracted, with every clk_char port budget counted from the stricter of two references, the top's own mean clock arrival and the flat design's (clock tree step 6). An input's longest delay and an output's shortest count from the later one, and an input's shortest delay and an output's longest from the earlier one, with the gap at SS for setup and at FF for hold. Sign-off of the top reads only the first reference and flat timing only the second. On T35 the flat mean stood 20.8 ps after the top's at SS and 17.5 ps at FF, twice the gap at the clock tree stage, because the placement estimates put the top's register tree about 10% slower than it routes and the lanes' branch nearly as it routes. The stage met both references after two rounds (+7.5 ps at SS against the flat one, run record "Release 1.3 build").
 
 Every round routes the whole layout again, because the installed router cannot keep the wires of the nets that a round did not touch. ``detailed_route`` has no option that limits it to some nets or to a region (``-droute_end_iter`` only caps its iterations), and probes on the lane's routed database showed the following.
 
@@ -222,7 +222,9 @@ The top builds its tree with ``flow/frx_top/cts.tcl`` in these steps.
 3. Every leaf buffer that drives only register clock pins and stands more than 10 um from the centre of its registers is moved to that centre. The tree builder leaves a leaf buffer at its branch point, which on the small gated trees of the frame map and the rebuild stage lay up to 65 um from the registers, and the router reaches them on M2 and M3.
 4. The roots move to the centre of the strip, and the four lanes hang on a BUFx12 of their own off the port's net. Below it every lane's branch has the same three BUFx12 cells and about the same wire (one halfway to its pair of lanes, one midway between the pair's clock pins, one at its own pin, at most about 78 um apart), so that the lanes arrive together at every corner. Lanes that still arrive more than 10 ps before the latest get BUFx2 cells on their clock pins. With one buffer for all four lanes, as in T16, repair_clock_nets gave the outer lanes wire buffers and the balance gave the inner ones BUFx2 cells. At the clock tree stage of T16 the lanes' pins then spread over 7.0 ps at SS but 19.7 ps at FF, while the branches built alike spread over 2.0 ps at SS and 1.7 ps at FF.
 5. The top's roots are delayed as a whole by BUFx2 cells until the mean arrival at the top registers that face the lanes is within 10 ps of the lanes' pins plus the lane's mean register clock latency at SS. The lane's views stage writes that mean, with the shortest and longest latency and the register count, in ``frx_lane_CORNER_clock.txt`` beside each Liberty view (late arrivals with the view's constraints, 209.9 ps at SS for R15's 2,557 registers). The Liberty view gives only the shortest and longest clock tree path. Balanced against the longest path (release 1.0 before T13), the facing registers stood 22 to 46 ps later than the lanes' registers in flat timing, and balanced against the middle of the two (188.7 ps on R15), they stood 34.7 to 48.2 ps earlier on T27.
-6. The clk_char registers on port paths are balanced for sign-off's port skew, which holds each of them within 45 ps of the mean arrival over all the clock's registers. They are found by tracing every port's net through any logic to the registers that its paths start or end at (147 in T16: the capture registers behind cap_data, cap_valid and cap_ready, trig_out, the reset synchronizer's first stage and the ends of the top's scan chains), with scan_en left out because it is constant in each mode. A port register more than 15 ps ahead of the mean of all clk_char registers gets a BUFx2 on its own clock pin, and the late ones are counted in the log. Up to T14 the stage balanced only the 77 registers reached through buffers against their own mean, while sign-off's mean over all 4,923 registers lay 15 to 20 ps earlier.
+6. The clk_char registers on port paths are balanced for sign-off's port skew, which holds each of them within 45 ps of the mean arrival over all the clock's registers. They are found by tracing every port's net through any logic to the registers that its paths start or end at (147 in T16: the capture registers behind cap_data, cap_valid and cap_ready, trig_out, the reset synchronizer's first stage and the ends of the top's scan chains), with scan_en left out because it is constant in each mode. A port register more than 15 ps ahead of the flat design's mean gets a BUFx2 on its own clock pin, and the late ones are counted in the log. Up to T14 the stage balanced only the 77 registers reached through buffers against their own mean, while sign-off's mean over all 4,923 registers lay 15 to 20 ps earlier.
+
+The flat design's mean is the one that flat timing counts the port budgets from, because there the SDC's mean covers the lanes' registers as well as the top's. ``flow/frx_top/ports.tcl`` forms it from the top's own clk_char registers, as the SDC measures them, and each lane's 2,558 registers at its clock pin's arrival plus the lane's mean latency from ``frx_lane_CORNER_clock.txt``. Arrivals are midway between early and late, and the view's late latency is scaled to midway by the derate that the lane's pin reads. At the clock tree stage of T35 it lies 10.2 ps after the top's own mean at SS (421.8 against 411.6 ps) and 12.2 ps at FF.
 
 The registers that face a lane are found by following the lane pin's net through buffers and inverters only to the registers that drive or capture it.
 

@@ -284,16 +284,16 @@ Figure                   frx_lane          frx_top            Design   Source
 =======================  ================  =================  =======  ================================================
 first plan, cells        24,000            16,000             112,000  trial placement record
 planned size, cells      24,000            32,000                      sign-off limits (``cells``)
-synthesized cells        12,040            22,495             70,655   S38, S39 (``synth_cells``)
-logic cells              11,288            20,655             65,807   S38, S39 (``logic_cells``, ``all_levels_cells``)
-placed and routed cells  15,138            26,184             86,736   S38, S39 (``placed_cells``)
-synthesis stage count    12,202            22,619             71,427   ``synth_cells.txt`` of the R18 and T34 netlists
-die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S38, S39
-die area (um2)           8,276.31          67,414.54                   S38, S39 (``die_area_um2``)
+synthesized cells        12,040            22,495             70,655   S42, S43 (``synth_cells``)
+logic cells              11,288            20,655             65,807   S42, S43 (``logic_cells``, ``all_levels_cells``)
+placed and routed cells  15,138            26,197             86,749   S42, S43 (``placed_cells``)
+synthesis stage count    12,202            22,619             71,427   ``synth_cells.txt`` of the R18 and T35 netlists
+die (um)                 139.968 x 59.130  579.312 x 116.370           floorplan stage, S42, S43
+die area (um2)           8,276.31          67,414.54                   S42, S43 (``die_area_um2``)
 die area goal (um2)      8,290             67,500                      sign-off limits, the top's own goal
 =======================  ================  =================  =======  ================================================
 
-S38 is the lane's sign-off on layout R18 and S39 the top's on layout T34, both of release 1.2. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S38 and S39 checked their levels against these planned sizes and area goals, and both levels meet them.
+S42 is the lane's sign-off on layout R18 and S43 the top's on layout T35, both of release 1.3. The design column counts the lane four times. Logic cells leave out buffers and ties, and placed cells leave out taps, decap and filler cells and the macros. The synthesis stage counts every instance of the flattened netlist, macros and the top's four lane instances included, and comes out 162 cells above sign-off's count in the lane and 124 above it in the top, a difference that was not traced. Sign-off's size check fails when the logic cells exceed one and a half times the planned size, so the lane may hold up to 36,000 and the top up to 48,000. The top's area goal of 67,500 um2 is its own, for the compact outline, and is tighter than the 76,650 um2 of the locked limits. S42 and S43 checked their levels against these planned sizes and area goals, and both levels meet them.
 
 Release 1.1 keeps the lane's area and its 52% start and makes the lane taller and narrower, so that the top's 5:1 outline shrinks. The lane die is set on the placement grid of 0.054 um sites and 0.270 um rows. At 219 rows (59.130 um) the top's outline closes only for lanes of 2,590 to 2,596 sites, and 2,592 sites are used. At 220 rows (59.400 um) the area goal allows at most 2,584 sites, too few for the top. The core margin of 1.08 um (20 sites, 4 rows) stays as it was.
 
