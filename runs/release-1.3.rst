@@ -14,7 +14,7 @@ The SDC counts every port budget from the mean clock arrival at the registers (`
 
     check_flat_timing func SS: FAIL setup slack -9.4 ps
 
-The clock tree stage balanced the port registers, and the eco stage repaired the port paths, against the top's own mean. The gap between the two means also grows after the tree is built. The tree stage balances the lanes against the top registers that face them on placement estimates. Those put the top's register tree 46 ps slower than it routes at u_capture/cap_data[18] (the port's net 12.6 ps, the root delay cells 7.9 ps and most BUFx12 stages 2 to 5 ps each), and the lanes' clock pins only 24 ps slower, because the lanes' branch is four BUFx12 stages on long wires whose delay the estimate gets nearly right. The same clock paths of T35, read at SS with the late derate, at the clock tree stage and after the eco stage's first round (whose clock nets are those of the routed stage):
+The clock tree stage balanced the port registers, and the eco stage repaired the port paths, against the top's own mean. The gap between the two means also grows after the tree is built. The tree stage balances the lanes against the top registers that face them on placement estimates. Those put the top's register tree 46 ps slower than it routes at u_capture/cap_data[18], most of it in the port's own net (about 12 ps), the root delay cells (about 8 ps) and 2 to 5 ps in most BUFx12 stages, and the lanes' clock pins only 24 ps slower, because the lanes' branch is four BUFx12 stages on long wires whose delay the estimate gets nearly right. The same points of T35, read at SS with the late derate, at the clock tree stage and on the routed layout (the two clock pins after the eco stage's first round, which changed no clock cell):
 
 =============================================  ================  ========
 Point                                          Tree estimate     Routed
