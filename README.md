@@ -50,7 +50,7 @@ Open:
 - The final stage's SLVT swap mends what the eco stage's last round leaves untimed, against the top's own reference only. T35 needed no swap.
 - The aligner's drain of six cycles is written as a number in the RTL and not derived from the lane pipes' depth.
 - Lane mutant 5 (a bit of `miss_count + 2'd1` inverted in frx_lane_input.v) counts as surviving in S42, since its equivalence proof reached sign-off's 20 s CPU limit. S38 proved the same mutant of the same RTL equivalent in 15.3 s. No test can catch an equivalent mutant, so none was added.
-- `make repeat` ran on T35's clock tree stage only (byte for byte). The eco stage and R18's stages were not run again.
+- `make repeat` ran on T35's clock tree and eco stages, which this release changed, and both wrote the build's databases byte for byte. The top's other stages and R18's were not run again in this release.
 
 ## Release 1.2
 
