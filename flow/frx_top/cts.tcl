@@ -204,13 +204,9 @@ repair_clock_pins cts $gate_slew_target_ps {gate SRAM}
 # shortest and longest clock tree paths (188.7 ps on R15) lies 21 ps ahead
 # of that mean (209.9 ps), and the facing registers balanced to it ended
 # 47 to 48 ps ahead of the lanes' registers in flat timing on T27.
-set handle [open [block_views frx_lane]/frx_lane_SS_clock.txt]
-set latency [read $handle]
-close $handle
-if {![regexp {^clk_char (\d+) registers mean ([0-9.]+) min ([0-9.]+) max ([0-9.]+) ps} $latency -> count insertion shortest longest]} {
-    error "cts: cannot read the lane's clock latency from '[string trim $latency]'"
-}
-puts [format "cts: lane clock latency %.1f to %.1f ps over %d registers, balanced at the mean %.1f ps" $shortest $longest $count $insertion]
+source flow/frx_top/ports.tcl
+lassign [lane_view_latency SS] count insertion
+puts [format "cts: lane registers balanced at their mean clock latency of %.1f ps over %d registers" $insertion $count]
 
 # top registers that face each lane
 proc clock_arrival {pin} {
@@ -409,7 +405,6 @@ for {set round 0} {$round < 16} {incr round} {
 # clock pin. A late one can only be reported. The mean is the flat
 # design's, with the lanes' registers, since flat timing counts the port
 # budgets from it.
-source flow/frx_top/ports.tcl
 set port_tolerance_ps 15.0
 for {set round 0} {$round < 4} {incr round} {
     set mean [expr {[mean_arrival $char_registers] + [dict get [flat_reference_gaps] [lindex $repair_corners 0]]}]
