@@ -91,3 +91,5 @@ The own checks ran on the same build: ``make check-layout`` (floorplan PASS at b
 ``make handoff THREADS=4`` rebuilt and read back every view (``handoff: PASS``, 303 s).
 
 The lane's mutant figure is 90% in S42 and S44 against 93% in S38 on the same RTL and draw. Mutant 5 (bit 1 of ``miss_count + 2'd1`` inverted in ``frx_lane_input.v``) was proved equivalent in S38 in 15.3 s, and in S42 its proof reached sign-off's CPU limit of 20 s on a machine that was running the top's eco stage beside it, so it counts as surviving. ``make repeat LEVEL=frx_top STAGE=cts`` and ``STAGE=eco`` wrote T35's clock tree and eco databases again byte for byte (2 and 92 minutes on eight threads, the second beside CI). CI (``.ci/run`` from a fresh clone with an empty HOME) passed at commit a132a9c in 24 minutes, beside the eco repeat, against an aim of 20.
+
+Commit 3fd61c5 lets the clock tree stage read the lane's mean latency through ``lane_view_latency`` of ``flow/frx_top/ports.tcl`` in place of a second parser of the same file. ``make top THREADS=8`` then ran the clock tree stage alone, which wrote T35's ``cts.odb`` byte for byte, so every later stage kept its hash.

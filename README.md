@@ -10,35 +10,40 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 Release 1.3 is the design of commit d67359c laid out at both levels and signed off at every target of the specification: the lane `frx_lane` as layout R18 and the top `frx_top` as layout T35. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
 
-The build is the release 1.2 build folder brought to commit e52061d with `make top THREADS=8`, which ran the top's stages from the clock tree on, whose scripts had changed, and reused every other stage, whose inputs hash the same. `make signoff` rebuilds every level from a clean checkout, and was not run from an empty folder at this commit. The lane's layout R18 and the top's stages up to placement are those of `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in an empty folder (run record "Release 1.2 build"). The RTL, constraints and flow scripts of every later commit equal e52061d's (commit cc6ab61 changed the top's eco stage for the trial T36, and 5c5fdba took the change out again).
+The build is the release 1.2 build folder brought to commit e52061d with `make top THREADS=8`, which ran the top's stages from the clock tree on, whose scripts had changed, and reused every other stage, whose inputs hash the same. `make signoff` rebuilds every level from a clean checkout, and was not run from an empty folder at this commit. The lane's layout R18 and the top's stages up to placement are those of `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in an empty folder (run record "Release 1.2 build"). The RTL and constraints of every later commit equal e52061d's. Commit cc6ab61 changed the top's eco stage for the trial T36 and 5c5fdba took the change out again, and a later commit lets the top's clock tree stage read the lane's latency through the parser of `flow/frx_top/ports.tcl`, after which the stage wrote T35's database again byte for byte.
 
 **Both levels are signed off.** The lane gives SIGNOFF PASS in S42 (record, 28 checks passed) and the top in S43 (record, 29 passed). `--release` gives SIGNOFF PASS at both levels on the same build (S44 with 29 checks passed, S45 with 30). Every own check passes on this build: floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists. `make handoff THREADS=4` rebuilt and read back every view of the build (`handoff: PASS`, 303 s).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S42, S43 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S42, S43 |
-| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check on T35 and R18 |
-| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S42, S43 |
-| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check on T35 and R18 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S42, S43 |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S42, S43 |
-| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL and on R18 and T35 |
-| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S42, S43 |
-| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S42 |
-| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S43 |
-| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S42 of R18 |
-| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check on T35 |
-| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check on T35 and R18 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S42, S43 |
-| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S42, S43 |
-| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R18 and T35 |
-| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S42, S43 |
-| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S42, S43 |
-| mutants, all and control | 85% and 70% | lane 90% and 95%; top 90% and 95% | S42, S43 |
-| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S42, S43 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S42 (d67359c), S43 (e52061d) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S42 (d67359c), S43 (e52061d) |
+| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check on T35 (e52061d) and R18 (d67359c) |
+| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S42 (d67359c), S43 (e52061d) |
+| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check on T35 (e52061d) and R18 (d67359c) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S42 (d67359c), S43 (e52061d) |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S42 (d67359c), S43 (e52061d) |
+| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL (ece1681, CI at a132a9c) and on R18 and T35 |
+| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S42 (d67359c), S43 (e52061d) |
+| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S42 (d67359c) |
+| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S43 (e52061d) |
+| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S42 of R18 (d67359c) |
+| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check on T35 (e52061d) |
+| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check on T35 (e52061d) and R18 (d67359c) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S42 (d67359c), S43 (e52061d) |
+| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S42 (d67359c), S43 (e52061d) |
+| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R18 (d67359c) and T35 (e52061d) |
+| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S42 (d67359c), S43 (e52061d) |
+| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S42 (d67359c), S43 (e52061d) |
+| mutants, all and control | 85% and 70% | lane 90% and 95%; top 90% and 95% | S42 (d67359c), S43 (e52061d) |
+| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S42 (d67359c), S43 (e52061d) |
 
 Run names refer to the run table "Runs" and the run record "Release 1.3 build", both in `runs/`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
+
+Closed in release 1.3:
+
+- Flat timing across both levels meets setup at SS and hold at FF in both modes (SS func +7.8 ps on T35, -9.4 ps on release 1.2's T34), and `tb/pending` holds no row.
+- The specification gives the frame map's write-back drop as the RTL does (a bank's engine busy for three cycles, and once more for each merge during an add or a write), and the interface gives the table staging register as undefined after rst_char_n.
 
 Open:
 
