@@ -8,11 +8,11 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 ## Release 1.3
 
-Release 1.3 is the design of commit d67359c laid out at both levels and signed off at every target of the specification: the lane `frx_lane` as layout R18 and the top `frx_top` as layout T35. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
+Release 1.3 is the design of commit d67359c laid out at both levels: the lane `frx_lane` as layout R18 and the top `frx_top` as layout T35. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
 
 The build is the release 1.2 build folder brought to commit e52061d with `make top THREADS=8`, which ran the top's stages from the clock tree on, whose scripts had changed, and reused every other stage, whose inputs hash the same. `make signoff` rebuilds every level from a clean checkout, and was not run from an empty folder at this commit. The lane's layout R18 and the top's stages up to placement are those of `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in an empty folder (run record "Release 1.2 build"). The RTL and constraints of every later commit equal e52061d's. Commit cc6ab61 changed the top's eco stage for the trial T36 and 5c5fdba took the change out again, and a later commit lets the top's clock tree stage read the lane's latency through the parser of `flow/frx_top/ports.tcl`, after which the stage wrote T35's database again byte for byte.
 
-**Both levels are signed off.** The lane gives SIGNOFF PASS in S42 (record, 28 checks passed) and the top in S43 (record, 29 passed). `--release` gives SIGNOFF PASS at both levels on the same build (S44 with 29 checks passed, S45 with 30). Every own check passes on this build: floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists. `make handoff THREADS=4` rebuilt and read back every view of the build (`handoff: PASS`, 303 s).
+**Release 1.3 is not signed off.** The specification signs a release off on one `make signoff` from a clean checkout with an empty build folder at the release commit, and no such run has passed at this commit. The figures below come from the assembled build described above, on which the lane gives SIGNOFF PASS in S42 (record, 28 checks passed) and the top in S43 (record, 29 passed), `--release` gives SIGNOFF PASS at both levels (S44 with 29 checks passed, S45 with 30), every own check passes (floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists), and `make handoff THREADS=4` rebuilt and read back every view (`handoff: PASS`, 303 s).
 
 | Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
