@@ -91,7 +91,7 @@ tile_write   TILE written while VIDEO packets are compared, every count in word 
    checks/check_directed.sh [PATCH]
    NETLIST=1 checks/check_directed.sh
 
-``make check-directed`` runs the RTL in CI, and ``make check-directed-netlist`` runs ``build/frx_lane/final.v`` and ``build/frx_top/final.v`` in ``make signoff``. The RTL runs take about two minutes side by side. On the final netlists of R18 and T34 they took 23, 27 and 39 minutes, beside other runs.
+``make check-directed`` runs the RTL in CI, and ``make check-directed-netlist`` runs ``build/frx_lane/final.v`` and ``build/frx_top/final.v`` in ``make signoff``. The RTL runs take about two minutes side by side. On the final netlists of R19 and T37 in ``make signoff`` at commit 247df6a they took 14, 16 and 21 minutes side by side.
 
 Post-layout timing
 ==================

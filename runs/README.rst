@@ -106,9 +106,15 @@ S42  frx_lane  sign-off PASS    +30.8 ps   0          +11.5       0         0   
 S43  frx_top   sign-off PASS    +21.9 ps   0          +11.8       0         0           3,972 + 38,723  e52061d   release-1.3
 S44  frx_lane  release PASS     +30.8 ps   0          +11.5       0         0           2,262 + 2,127   5c5fdba   release-1.3
 S45  frx_top   release PASS     +21.9 ps   0          +11.8       0         0           3,972 + 38,723  5c5fdba   release-1.3
+R19  frx_lane  eco, GDS, views  +30.8 ps   0          +11.5       0         0           2,262 + 2,127   247df6a   release-1.3
+T37  frx_top   eco, GDS         +21.9 ps   0          +11.8       0         0           3,972 + 38,723  247df6a   release-1.3
+S46  frx_lane  sign-off PASS    +30.8 ps   0          +11.5       0         0           2,262 + 2,127   247df6a   release-1.3
+S47  frx_top   sign-off PASS    +21.9 ps   0          +11.8       0         0           3,972 + 38,723  247df6a   release-1.3
+S48  frx_lane  release PASS     +30.8 ps   0          +11.5       0         0           2,262 + 2,127   247df6a   release-1.3
+S49  frx_top   release PASS     +21.9 ps   0          +11.8       0         0           3,972 + 38,723  247df6a   release-1.3
 ===  ========  ===============  =========  =========  ==========  ========  ==========  ==============  ========  ===============
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S42 for the lane and S43 for the top, the sign-off of release 1.3, against which later runs are compared. It held S38's and S39's in release 1.2 (S42's equal S38's, on the same lane layout), S33's and S34's in release 1.1, which equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` and holds the figures of S46 for the lane and S47 for the top, the sign-off of release 1.3 from an empty folder, against which later runs are compared. S46's and S47's equal S42's and S43's, on the same layouts. It held S38's and S39's in release 1.2 (S42's equal S38's, on the same lane layout), S33's and S34's in release 1.1, which equal those of S27 (lane) and S31 (top). It held S14's and S16's figures in release 1.0. S16's one failure is the pending row that T14's port skew had left in ``signoff/pending``, which sign-off asks to remove once nothing fails under it. T30's row gives its final layout after the final stage's SLVT swaps, and S29 judged the same layout before them. R17 and T33 are the release build from an empty folder and equal R16 and T32 in every database, and R19 and T37 equal R18 and T35 in the same way.
 
 Runs that were stopped (stop) give the figures of the last stage that they finished: the clock tree for T17 to T24, the global route's repair for T25, and the eco stage's first round, in the flow's own timing, for T28, T29 and T31. T36 gives T35's routed layout with its added root delay cell, before the first round, timed against both port references, as T35's eco stage times its routed layout (+1.0 ps at SS without that cell). The top trials T17 to T24 rest on the compact lane's abstract with R12's Liberty views, so their figures are estimates.
 

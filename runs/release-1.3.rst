@@ -2,7 +2,7 @@
 Release 1.3 build
 =================
 
-Release 1.3 lays the top out again from its clock tree stage so that its port paths meet their budgets in flat timing as well as at sign-off. The RTL, the constraints, the lane and every stage of the top up to placement are those of release 1.2. Run T35 is ``make top THREADS=8`` at commit e52061d in the release 1.2 build folder, which rebuilt the top's clock tree stage and every stage after it, since their scripts had changed, and no other stage, since the rest hash the same. The lane R18 was signed off again in S42 and the top in S43, both SIGNOFF PASS with ``--record``::
+Release 1.3 lays the top out again from its clock tree stage so that its port paths meet their budgets in flat timing as well as at sign-off. The RTL, the constraints, the lane and every stage of the top up to placement are those of release 1.2. Run T35 is ``make top THREADS=8`` at commit e52061d in the release 1.2 build folder, which rebuilt the top's clock tree stage and every stage after it, since their scripts had changed, and no other stage, since the rest hash the same. The lane R18 was signed off again in S42 and the top in S43, both SIGNOFF PASS with ``--record``. The release is signed off on the build from an empty folder at the end of this record (R19, T37, S46 to S49), which wrote the same layouts::
 
     SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS frx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -93,3 +93,43 @@ The own checks ran on the same build: ``make check-layout`` (floorplan PASS at b
 The lane's mutant figure is 90% in S42 and S44 against 93% in S38 on the same RTL and draw. Mutant 5 (bit 1 of ``miss_count + 2'd1`` inverted in ``frx_lane_input.v``) was proved equivalent in S38 in 15.3 s, and in S42 its proof reached sign-off's CPU limit of 20 s on a machine that was running the top's eco stage beside it, so it counts as surviving. ``make repeat LEVEL=frx_top STAGE=cts`` and ``STAGE=eco`` wrote T35's clock tree and eco databases again byte for byte (2 and 92 minutes on eight threads, the second beside CI). CI (``.ci/run`` from a fresh clone with an empty HOME) passed at commit a132a9c in 24 minutes, beside the eco repeat, against an aim of 20.
 
 Commit 3fd61c5 lets the clock tree stage read the lane's mean latency through ``lane_view_latency`` of ``flow/frx_top/ports.tcl`` in place of a second parser of the same file. ``make top THREADS=8`` then ran the clock tree stage alone, which wrote T35's ``cts.odb`` byte for byte, so every later stage kept its hash.
+
+Build from an empty folder
+==========================
+
+The build above is release 1.2's build folder brought forward, so release 1.3 was built again by one ``make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record`` at commit 247df6a, in a fresh clone with an empty build folder and the lock list in reach. It ran from 13:24 to 16:55 (12,658 s) and ended with status 0::
+
+    SIGNOFF PASS frx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS frx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    check_floorplan frx_lane: PASS
+    check_floorplan frx_top: PASS
+    check_scan_shift frx_lane: PASS, 4 chains over 740 edges
+    check_scan_shift frx_top: PASS, 21 chains over 1333 edges
+    check_four_state frx_lane: PASS, 444 samples
+    check_four_state frx_top: PASS, 550 clk_char and 52 pclk samples
+    check_flat_timing func SS: worst setup slack 7.8 ps, worst hold slack 28.8 ps
+    check_flat_timing shift SS: worst setup slack 420.8 ps, worst hold slack 28.8 ps
+    check_flat_timing func FF: worst setup slack 202.5 ps, worst hold slack 11.5 ps
+    check_flat_timing shift FF: worst setup slack 609.4 ps, worst hold slack 11.5 ps
+    check_directed: lock_phase PASS 865s, align_drain PASS 971s, tile_write PASS 1234s (netlists)
+    make signoff rc=0 elapsed=12658 s
+
+The lane R19 took 53 minutes from synthesis to its views (detailed route 24, eco stage 22). The top T37 took 1 hour 52 minutes from synthesis to GDS (global route 10, detailed route 31, eco stage 62 in two rounds), and its sign-off S47 19 minutes. The own checks took 26 minutes, most of it the directed tests on the netlists. Every stage database, netlist, DEF and scan list of both levels (42 files) and the lane's LEF, Liberty and latency files equal those of R18 and T35 byte for byte. The GDS files differ only in the dates of their library and cell header records, which a comparison that blanks those records shows.
+
+The eco stage of T37 printed T35's lines::
+
+    eco round 1: SS setup wns -12.5 tns -30.7 hold wns 31.3 ps
+    eco round 2: SS setup wns 7.5 tns 0.0 hold wns 28.8 ps
+    eco round 2: FF setup wns 202.2 tns 0.0 hold wns 11.8 ps
+
+Every item that S46 to S49 report, figures and worst paths included, reads as in S42 to S45, except the lane's mutant figure. Lane mutant 5 was proved equivalent in S46 in 14.0 s of CPU, so that figure is 93% (28 of 30 caught, one equivalent, one set aside), as in S38. ``--release`` then ran on the same build at the same commit, S48 for the lane beside the top's sign-off and own checks, and S49 for the top::
+
+    SIGNOFF PASS frx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS frx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff THREADS=4`` on the build rebuilt and read back every view::
+
+    handoff_timing model FF: PASS
+    handoff: PASS, views in build/handoff
+
+It took 182 s. CI was not run on this build, since the commits after 247df6a change only the README, one sentence of the checks document and the run records.

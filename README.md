@@ -4,58 +4,59 @@ Ketchum-FRX is the FRL receive-and-compare core of an HDMI analyzer, implemented
 
 The design has two levels: the partition `frx_lane`, hardened once and placed four times along the south edge, and the top `frx_top`, whose north strip holds the aligner, rebuild, reference generator, comparator, frame map, capture, trigger and register bus.
 
-![frx_top after routing, with the four lanes as their abstracts (run T35)](runs/frx_top_routed.png)
+![frx_top after routing, with the four lanes as their abstracts (run T35, equal to T37)](runs/frx_top_routed.png)
 
 ## Release 1.3
 
-Release 1.3 is the design of commit d67359c laid out at both levels: the lane `frx_lane` as layout R18 and the top `frx_top` as layout T35. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
+Release 1.3 is the design of commit d67359c laid out at both levels: the lane `frx_lane` as layout R19 and the top `frx_top` as layout T37. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
 
-The build is the release 1.2 build folder brought to commit e52061d with `make top THREADS=8`, which ran the top's stages from the clock tree on, whose scripts had changed, and reused every other stage, whose inputs hash the same. `make signoff` rebuilds every level from a clean checkout, and was not run from an empty folder at this commit. The lane's layout R18 and the top's stages up to placement are those of `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit d67359c in an empty folder (run record "Release 1.2 build"). The RTL and constraints of every later commit equal e52061d's. Commit cc6ab61 changed the top's eco stage for the trial T36 and 5c5fdba took the change out again, and a later commit lets the top's clock tree stage read the lane's latency through the parser of `flow/frx_top/ports.tcl`, after which the stage wrote T35's database again byte for byte.
+The release is built by `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit 247df6a in a fresh clone with an empty build folder, followed by `make handoff THREADS=4`. The commits after 247df6a change only this README, one sentence of the checks document and the run records. Every stage database, netlist and DEF of R19 and T37, and the lane's abstract and timing views, equal those of R18 and T35, the layouts that the specification, the flow manual, the integration notes and the earlier run records cite, byte for byte, and their GDS files differ only in the dates in their headers.
 
-**Release 1.3 is not signed off.** The specification signs a release off on one `make signoff` from a clean checkout with an empty build folder at the release commit, and no such run has passed at this commit. The figures below come from the assembled build described above, on which the lane gives SIGNOFF PASS in S42 (record, 28 checks passed) and the top in S43 (record, 29 passed), `--release` gives SIGNOFF PASS at both levels (S44 with 29 checks passed, S45 with 30), every own check passes (floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists), and `make handoff THREADS=4` rebuilt and read back every view (`handoff: PASS`, 303 s).
+**Both levels are signed off.** In that run the lane gives SIGNOFF PASS in S46 (record, 28 checks passed) and the top in S47 (record, 29 passed), and every own check passes: floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists. `--release` gives SIGNOFF PASS at both levels on the same build (S48 with 29 checks passed, S49 with 30). `make handoff THREADS=4` rebuilt and read back every view (`handoff: PASS`, 182 s).
 
-| Target | Limit | Measured | Run (commit) |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S42 (d67359c), S43 (e52061d) |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S42 (d67359c), S43 (e52061d) |
-| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check on T35 (e52061d) and R18 (d67359c) |
-| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S42 (d67359c), S43 (e52061d) |
-| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check on T35 (e52061d) and R18 (d67359c) |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S42 (d67359c), S43 (e52061d) |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S42 (d67359c), S43 (e52061d) |
-| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL (ece1681, CI at a132a9c) and on R18 and T35 |
-| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S42 (d67359c), S43 (e52061d) |
-| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S42 (d67359c) |
-| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S43 (e52061d) |
-| partition utilization | 52% start | 51.9% at the floorplan, 56.4% routed | floorplan stage and S42 of R18 (d67359c) |
-| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check on T35 (e52061d) |
-| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check on T35 (e52061d) and R18 (d67359c) |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S42 (d67359c), S43 (e52061d) |
-| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S42 (d67359c), S43 (e52061d) |
-| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R18 (d67359c) and T35 (e52061d) |
-| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S42 (d67359c), S43 (e52061d) |
-| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S42 (d67359c), S43 (e52061d) |
-| mutants, all and control | 85% and 70% | lane 90% and 95%; top 90% and 95% | S42 (d67359c), S43 (e52061d) |
-| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S42 (d67359c), S43 (e52061d) |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S46, S47 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S46, S47 |
+| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check of R19 and T37 |
+| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S46, S47 |
+| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check of R19 and T37 |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S46, S47 |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S46, S47 |
+| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL (CI) and on the netlists of R19 and T37 |
+| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S46, S47 |
+| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S46 |
+| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S47 |
+| partition utilization | 52% start | 51.9% at the floorplan, 55.9% routed | floorplan stage and floorplan check of R19 |
+| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check of T37 |
+| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check of R19 and T37 |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S46, S47 |
+| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S46, S47 |
+| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R19 and T37 |
+| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S46, S47 |
+| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S46, S47 |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S46, S47 |
+| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S46, S47 |
 
-Run names refer to the run table "Runs" and the run record "Release 1.3 build", both in `runs/`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
+Every run in the table is part of the one `make signoff` at commit 247df6a, except the directed tests on the RTL, which CI runs (passed at a132a9c). Run names refer to the run table "Runs" and the run record "Release 1.3 build", both in `runs/`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
 
 Closed in release 1.3:
 
-- Flat timing across both levels meets setup at SS and hold at FF in both modes (SS func +7.8 ps on T35, -9.4 ps on release 1.2's T34), and `tb/pending` holds no row.
+- One `make signoff` from a clean checkout with an empty build folder passes at both levels with every own check, at commit 247df6a.
+- Flat timing across both levels meets setup at SS and hold at FF in both modes (SS func +7.8 ps on T37, -9.4 ps on release 1.2's T34), and `tb/pending` holds no row.
 - The specification gives the frame map's write-back drop as the RTL does (a bank's engine busy for three cycles, and once more for each merge during an add or a write), and the interface gives the table staging register as undefined after rst_char_n.
 
 Open:
 
 - The clock tree stage balances the lanes against the top registers that face them on placement estimates, which put the top's register tree about 10% slower than it routes and the lanes' long branch nearly as it routes. The lanes' registers therefore stand up to 30.4 ps after their facing registers in flat timing, and the flat design's mean 20.8 ps after the top's own at SS. The eco stage repairs the port paths against both means, but the tree itself is not balanced on routed delays. A balance in the eco stage with a root delay cell (trial T36) stopped in its first round and was taken out.
-- The eco stage's leaf sizing mends, once routed, leaves that the clock tree stage built too long (clkbuf_leaf_84 of T32, 20 registers over 70 um). T35 needed no leaf repair. A limit on a leaf cluster's span in the clock tree stage would be the fix at its own depth, and was not made.
-- At placement the innermost table column of the compact outline is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7% on the release 1.1 placement, run record "The compact outline"). T35's global route ended with no overflow after its extra iterations, as T34's did.
-- The lanes' views carry no transition limit on their inputs, so sign-off does not judge the slew at a lane's input pins, and only the eco stage's split margin on the top reaches them (T32: the lanes' scan_en pins at 59.6 to 166.8 ps). T35's lane input pins were not read.
+- The eco stage's leaf sizing mends, once routed, leaves that the clock tree stage built too long (clkbuf_leaf_84 of T32, 20 registers over 70 um). T37 needed no leaf repair. A limit on a leaf cluster's span in the clock tree stage would be the fix at its own depth, and was not made.
+- At placement the innermost table column of the compact outline is fuller than release 1.0's (75.1% of the horizontal tracks over the strip's height against 72.7% on the release 1.1 placement, run record "The compact outline"). T37's global route ended with no overflow after its extra iterations, as T34's did.
+- The lanes' views carry no transition limit on their inputs, so sign-off does not judge the slew at a lane's input pins, and only the eco stage's split margin on the top reaches them (T32: the lanes' scan_en pins at 59.6 to 166.8 ps). T37's lane input pins were not read.
 - The clock tree and eco stages each hold a copy of the same halfway-buffer placement (flow/cts.tcl and flow/eco.tcl), and the eco stage and the final stage's swap session each parse the timer's slew violator report (flow/eco.tcl and flow/swaps.tcl).
-- The final stage's SLVT swap mends what the eco stage's last round leaves untimed, against the top's own reference only. T35 needed no swap.
+- The final stage's SLVT swap mends what the eco stage's last round leaves untimed, against the top's own reference only. T37 needed no swap.
 - The aligner's drain of six cycles is written as a number in the RTL and not derived from the lane pipes' depth.
-- Lane mutant 5 (a bit of `miss_count + 2'd1` inverted in frx_lane_input.v) counts as surviving in S42, since its equivalence proof reached sign-off's 20 s CPU limit. S38 proved the same mutant of the same RTL equivalent in 15.3 s. No test can catch an equivalent mutant, so none was added.
-- `make repeat` ran on T35's clock tree and eco stages, which this release changed, and both wrote the build's databases byte for byte. The top's other stages and R18's were not run again in this release.
+- Lane mutant 5 (a bit of `miss_count + 2'd1` inverted in frx_lane_input.v) is proved equivalent in S46 and S48 in 14.0 and 14.5 s of CPU, against sign-off's limit of 20 s. On a loaded machine the proof can reach the limit, and the mutant then counts as surviving (S42, run record "Release 1.3 build"). No test can catch an equivalent mutant, so none was added.
+- `make repeat` ran on T35's clock tree and eco stages and wrote the build's databases byte for byte. `make repeat-all` was not run, and the other stages were only rebuilt once more, at another path, by the clean build.
 
 ## Release 1.2
 
@@ -83,7 +84,7 @@ It runs the model tests, sign-off's lock, design, bench, coverage and mutant che
 |---|---|
 | `make place-lane`, `make place-top` | placed databases under `build/` |
 | `make lane` | the lane to GDS with its abstract and timing views |
-| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (about three and a half hours on 15 cores at eight threads) |
+| `make signoff THREADS=8 SIGNOFF_FLAGS=--record` | every level from a clean checkout to GDS, the sign-off command and the project's own checks (3 hours 31 minutes on 15 cores at eight threads at commit 247df6a) |
 | `make check-directed`, `make check-directed-netlist` | the three directed tests on the RTL (about two minutes), or on the final netlists (`make signoff` runs these) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, each read back |
 | `make repeat LEVEL=frx_top STAGE=cts`, `make repeat-all` | one stage, or every stage of both levels, run again from its saved input and compared with the build's files |
