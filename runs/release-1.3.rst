@@ -132,4 +132,4 @@ Every item that S46 to S49 report, figures and worst paths included, reads as in
     handoff_timing model FF: PASS
     handoff: PASS, views in build/handoff
 
-It took 182 s. CI was not run on this build, since the commits after 247df6a change only the README, one sentence of the checks document and the run records.
+It took 182 s. CI was not run on this build, since the commits after 247df6a change only the README, the documents and the run records.

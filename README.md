@@ -10,7 +10,7 @@ The design has two levels: the partition `frx_lane`, hardened once and placed fo
 
 Release 1.3 is the design of commit d67359c laid out at both levels: the lane `frx_lane` as layout R19 and the top `frx_top` as layout T37. The top's clock tree stage balances its port registers against the mean clock arrival of the flat design, lanes included, and its eco stage repairs its port paths against that mean as well as the top's own, so that every port budget is met both at sign-off of the top and in flat timing of the block as delivered (flow manual, sections Clock tree and Eco stage).
 
-The release is built by `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit 247df6a in a fresh clone with an empty build folder, followed by `make handoff THREADS=4`. The commits after 247df6a change only this README, one sentence of the checks document and the run records. Every stage database, netlist and DEF of R19 and T37, and the lane's abstract and timing views, equal those of R18 and T35, the layouts that the specification, the flow manual, the integration notes and the earlier run records cite, byte for byte, and their GDS files differ only in the dates in their headers.
+The release is built by `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=--record` at commit 247df6a in a fresh clone with an empty build folder, followed by `make handoff THREADS=4`. The commits after 247df6a change only the README, the documents in `doc/` and the run records. Every stage database, netlist and DEF of R19 and T37, and the lane's abstract and timing views, equal those of R18 and T35, the layouts that the specification, the flow manual, the integration notes and the earlier run records cite, byte for byte, and their GDS files differ only in the dates in their headers.
 
 **Both levels are signed off.** In that run the lane gives SIGNOFF PASS in S46 (record, 28 checks passed) and the top in S47 (record, 29 passed), and every own check passes: floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists. `--release` gives SIGNOFF PASS at both levels on the same build (S48 with 29 checks passed, S49 with 30). `make handoff THREADS=4` rebuilt and read back every view (`handoff: PASS`, 182 s).
 
