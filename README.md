@@ -14,31 +14,31 @@ The release is built by `make signoff THREADS=8 SIGNOFF_THREADS=4 SIGNOFF_FLAGS=
 
 **Both levels are signed off.** In that run the lane gives SIGNOFF PASS in S46 (record, 28 checks passed) and the top in S47 (record, 29 passed), and every own check passes: floorplan, scan shift through all chains, four-state after reset, flat timing at SS and FF in both modes, and the directed tests on the final netlists. `--release` gives SIGNOFF PASS at both levels on the same build (S48 with 29 checks passed, S49 with 30). `make handoff THREADS=4` rebuilt and read back every view (`handoff: PASS`, 182 s).
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit) |
 |---|---|---|---|
-| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S46, S47 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S46, S47 |
-| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check of R19 and T37 |
-| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S46, S47 |
-| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check of R19 and T37 |
-| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S46, S47 |
-| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S46, S47 |
-| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL (CI) and on the netlists of R19 and T37 |
-| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S46, S47 |
-| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S46 |
-| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S47 |
-| partition utilization | 52% start | 51.9% at the floorplan, 55.9% routed | floorplan stage and floorplan check of R19 |
-| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check of T37 |
-| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check of R19 and T37 |
-| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S46, S47 |
-| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S46, S47 |
-| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R19 and T37 |
-| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S46, S47 |
-| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S46, S47 |
-| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S46, S47 |
-| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S46, S47 |
+| clk_char setup, SS, 5% OCV, 27 ps uncertainty | 900 ps, slack >= 0 | lane +30.8 ps; top +21.9 ps | S46, S47 (247df6a) |
+| hold at FF, 8 ps uncertainty | slack >= 0 | lane +11.5 ps; top +11.8 ps | S46, S47 (247df6a) |
+| flat timing across both levels (own check) | slack >= 0 | setup +7.8 ps at SS in func, +420.8 ps in shift; hold +11.5 ps at FF, both modes | flat check of R19 and T37 (247df6a) |
+| clk_char port skew at SS | <= 45 ps | lane 26.3 ps; top 31.6 ps (19.9 ps at TT, 15.9 ps at FF) | S46, S47 (247df6a) |
+| skew at the lane boundary (own check) | <= 45 ps | 8.1 to 30.4 ps at SS, 3.5 to 26.3 ps at FF | flat check of R19 and T37 (247df6a) |
+| bench_lane_gbps | >= 20.0 | 20.000 at both levels | S46, S47 (247df6a) |
+| port-to-port latencies | as specified, cycle for cycle | bench latency run passes on RTL and on the synthesized and final netlists | S46, S47 (247df6a) |
+| directed tests (own check) | pass | lock_phase, align_drain, tile_write pass on RTL and final netlists | check_directed on the RTL (CI at a132a9c) and on the netlists of R19 and T37 (247df6a) |
+| die area | lane <= 8,290 um2, top <= 67,500 um2 | 8,276.3 um2, 67,414.5 um2 | S46, S47 (247df6a) |
+| lane cells | planned 24,000 | 12,040 synthesized, 15,138 placed and routed | S46 (247df6a) |
+| top cells | planned 32,000 | 22,495 synthesized, 26,197 placed and routed | S47 (247df6a) |
+| partition utilization | 52% start | 51.9% at the floorplan, 55.9% routed | floorplan stage and floorplan check of R19 (247df6a) |
+| channels between partitions | <= 10 um | 4.032, 3.768 and 4.032 um | floorplan check of T37 (247df6a) |
+| SLVT share | <= 35% of cells | 0 of 86,745 cells | flat check of R19 and T37 (247df6a) |
+| static IR drop | lane 0.6%, top 1.9% | lane 0.15%; top 0.62% on VDD, 0.73% on VSS | S46, S47 (247df6a) |
+| register clock pin slew at TT | <= 60 ps | lane 29.4 ps; top 45.8 ps | S46, S47 (247df6a) |
+| every clock pin within the tree's 60 ps at SS | registers, gates, SRAMs | lane: SRAMs 56.0 ps, gates 40.9 ps, registers 60 ps or less; top: gates 55.7 ps, SRAMs 54.3 ps, registers 60 ps or less | eco stage logs of R19 and T37 (247df6a) |
+| data pin slew | <= 320 ps | lane 281.9 ps; top 255.5 ps at SS, 222.5 ps at FF | S46, S47 (247df6a) |
+| coverage, lines and branches | >= 90% | lane 99.27% and 98.50%; top 99.51% and 98.95% | S46, S47 (247df6a) |
+| mutants, all and control | 85% and 70% | lane 93% and 95%; top 90% and 95% | S46, S47 (247df6a) |
+| power on the workload at TT | none | lane 11.59 mW, top 68.74 mW with its lanes | S46, S47 (247df6a) |
 
-Every run in the table is part of the one `make signoff` at commit 247df6a, except the directed tests on the RTL, which CI runs (passed at a132a9c). Run names refer to the run table "Runs" and the run record "Release 1.3 build", both in `runs/`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
+Every run at 247df6a is part of its one `make signoff`. Run names refer to the run table "Runs" and the run record "Release 1.3 build", both in `runs/`. Figures of the top rest on the lane's abstract and timing views and on typical-only views of fakeram_256x64, so they are estimates.
 
 Closed in release 1.3:
 
